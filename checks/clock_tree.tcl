@@ -9,20 +9,57 @@ foreach library $::env(CHECK_LIBS) {
 read_def $::env(CHECK_DEF)
 read_spef $::env(CHECK_SPEF)
 
-# every set_max_transition -clock_path of the constraints, sourced files included
-set ::clock_path_limits {}
+proc emit {args} {
+  puts "result\t[join $args \t]"
+}
+
+# clock-path slew limits as the constraints set them, sourced files included
+# A later command on the same clock and edge replaces the earlier limit, as it does in the timer. A form that
+# this reading does not know stops the session, so that no limit is judged from a line it has misread.
 rename set_max_transition check_set_max_transition
 proc set_max_transition {args} {
-  if {"-clock_path" in $args} {
-    lappend ::clock_path_limits [lindex [lsearch -all -inline -not -glob $args -*] 0]
+  set command "set_max_transition [join [lrange $args 0 end-1]] ..."
+  set flags {}
+  set values {}
+  foreach word $args {
+    if {[string match -* $word] && ![string is double -strict $word]} {
+      lappend flags $word
+    } else {
+      lappend values $word
+    }
+  }
+  set unknown [lmap flag $flags { if {$flag in {-clock_path -data_path -rise -fall}} continue; set flag }]
+  if {[llength $values] != 2 || [llength $unknown] || ![string is double -strict [lindex $values 0]]
+      || [lindex $values 0] <= 0} {
+    emit sdc_error "cannot read the slew limit in: $command"
+    error "cannot read the slew limit in: $command"
   }
   check_set_max_transition {*}$args
+
+  lassign $values limit objects
+  if {"-data_path" in $flags && "-clock_path" ni $flags} {
+    return
+  }
+  set edges {rise fall}
+  if {"-rise" in $flags || "-fall" in $flags} {
+    set edges [lmap edge $edges { if {"-$edge" ni $flags} continue; set edge }]
+  }
+  sta::parse_clk_cell_port_args $objects clocks cells ports
+  foreach clock $clocks {
+    foreach edge $edges {
+      dict set ::clock_path_limits [get_name $clock] $edge $limit
+    }
+  }
 }
+set ::clock_path_limits {}
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 
-proc emit {args} {
-  puts "result\t[join $args \t]"
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach edge {rise fall} {
+    emit clock_limit $name $edge [expr {[dict exists $::clock_path_limits $name $edge] ? [dict get $::clock_path_limits $name $edge] : "none"}]
+  }
 }
 
 proc is_macro {pin} {
@@ -62,32 +99,36 @@ proc source_net {source} {
   return [get_nets [[$bterm getNet] getName]]
 }
 
-# the clock network: pins from each clock's source through every cell whose output is still a clock
-proc clock_network {} {
-  set pins {}
-  set seen {}
+# the tree of each clock: from its source through every cell whose output is still a clock
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_pins [get_full_name $pin] 1
+}
+set tree {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
   set nets {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend nets [source_net $source]
-    }
+  foreach source [get_property $clock sources] {
+    dict set tree [get_full_name $source] [list port $source [list $name]]
+    lappend nets [source_net $source]
   }
+  set seen {}
   while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
+    set nets [lassign $nets net]
     set key [get_full_name $net]
     if {[dict exists $seen $key]} {
       continue
     }
     dict set seen $key 1
+    set reached {}
     foreach pin [get_pins -quiet -of_objects $net] {
-      lappend pins $pin
+      lappend reached $pin
       if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} {
         continue
       }
       foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"] {
         if {[sta::is_clock $output]} {
-          lappend pins $output
+          lappend reached $output
           set next [get_nets -quiet -of_objects $output]
           if {$next ne "" && $next ne "NULL"} {
             lappend nets $next
@@ -95,28 +136,36 @@ proc clock_network {} {
         }
       }
     }
+    foreach pin $reached {
+      set pin_name [get_full_name $pin]
+      if {[dict exists $tree $pin_name]} {
+        lassign [dict get $tree $pin_name] kind object clocks
+        if {$name ni $clocks} {
+          dict set tree $pin_name [list $kind $object [linsert $clocks end $name]]
+        }
+        continue
+      }
+      if {[is_macro $pin]} {
+        set kind macro
+      } elseif {[dict exists $register_pins $pin_name]} {
+        set kind register
+      } else {
+        set kind [get_property [$pin instance] ref_name]
+      }
+      dict set tree $pin_name [list $kind $pin [list $name]]
+    }
   }
-  return $pins
 }
 
-set limit [expr {[llength $::clock_path_limits] ? [tcl::mathfunc::min {*}$::clock_path_limits] : ""}]
-emit slew_limit [expr {$limit eq "" ? "none" : $limit}]
-set pins [clock_network]
-emit clock_pins [llength $pins]
-set worst ""
-foreach pin $pins {
-  set slew [get_property $pin slew_max]
-  if {$slew eq ""} {
-    continue
-  }
-  if {$worst eq "" || $slew > $worst} {
-    set worst $slew
-    set worst_pin [get_full_name $pin]
-  }
-  if {$limit ne "" && $slew > $limit} {
-    emit slew_over [get_full_name $pin] $slew
-  }
+# the slew at every pin of the trees, and any register clock pin that no tree reaches
+dict for {pin_name entry} $tree {
+  lassign $entry kind object clocks
+  set rise [get_property $object slew_max_rise]
+  set fall [get_property $object slew_max_fall]
+  emit clock_pin $pin_name $kind [join $clocks ,] [expr {$rise eq "" ? "none" : $rise}] [expr {$fall eq "" ? "none" : $fall}]
 }
-if {$worst ne ""} {
-  emit slew_worst $worst_pin $worst
+dict for {pin_name present} $register_pins {
+  if {![dict exists $tree $pin_name]} {
+    emit untraced $pin_name
+  }
 }

@@ -3,7 +3,7 @@ signoff_saved_goal := $(.DEFAULT_GOAL)
 SIGNOFF_OUT ?= $(BUILD)/signoff/rtx_port
 
 # the layout to GDS, the sign-off run whole, then the project's own checks; every step runs
-SIGNOFF_OWN_CHECKS = checks check-clock-tree check-gds-layers check-cells handoff
+SIGNOFF_OWN_CHECKS = checks check-clock-tree check-clock-tree-self-test check-gds-layers check-cells check-cells-self-test handoff
 
 .PHONY: signoff signoff-run check-cells
 
@@ -21,5 +21,11 @@ signoff-run:
 
 check-cells: $(BACKEND_DIR)/final.def checks/cell_targets.py
 	$(PYTHON) checks/cell_targets.py $<
+
+# a layout over the SLVT share and one without a COMPONENTS section must fail, and one at the limit pass
+.PHONY: check-cells-self-test
+check-cells-self-test: checks/cell_targets.py tests/cases/cells_good.def tests/cases/cells_slvt_over.def \
+    tests/cases/cells_no_components.def
+	$(PYTHON) checks/cell_targets.py --self-test
 
 .DEFAULT_GOAL := $(signoff_saved_goal)
