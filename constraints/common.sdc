@@ -2,6 +2,10 @@
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# slew limits, from the span in which the cell tables are densely characterized
+set_max_transition 160 [current_design]
+set_max_transition -clock_path 80 [all_clocks]
+
 # clock uncertainty
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]

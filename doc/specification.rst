@@ -94,6 +94,15 @@ The crossings are the register request toggle (``sync_bit`` into ``clk``), the a
 
 The minimum reset length of 8 ``reg_clk`` cycles (80 ns) is set by the slowest chain. A core reset reaches the register side through ``sync_bit`` within 2 ``reg_clk`` cycles, the register side then clears its toggle within one more, and that value reaches the core through ``sync_bit`` within 2 ``clk`` cycles. Both handshake sides are therefore idle and equal about 32 ns after the reset starts, well before the core leaves reset. The 80 ns leave margin for the release of each ``reset_sync`` (2 cycles) and the copy's release in the other domain.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock has its own tree of ``BUFx4`` to ``BUFx12`` buffers on M4 to M7, built after placement. Clock skew, the spread of the register clock arrivals of one clock at one corner, is at most 50 ps, which is 5% of the core period. The tree builder is given 30 ps, so that routing and the macro leaves keep inside the limit. The macros' clock pins get a leaf buffer of their own, fed from the tree net that brings them nearest the registers' mean arrival, because a leaf wire that runs out to a macro clocks it up to 100 ps late.
+
+The cell tables are characterized at input slews of 5, 10, 20, 40, 80, 160 and 320 ps. Up to 80 ps the steps are 40 ps or less, and a delay read there stays within the densely characterized part, so 80 ps is the slew limit on every pin of a clock path (buffers, clock gates and register and macro clock pins), at every corner. Data pins may reach 160 ps, the last point below the end of the tables, so that no delay rests on the widest step or on extrapolation. Both limits are set in the constraints of both modes, and the tree is built to meet the clock limit at SS.
+
+The scan chains are stitched again once the tree is built, so that the flip-flops on one leaf net are neighbours in a chain. A link between flip-flops on two leaf nets carries the skew between those leaves into its hold check. The chains are still balanced, and chain 0 stays on ``reg_clk``.
+
 Pipeline
 --------
 
@@ -204,7 +213,7 @@ The supplies are ``VDD`` and ``VSS``. The grid uses M1 and M2 followpins, M5 str
 Test
 ----
 
-Full scan covers every flip-flop except the stages of the four reset synchronizers. There are 16 chains. Chain 0 holds the ``reg_clk`` domain, and fifteen balanced chains hold the core domain, so that no chain crosses clocks. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after global placement. No chain ends on a synchronizer's first stage. Clock gates are ``ICGx1`` cells behind ``clock_gate``, with their test enable on ``scan_en``. The scan outputs are gated by ``scan_mode``.
+Full scan covers every flip-flop except the stages of the four reset synchronizers. There are 16 chains. Chain 0 holds the ``reg_clk`` domain, and fifteen balanced chains hold the core domain, so that no chain crosses clocks. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after global placement. Once the clock tree is built the chains are stitched again, so that flip-flops on one leaf net are neighbours (see Clock tree). No chain ends on a synchronizer's first stage. Clock gates are ``ICGx1`` cells behind ``clock_gate``, with their test enable on ``scan_en``. The scan outputs are gated by ``scan_mode``.
 
 Sign-off
 --------

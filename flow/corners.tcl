@@ -93,3 +93,91 @@ proc buffer_bare_outputs {buffer} {
   }
   return $count
 }
+
+# the path kind that a hold buffer serves: a port at either end, else the pin that it ends on
+proc hold_buffer_kind {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {![llength [$net getBTerms]]} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq "" || ![regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
+      break
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  if {[llength [$net getBTerms]]} {
+    return port
+  }
+  set nets [list [[$inst findITerm Y] getNet]]
+  set kind functional
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[llength [$net getBTerms]]} {
+      return port
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match hold* [$load getName]]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        set kind scan_link
+      }
+    }
+  }
+  return $kind
+}
+
+# placed cells by kind, with the hold buffers by the path kind that they serve; the total leaves
+# out taps and macros, as the sign-off count of placed cells does
+proc cell_breakdown {stage {when ""}} {
+  set counts [dict create]
+  foreach kind {logic flip_flops clock_gates tree_buffers hold_scan_link hold_functional hold_port \
+      port_buffers repair_buffers taps ties macros} {
+    dict set counts $kind 0
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set cell [$master getName]
+    set name [$inst getName]
+    if {[$master isBlock]} {
+      set kind macros
+    } elseif {[regexp {^(FILLER|DECAP)} $cell]} {
+      continue
+    } elseif {[string match TAPCELL* $cell]} {
+      set kind taps
+    } elseif {[string match TIE* $cell]} {
+      set kind ties
+    } elseif {[string match ICG* $cell]} {
+      set kind clock_gates
+    } elseif {[$master isSequential]} {
+      set kind flip_flops
+    } elseif {[regexp {^(clkbuf|clkload|macro_clock_)} $name]} {
+      set kind tree_buffers
+    } elseif {[regexp {^hold[0-9]+$} $name]} {
+      set kind hold_[hold_buffer_kind $inst]
+    } elseif {[regexp {^(input|output|output_buffer_)[0-9]+$} $name]} {
+      set kind port_buffers
+    } elseif {[regexp {^(BUF|HB)} $cell]} {
+      set kind repair_buffers
+    } else {
+      set kind logic
+    }
+    dict incr counts $kind
+  }
+  set total 0
+  set line {}
+  dict for {kind count} $counts {
+    if {$kind ni {macros taps}} {
+      incr total $count
+    }
+    lappend line "$kind $count"
+  }
+  puts "$stage: cells$when $total: [join $line {, }]"
+}

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/scan.tcl
 load_corners
 
 set block [ord::get_db_block]
@@ -9,7 +10,9 @@ regexp {(_ASAP7_75t_\w+)$} $::env(TAP_CELL) -> flavour
 set root_buffer BUFx12$flavour
 set tree_buffers [lmap cell {BUFx4 BUFx6f BUFx8 BUFx12} { string cat $cell $flavour }]
 set max_skew 30
-set hold_margin 10
+# the worst drop of hold slack from the repair's estimate at global routing to the extracted
+# sign-off figure was 4.3 ps among endpoints repaired near the margin (run 05)
+set hold_margin 5
 
 # macro clock pins leave their nets, so that the tree builder puts no macro tree beside the register tree
 set macro_clocks {}
@@ -56,7 +59,7 @@ proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc driver_of {net} {
+proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
       return $iterm
@@ -113,6 +116,9 @@ estimate_parasitics -placement
 # A leaf wire that runs out to a macro clocks it up to 100 ps after the registers. Each macro clock pin
 # gets a leaf buffer of its own beside it instead, and that buffer is tried on each tree net that passes
 # near and is early enough, and kept on the one that brings the macro nearest the registers' mean arrival.
+# A BUFx4 leaf gave 83 ps of slew into a macro clock pin at SS (run 04), over the clock-path limit,
+# so the macro leaves are BUFx8.
+set macro_buffer [[ord::get_db] findMaster BUFx8$flavour]
 set reach [dbu 40]
 set feeds {}
 set count 0
@@ -142,21 +148,20 @@ foreach entry $macro_clocks {
   if {$nearest eq ""} {
     error "clock [$net getName] has no register leaf for [[$iterm getInst] getName]"
   }
-  set leaf_buffer [[driver_of $nearest] getInst]
 
   # just outside the macro's pin edge, first on the nearest register leaf
   set macro_box [[$iterm getInst] getBBox]
   lassign $place x y
   if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
-    set buffer_x [expr {[$macro_box xMin] - [dbu $macro_halo_x] - [[$leaf_buffer getMaster] getWidth]}]
+    set buffer_x [expr {[$macro_box xMin] - [dbu $macro_halo_x] - [$macro_buffer getWidth]}]
   } else {
     set buffer_x [expr {[$macro_box xMax] + [dbu $macro_halo_x]}]
   }
   $iterm connect $nearest
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [sta::db_to_sta_pin $iterm] \
+  insert_buffer -buffer_cell [$macro_buffer getName] -load_pins [sta::db_to_sta_pin $iterm] \
     -location [list [microns $buffer_x] [microns $y]] -buffer_name macro_clock_$count -net_name macro_clock_$count
   incr count
-  set input [[[driver_of [$iterm getNet]] getInst] findITerm A]
+  set input [[[clock_driver [$iterm getNet]] getInst] findITerm A]
 
   set best ""
   foreach {candidate away} $distances {
@@ -164,7 +169,7 @@ foreach entry $macro_clocks {
       continue
     }
     # a feed must lead the mean by about a buffer's delay, and one far earlier only slows the search
-    set lead [expr {$target - [clock_arrival [driver_of $candidate]]}]
+    set lead [expr {$target - [clock_arrival [clock_driver $candidate]]}]
     if {$lead < 20 || $lead > 150} {
       continue
     }
@@ -191,6 +196,17 @@ foreach entry $feeds {
     [clock_arrival $iterm] $target]
 }
 
+# The chains again, now that the leaves are known. A link between flops on two leaf nets carries
+# their skew into hold (up to 35 ps at FF against about 10 on one leaf), and such links took most
+# of the hold buffers of run 04, so the flops of one leaf net stay neighbours in a chain.
+lassign [leaf_crossings] crossings links
+puts "cts: $crossings of $links scan links join flops on different clock nets, as stitched at placement"
+set chains [chain_order [scan_units $::env(SYNTH_NETLIST) $top] 1]
+set removed [restitch_chains $chains]
+chain_listing $reports/${stage}_scan_chains.txt $chains
+lassign [leaf_crossings] crossings links
+puts "cts: $crossings of $links scan links join flops on different clock nets, stitched again by leaf; $removed buffers removed"
+
 clock_reports $reports/${stage}_clock_before_repair.rpt
 
 puts "cts: [buffer_bare_outputs BUFx2$flavour] output ports buffered"
@@ -206,4 +222,5 @@ clock_reports $reports/${stage}_clock.rpt
 timing_reports $reports/${stage}_timing.rpt
 latency_summary cts
 slack_summary cts
+cell_breakdown cts
 save_design

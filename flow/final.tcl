@@ -26,3 +26,4 @@ clock_reports $reports/${stage}_clock.rpt
 timing_reports $reports/${stage}_timing.rpt
 latency_summary final
 slack_summary final
+cell_breakdown final

@@ -29,7 +29,10 @@ set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $signal_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $signal_layers 0.25
 
-global_placement -timing_driven -routability_driven -density $density
+# The placer's own repair passes, at overflows of 0.3 and 0.18, buffer for slew against the wires of a
+# half-spread placement: under the data slew limit they kept 6,900 cells (8% of the area) in run 05.
+# Nets are still weighted by slack, and the repair after placement works on the final wires.
+global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
 write_def $::env(STAGE_OUTPUT)_global.def
 
 foreach tie {TIELOx1/L TIEHIx1/H} {
@@ -38,94 +41,13 @@ foreach tie {TIELOx1/L TIEHIx1/H} {
   repair_tie_fanout -separation 2 [get_lib_pins */$cell/$pin]
 }
 
-# scan flops by clock; a synchronizer's stages stay together, first stage first
-set sync_paths {}
-foreach entry [module_instances $::env(SYNTH_NETLIST) $top] {
-  lassign $entry module path
-  if {[string match sync_bit* $module]} {
-    lappend sync_paths $path
-  }
-}
-set units {}
-set synchronizers {}
-set unclocked {}
-foreach inst [$block getInsts] {
-  if {![is_scan_flop [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock [clock_port [$inst findITerm CLK]]
-  if {$clock ni {clk reg_clk}} {
-    lappend unclocked [$inst getName]
-    continue
-  }
-  set path [inside_any [$inst getName] $sync_paths]
-  if {$path ne ""} {
-    dict lappend synchronizers [list $clock $path] $inst
-  } else {
-    dict lappend units $clock [list [center $inst] [list $inst]]
-  }
-}
-if {[llength $unclocked]} {
-  error "scan flops on neither clk nor reg_clk:\n[join $unclocked \n]"
-}
-dict for {key flops} $synchronizers {
-  lassign $key clock path
-  set order [stage_order $flops]
-  dict lappend units $clock [list [center [lindex $order 0]] $order]
-}
+set units [scan_units $::env(SYNTH_NETLIST) $top]
 
-# chain 0 holds reg_clk, chains 1 to 15 share clk; bands go to the pins from south to north
-set chain_units [dict create 0 [band_walk [dict get $units reg_clk]]]
-set chains {}
-for {set chain 1} {$chain < 16} {incr chain} {
-  set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-  lappend chains [list $chain [$box yMin]]
-}
-set bands [chain_bands [dict get $units clk] 15]
-foreach entry [lsort -integer -index 1 $chains] band $bands {
-  dict set chain_units [lindex $entry 0] [band_walk $band]
-}
-
-# each walk starts at the end nearer its scan_in pin
-set listing [open $reports/${stage}_scan_chains.txt w]
-puts $listing "position k holds scan_in inverted k + 1 times; scan_out is the last QN and scan_mode"
-dict for {chain walk} $chain_units {
-  set in_y [[[$block findBTerm "scan_in\[$chain\]"] getBBox] yMin]
-  set out_y [[[$block findBTerm "scan_out\[$chain\]"] getBBox] yMin]
-  if {$in_y > $out_y} {
-    set walk [lreverse $walk]
-  }
-  # falling-edge flops lead, so that no lockup latch is needed
-  set falling {}
-  set rising {}
-  foreach unit $walk {
-    foreach flop [lindex $unit 1] {
-      if {[string match SDFL* [[$flop getMaster] getName]]} {
-        lappend falling $flop
-      } else {
-        lappend rising $flop
-      }
-    }
-  }
-  set flops [concat $falling $rising]
-  if {[llength $flops] == 0} {
-    error "scan chain $chain is empty"
-  }
+set chains [chain_order $units 0]
+dict for {chain flops} $chains {
   stitch_chain $chain $flops
-  set clock [expr {$chain == 0 ? "reg_clk" : "clk"}]
-  puts $listing [format "chain %2d  %-7s %5d flops, scan_out is scan_in inverted %s" \
-    $chain $clock [llength $flops] [expr {[llength $flops] % 2 ? "once" : "not at all"}]]
-  puts [format "scan: chain %2d on %-7s %5d flops" $chain $clock [llength $flops]]
-  set position 0
-  foreach flop $flops {
-    puts $listing [format "  %5d  %s" $position [$flop getName]]
-    incr position
-  }
 }
-close $listing
-
-lassign [buffer_tree scan_en [same_vt BUFx4 $::env(TAP_CELL)] 24] buffers levels
-puts "scan: scan_en reaches its loads through $buffers buffers in $levels levels"
+chain_listing $reports/${stage}_scan_chains.txt $chains
 connect_supplies
 
 # repair at the slow corner, then legal places

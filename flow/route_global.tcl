@@ -5,7 +5,9 @@ load_corners
 
 set stage [file tail $::env(STAGE_OUTPUT)]
 set reports $::env(REPORTS_DIR)
-set hold_margin 10
+# the worst drop of hold slack from this estimate to the extracted sign-off figure was 4.3 ps
+# among endpoints repaired near the margin (run 05)
+set hold_margin 5
 
 # signals and clocks on M2 to M7; M1 carries only pins and followpins
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -30,6 +32,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 timing_reports $reports/${stage}_timing.rpt
 slack_summary route_global
+cell_breakdown route_global " after the func repair"
 
 # Hold in the shift mode too, where scan_in has the hold check that func leaves out. The mode
 # replaces func in the session, so the func reports come first.
@@ -39,6 +42,7 @@ repair_timing -hold -hold_margin $hold_margin
 timing_reports $reports/${stage}_shift_timing.rpt
 puts [format "route_global: shift hold WNS %.1f ps at FF and %.1f ps at SS" \
   [worst_slack -min -corner FF] [worst_slack -min -corner SS]]
+cell_breakdown route_global " after the shift repair"
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -296,63 +296,330 @@ proc stitch_chain {chain flops} {
     [list [$core xMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# groups of at most size sinks {x y iterm}, halved along the longer side
-proc sink_groups {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
+# scan flops by clock; a synchronizer's stages stay together, first stage first
+proc scan_units {netlist top} {
+  set sync_paths {}
+  foreach entry [module_instances $netlist $top] {
+    lassign $entry module path
+    if {[string match sync_bit* $module]} {
+      lappend sync_paths $path
+    }
   }
-  set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
-  set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 $half-1] $size] [sink_groups [lrange $sorted $half end] $size]]
+  set units {}
+  set synchronizers {}
+  set unclocked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_scan_flop [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [clock_port [$inst findITerm CLK]]
+    if {$clock ni {clk reg_clk}} {
+      lappend unclocked [$inst getName]
+      continue
+    }
+    set path [inside_any [$inst getName] $sync_paths]
+    if {$path ne ""} {
+      dict lappend synchronizers [list $clock $path] $inst
+    } else {
+      dict lappend units $clock [list [center $inst] [list $inst]]
+    }
+  }
+  if {[llength $unclocked]} {
+    error "scan flops on neither clk nor reg_clk:\n[join $unclocked \n]"
+  }
+  dict for {key flops} $synchronizers {
+    lassign $key clock path
+    set order [stage_order $flops]
+    dict lappend units $clock [list [center [lindex $order 0]] $order]
+  }
+  return $units
 }
 
-# a buffer tree from a port to every load of its net, built level by level from the loads
-proc buffer_tree {name buffer size} {
-  set block [ord::get_db_block]
-  set root [port_net $name]
-  set sinks {}
-  foreach iterm [$root getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lassign [center [$iterm getInst]] x y
-      lappend sinks [list $x $y $iterm]
-    }
+proc unit_flops {units} {
+  set flops {}
+  foreach unit $units {
+    lappend flops {*}[lindex $unit 1]
   }
-  set level 0
-  set count 0
-  while {[llength $sinks] > $size} {
-    incr level
-    set next {}
-    set index 0
-    foreach group [sink_groups $sinks $size] {
-      set stage [odb::dbInst_create $block $buffer "${name}_buffer_${level}_$index"]
-      set net [odb::dbNet_create $block "${name}_${level}_$index"]
-      [$stage findITerm Y] connect $net
-      set x 0
-      set y 0
-      foreach sink $group {
-        lassign $sink sink_x sink_y iterm
-        connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $net
-        incr x $sink_x
-        incr y $sink_y
+  return $flops
+}
+
+proc units_center {units} {
+  set x 0
+  set y 0
+  foreach unit $units {
+    lassign [lindex $unit 0] unit_x unit_y
+    incr x $unit_x
+    incr y $unit_y
+  }
+  return [list [expr {$x / [llength $units]}] [expr {$y / [llength $units]}]]
+}
+
+# units on one clock leaf net, each group {{x y} units}
+proc leaf_groups {units} {
+  set members {}
+  foreach unit $units {
+    dict lappend members [[pin_net [lindex $unit 1 0] CLK] getName] $unit
+  }
+  set groups {}
+  dict for {leaf group} $members {
+    lappend groups [list [units_center $group] $group]
+  }
+  return $groups
+}
+
+# South to north bands of groups whose flop counts differ by one at most. The group that would
+# overfill a band is split, its southern units going in, and a synchronizer that finds one place
+# left waits for the next band.
+proc group_bands {groups count} {
+  set total [llength [unit_flops [concat {*}[lmap group $groups {lindex $group 1}]]]]
+  set waiting [lsort -integer -index {0 1} $groups]
+  set bands {}
+  for {set band 0} {$band < $count} {incr band} {
+    set size [expr {($total * ($band + 1)) / $count - ($total * $band) / $count}]
+    if {$band == $count - 1} {
+      lappend bands $waiting
+      break
+    }
+    set members {}
+    set filled 0
+    while {$filled < $size && [llength $waiting]} {
+      set waiting [lassign $waiting group]
+      set units [lindex $group 1]
+      set flops [llength [unit_flops $units]]
+      if {$filled + $flops <= $size} {
+        lappend members $group
+        incr filled $flops
+        continue
       }
-      set x [expr {$x / [llength $group]}]
-      set y [expr {$y / [llength $group]}]
-      $stage setLocation $x $y
-      $stage setPlacementStatus PLACED
-      lappend next [list $x $y [$stage findITerm A]]
-      incr index
-      incr count
+      set taken {}
+      set left {}
+      foreach unit [lsort -integer -index {0 1} $units] {
+        set unit_size [llength [lindex $unit 1]]
+        if {$filled + $unit_size <= $size} {
+          lappend taken $unit
+          incr filled $unit_size
+        } else {
+          lappend left $unit
+        }
+      }
+      if {[llength $taken]} {
+        lappend members [list [units_center $taken] $taken]
+      }
+      set waiting [linsert $waiting 0 [list [units_center $left] $left]]
+      if {![llength $taken]} {
+        break
+      }
     }
-    set sinks $next
+    lappend bands $members
   }
-  foreach sink $sinks {
-    set iterm [lindex $sink 2]
-    if {[$iterm getNet] eq "NULL" || [$iterm getNet] eq ""} {
-      $iterm connect $root
+  return $bands
+}
+
+proc distance_to {from to} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  return [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]
+}
+
+# the units of each group in turn, each time the one nearest the last
+proc nearest_walk {groups start} {
+  set place $start
+  set walk {}
+  foreach group $groups {
+    set units [lindex $group 1]
+    while {[llength $units]} {
+      set best 0
+      set best_distance ""
+      set index 0
+      foreach unit $units {
+        set away [distance_to $place [lindex $unit 0]]
+        if {$best_distance eq "" || $away < $best_distance} {
+          set best $index
+          set best_distance $away
+        }
+        incr index
+      }
+      set unit [lindex $units $best]
+      set units [lreplace $units $best $best]
+      lappend walk $unit
+      set place [center [lindex $unit 1 end]]
     }
   }
-  return [list $count $level]
+  return $walk
+}
+
+# Flops of each chain in shift order. Chain 0 holds reg_clk and chains 1 to 15 share clk, in
+# bands that go to the pins from south to north. With by_leaf, the units of one clock leaf net
+# stay together. Each walk starts at the end nearer its scan_in pin, and falling-edge flops lead,
+# so that no lockup latch is needed.
+proc chain_order {units by_leaf} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach clock {reg_clk clk} {
+    if {$by_leaf} {
+      dict set groups $clock [leaf_groups [dict get $units $clock]]
+    } else {
+      dict set groups $clock [lmap unit [dict get $units $clock] { list [lindex $unit 0] [list $unit] }]
+    }
+  }
+  set chain_groups [dict create 0 [band_walk [dict get $groups reg_clk]]]
+  set pins {}
+  for {set chain 1} {$chain < 16} {incr chain} {
+    lappend pins [list $chain [[[$block findBTerm "scan_in\[$chain\]"] getBBox] yMin]]
+  }
+  foreach entry [lsort -integer -index 1 $pins] band [group_bands [dict get $groups clk] 15] {
+    dict set chain_groups [lindex $entry 0] [band_walk $band]
+  }
+
+  set chains {}
+  foreach chain [lsort -integer [dict keys $chain_groups]] {
+    set walk [dict get $chain_groups $chain]
+    set in_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    set out_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    if {[$in_box yMin] > [$out_box yMin]} {
+      set walk [lreverse $walk]
+    }
+    set falling {}
+    set rising {}
+    foreach unit [nearest_walk $walk [list [$in_box xMin] [$in_box yMin]]] {
+      foreach flop [lindex $unit 1] {
+        if {[string match SDFL* [[$flop getMaster] getName]]} {
+          lappend falling $flop
+        } else {
+          lappend rising $flop
+        }
+      }
+    }
+    set flops [concat $falling $rising]
+    if {[llength $flops] == 0} {
+      error "scan chain $chain is empty"
+    }
+    dict set chains $chain $flops
+  }
+  return $chains
+}
+
+proc chain_listing {file chains} {
+  set listing [open $file w]
+  puts $listing "position k holds scan_in inverted k + 1 times; scan_out is the last QN and scan_mode"
+  dict for {chain flops} $chains {
+    set clock [expr {$chain == 0 ? "reg_clk" : "clk"}]
+    puts $listing [format "chain %2d  %-7s %5d flops, scan_out is scan_in inverted %s" \
+      $chain $clock [llength $flops] [expr {[llength $flops] % 2 ? "once" : "not at all"}]]
+    puts [format "scan: chain %2d on %-7s %5d flops" $chain $clock [llength $flops]]
+    set position 0
+    foreach flop $flops {
+      puts $listing [format "  %5d  %s" $position [$flop getName]]
+      incr position
+    }
+  }
+  close $listing
+}
+
+# the net that feeds a chain's first SI pin, behind the buffers of its scan_in port
+proc chain_head {chain} {
+  set net [port_net "scan_in\[$chain\]"]
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $master]} {
+        return $net
+      }
+      if {[regexp {^(BUF|HB)} $master]} {
+        set next [pin_net $inst Y]
+      }
+    }
+    if {$next eq ""} {
+      error "scan_in\[$chain\] reaches no SI pin through buffers"
+    }
+    set net $next
+  }
+}
+
+# SI pins and scan_out gates of stitched chains joined in a new order. The heads are found before
+# any pin moves, since a chain can take its first flop from another; buffers that then drive
+# nothing go, with the nets that they leave empty.
+proc restitch_chains {chains} {
+  set block [ord::get_db_block]
+  set heads {}
+  dict for {chain flops} $chains {
+    dict set heads $chain [chain_head $chain]
+  }
+  set released {}
+  dict for {chain flops} $chains {
+    set previous [dict get $heads $chain]
+    foreach flop $flops {
+      lappend released [[pin_net $flop SI] getName]
+      connect_pin $flop SI $previous
+      set previous [pin_net $flop QN]
+    }
+    set gate [$block findInst "scan_out_gate_$chain"]
+    if {$gate eq "NULL" || $gate eq ""} {
+      error "scan chain $chain has no scan_out_gate_$chain"
+    }
+    lappend released [[pin_net $gate A] getName]
+    connect_pin $gate A $previous
+  }
+
+  set removed 0
+  while {[llength $released]} {
+    set released [lassign $released name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $net eq "" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      } elseif {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loads} {
+      continue
+    }
+    if {$driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      lappend released [[pin_net $driver A] getName]
+      odb::dbInst_destroy $driver
+      incr removed
+    }
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return $removed
+}
+
+# links into an SI pin from a flop on another clock net, and all links between flops
+proc leaf_crossings {} {
+  set links 0
+  set crossings 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_scan_flop [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [pin_net $inst SI]
+    while {[set driver [driver_of $net]] ne ""} {
+      set source [$driver getInst]
+      if {![regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
+        break
+      }
+      set net [pin_net $source A]
+    }
+    if {$driver eq "" || ![is_scan_flop [[$source getMaster] getName]]} {
+      continue
+    }
+    incr links
+    if {[[pin_net $source CLK] getName] ne [[pin_net $inst CLK] getName]} {
+      incr crossings
+    }
+  }
+  return [list $crossings $links]
 }

@@ -32,14 +32,14 @@ previous_9_route_global = 8_cts
 previous_10_route_detail = 9_route_global
 previous_11_fill = 10_route_detail
 previous_final = 11_fill
-backend_sources = $(call stage_script,$(1)) flow/setup.tcl flow/corners.tcl
+backend_sources = $(call stage_script,$(1)) flow/setup.tcl flow/corners.tcl flow/scan.tcl
 
 .PHONY: cts route_global route_detail fill final gds backend backend-picture check-clock-tree check-gds-layers
 .PRECIOUS: $(BACKEND_STAGES:%=$(BACKEND_DIR)/%.stamp) $(BACKEND_STAGES:%=$(BACKEND_DIR)/%.odb)
 
 # this file is read before mk/flow.mk, so its names are expanded late
 $(BACKEND_STAGES:%=$(BACKEND_DIR)/%.stamp): $(BACKEND_DIR)/%.stamp: $$(call backend_sources,$$*) \
-    $(BACKEND_DIR)/$$(previous_$$*).odb $$(SDC_FILE) $$(SHIFT_SDC_FILE) $$(PLATFORM_DONE) FORCE
+    $(BACKEND_DIR)/$$(previous_$$*).odb $$(SDC_SOURCES) $$(SHIFT_SDC_FILE) $$(PLATFORM_DONE) FORCE
 	$(call write_stamp,$(call settings,$(FLOW_VARIABLES) $(BACKEND_VARIABLES)) BACKEND_DIR=$(BACKEND_DIR))
 
 $(BACKEND_STAGES:%=$(BACKEND_DIR)/%.odb): $(BACKEND_DIR)/%.odb: $(BACKEND_DIR)/%.stamp
@@ -78,6 +78,15 @@ check-clock-tree: $(BACKEND_DIR)/final.def checks/clock_tree.py checks/clock_tre
 	  $(PYTHON) checks/clock_tree.py --def $< --mode func=$(SDC_FILE) --mode shift=$(SHIFT_SDC_FILE) \
 	  --corner SS --corner TT --corner FF --max-skew $(CLOCK_SKEW_LIMIT) \
 	  --report $(BACKEND_DIR)/reports/clock_tree.rpt --logs $(BACKEND_DIR)/logs \
+	  --openroad $(OPENROAD) --threads $(OPENROAD_THREADS)
+
+# copies of the functional constraints with a tighter, a missing and an unreadable clock-path slew limit,
+# and a 5 ps skew limit, must each fail at SS for its own reason
+.PHONY: check-clock-tree-self-test
+check-clock-tree-self-test: $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.spef checks/clock_tree.py checks/clock_tree.tcl
+	$(call environment,$(FLOW_VARIABLES) FAST_LIBS TYPICAL_LIBS RCX_RULES) \
+	  $(PYTHON) checks/clock_tree.py --self-test --def $< --spef $(word 2,$^) --mode func=$(SDC_FILE) --corner SS \
+	  --max-skew $(CLOCK_SKEW_LIMIT) --report $(BACKEND_DIR)/reports/clock_tree_self_test.rpt --logs $(BACKEND_DIR)/logs \
 	  --openroad $(OPENROAD) --threads $(OPENROAD_THREADS)
 
 check-gds-layers: $(BACKEND_DIR)/final.gds checks/gds_layers.py

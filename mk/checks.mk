@@ -6,9 +6,9 @@ CELL_MODEL_SOURCE ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/s
 MACRO_MODELS = tb/models/fakeram_256x64.v tb/models/fakeram7_256x34.v
 CLOCK_GATE_MODEL = tb/models/ICGx1_ASAP7_75t_R.v
 
-# the routed netlist and the chain listing of its placement
+# the routed netlist and the chain listing of the clock-tree stage, which stitches the chains again
 SCAN_NETLIST ?= $(BACKEND_DIR)/final.v
-SCAN_LISTING ?= $(PNR_DIR)/reports/7_place_scan_chains.txt
+SCAN_LISTING ?= $(BACKEND_DIR)/reports/8_cts_scan_chains.txt
 KNOWN_OUTPUTS_NETLIST ?= $$(SYNTH_NETLIST)
 
 .PHONY: checks check-scan-shift check-scan-shift-self-test check-known-outputs check-known-outputs-netlist \

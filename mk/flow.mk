@@ -21,6 +21,8 @@ DESIGN_INCLUDES = $(call design_field,inc)
 DESIGN_DEFINES = $(call design_field,defines)
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
 SDC_FILE ?= constraints/func.sdc
+# the mode files source the constraints that both modes share
+SDC_SOURCES = $(SDC_FILE) constraints/common.sdc
 
 # slow corner libraries; the first flavour gives taps, ties and the default flops
 VT_ORDER ?= LVT RVT SLVT
@@ -80,7 +82,7 @@ $(PLATFORM_DIR).stamp: flow/setup_platform.py FORCE
 	$(call write_stamp,PLATFORM_SOURCE=$(PLATFORM_SOURCE))
 
 synth: $(SYNTH_NETLIST)
-$(SYNTH_DIR)/$(DESIGN_TOP).stamp: $(DESIGN_JSON) $$(DESIGN_FILES) $(SDC_FILE) $$(SYNTH_SCRIPT) $(PLATFORM_DONE) FORCE
+$(SYNTH_DIR)/$(DESIGN_TOP).stamp: $(DESIGN_JSON) $$(DESIGN_FILES) $(SDC_SOURCES) $$(SYNTH_SCRIPT) $(PLATFORM_DONE) FORCE
 	$(call write_stamp,$(call settings,$(FLOW_VARIABLES) $(SYNTH_VARIABLES)))
 
 # stages of the layout, each from the database of the one before
@@ -92,7 +94,7 @@ stage_script = flow/$(call stage_name,$(1)).tcl
 stage_input = $(if $(previous_$(1)),$(PNR_DIR)/$(previous_$(1)).odb,$(SYNTH_NETLIST))
 stage_sources = $(call stage_script,$(1)) flow/setup.tcl $(if $(filter 2_scan_swap 7_place,$(1)),flow/scan.tcl)
 
-$(PNR_DIR)/%.stamp: $$(call stage_sources,$$*) $$(call stage_input,$$*) $(SDC_FILE) $(PLATFORM_DONE) FORCE
+$(PNR_DIR)/%.stamp: $$(call stage_sources,$$*) $$(call stage_input,$$*) $(SDC_SOURCES) $(PLATFORM_DONE) FORCE
 	$(call write_stamp,$(call settings,$(FLOW_VARIABLES)))
 
 $(foreach stage,$(STAGES),$(eval $(call stage_name,$(stage)): $(PNR_DIR)/$(stage).odb))

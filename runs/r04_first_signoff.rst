@@ -29,9 +29,15 @@ The sign-off command passed 28 checks and failed one, ``record``, because ``runs
    * - Router violations, DRC markers judged
      - 0, 0
      - 0
-   * - Clock skew, port skew, clock-pin slew at TT
-     - 26.9 ps, 19.2 ps, 26.8 ps
-     - 5% or 30 ps, 60 ps
+   * - Clock skew
+     - 26.9 ps
+     - 50 ps (specification, Clock tree)
+   * - Port registers from the mean clock arrival
+     - 19.2 ps
+     - 30 ps (sign-off command, ASAP7)
+   * - Clock-pin slew at TT
+     - 26.8 ps
+     - 60 ps (sign-off command, ASAP7)
    * - Placed cells, utilization
      - 65,571, 60.8%
      -
@@ -52,6 +58,6 @@ The sign-off command passed 28 checks and failed one, ``record``, because ``runs
     PASS  drc          3 of 3 items passed, 1136 s
     SIGNOFF FAIL rtx_port (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Of the project's own checks, the scan shift failed: the clock-tree stage now buffers the bare ``scan_out`` ports, and the trace expected the ``scan_mode`` gate at the port. It follows buffers there since commit 4ecb51f, and all 16 chains then shifted. The clock-tree check (skew 26.6 ps at SS against 50 ps), the GDS layer check and its self-test, the cell check and the hand-off views passed.
+Of the project's own checks, the scan shift failed: the clock-tree stage now buffers the bare ``scan_out`` ports, and the trace expected the ``scan_mode`` gate at the port. It follows buffers there since commit 4ecb51f, and all 16 chains then shifted. The clock-tree check (skew 26.6 ps at SS against the 50 ps limit), the GDS layer check and its self-test, the cell check and the hand-off views passed.
 
 The DRC deck ran on 74 of the die's 370 windows, as the sign-off command draws them. The macros are black boxes in the GDS and in DRC and LVS, since the kit has only their abstracts, and every timing figure that touches them is an estimate from their typical-only view. The kit has one set of RC rules, so the slow and fast corners share it.
