@@ -32,7 +32,7 @@ proc module_instances {netlist top} {
         continue
       }
       set name [string trim [plain_name $name]]
-      set inner [expr {$path eq "" ? $name : "$path/$name"}]
+      set inner [expr {$path eq "" ? $name : "$path.$name"}]
       lappend found [list $type $inner]
       lappend pending [list $type $inner]
     }
@@ -43,7 +43,7 @@ proc module_instances {netlist top} {
 proc inside_any {name paths} {
   set name [plain_name $name]
   foreach path $paths {
-    if {[string first "$path/" $name] == 0} {
+    if {[string first "$path." $name] == 0} {
       return $path
     }
   }

@@ -27,6 +27,23 @@ proc load_design {} {
   if {$first} {
     read_verilog $::env(SYNTH_NETLIST)
     link_design $top
+
+    # linking joins a kept module's names with a slash, which DEF and SPEF read as a hierarchy that the
+    # flat database lacks, and repairs name new cells after the module, so its cells move to the top
+    # module and take the dot that synthesis puts between the other levels
+    set block [ord::get_db_block]
+    set top_module [$block getTopModule]
+    foreach inst [$block getInsts] {
+      if {[$inst getModule] ne $top_module} {
+        $top_module addInst $inst
+      }
+    }
+    foreach object [concat [$block getInsts] [$block getNets]] {
+      set name [$object getName]
+      if {[string first / $name] >= 0 && ![$object rename [string map {\\/ . / .} $name]]} {
+        error "$name cannot be renamed without a slash"
+      }
+    }
   } else {
     read_db $::env(STAGE_INPUT)
   }
