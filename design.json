@@ -53,7 +53,8 @@
       "+test=registers",
       "+test=faults",
       "+test=receive",
-      "+test=capture"
+      "+test=capture",
+      "+test=parity +ram_flip_word=fa8ea1325df75141 +ram_flip_bit=17"
     ]
   },
   "spec": "doc/interface.rst",

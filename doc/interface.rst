@@ -232,7 +232,7 @@ The calendar pages rotate. The first control word that a side sends after its co
 Payload
 ~~~~~~~
 
-Payload words come from one of 16 PRBS31 generators (x^31 + x^28 + 1), chosen by the burst's descriptor. Each generator's bit sequence continues from burst to burst, each payload word takes the next 64 bits, and the first bit goes into bit 63. Every bit b(n) of the sequence is therefore b(n-31) xor b(n-28). The receive checker tests that rule across the payload of each burst, starting from the burst's first 31 bits, so it needs no seed. A generator's state is the last 31 bits of its sequence with the newest in bit 0, so the next bit is state bit 30 xor state bit 27. After a core reset generator s starts from the state 0x12345670 + s.
+Payload words come from one of 16 PRBS31 generators (x^31 + x^28 + 1), chosen by the burst's descriptor. Each generator's bit sequence continues from burst to burst, each payload word takes the next 64 bits, and the first bit goes into bit 63. Every bit b(n) of the sequence is therefore b(n-31) xor b(n-28). The receive checker tests that rule across the payload of each burst, starting from the burst's first 31 bits, so it needs no seed. A generator's state is the last 31 bits of its sequence with the newest in bit 0, so the next bit is state bit 30 xor state bit 27. After a core reset the state of generator s is 0x12345670 + s. These 31 bits stand ahead of the generator's first payload bit and are never sent, so the first payload bit is bit 30 xor bit 27 of 0x12345670 + s. The first payload word after a core reset is 0x072DCBE07C8729C7 for generator 0 and 0x072DCBF27C8728C3 for generator 1.
 
 Transmit port
 -------------
@@ -247,6 +247,8 @@ New traffic
 The script sequencer reads descriptors from script memory and starts one burst at a time. It starts a burst only when the channel is XON in the far end's calendar (``RX_CALENDAR``), no replay is pending or running, and no retransmit request toward the device is waiting. Each burst gets the next sequence number (0 after a core reset, then counting modulo 256) when it starts. Back-to-back bursts share control words, so at most one control word separates the payloads of consecutive bursts that are ready in time.
 
 A new burst of channel c no longer starts on ``pcs_tx_data`` once XOFF for c has been seen for ``XOFF_REACTION`` cycles. That is 32 cycles from the cycle in which the control word carrying the XOFF bit is on ``pcs_rx_data``, with ``pcs_tx_ready`` held at 1, and it grows by one for each cycle without a transfer. It covers the receive pipeline, the sequencer and encoder, the eight-beat FIFO and the output pipeline. Bursts that have already started are always completed.
+
+The time also grows by one for each transfer in which a rewind keeps the FIFO from being read (see Replay): a replayed beat, the resent beat of a suppressed start, and an idle beat sent while an accepted request waits to take effect or a replay holds. A burst that the sequencer admitted under XON before the XOFF took effect therefore waits in the FIFO behind a rewind and leaves after it, however long the rewind lasts. This includes the burst whose start step 1 suppressed and that is sent again without an XON check after an abandoned hold.
 
 Output finishing
 ~~~~~~~~~~~~~~~~
@@ -265,7 +267,7 @@ Replay
 
 The block keeps its last 512 beats of new traffic, written in order into a ring as they leave the beat FIFO (idle beats made at the output are never written), and a table that gives for each sequence number the beat and word of the burst's starting control word and its channel. The window is the range of sequence numbers from ``oldest`` to ``last`` (``STATUS``). ``last`` is the burst whose start was last written to the buffer. ``oldest`` moves forward when a beat is written over the first beat of the oldest burst, and when the window would otherwise hold 256 bursts. After a core reset the window is empty, and it is empty again when ``oldest`` passes ``last``.
 
-A retransmit request is a received control word with ``request`` set and a correct CRC24. It is taken while ``CONTROL.replay_enable`` is 1, and rejected and counted in ``REQ_REJECTED`` otherwise. A request for ``s`` is accepted when the window is not empty and ``oldest <= s <= last`` in sequence arithmetic modulo 256 (``s - oldest <= last - oldest``), and counted in ``REQ_ACCEPTED`` when it arrives. Otherwise it is rejected and counted in ``REQ_REJECTED``. A request that is accepted on arrival and fails the second check where it takes effect counts in both. A control word with ``request`` set and a wrong CRC24 is ignored and counted in ``REQ_CRC_IGNORED``.
+A retransmit request is a received control word with ``request`` set and a correct CRC24. It is taken while ``CONTROL.replay_enable`` is 1, and rejected and counted in ``REQ_REJECTED`` otherwise. A request for ``s`` is accepted when the window is not empty and ``oldest <= s <= last`` in sequence arithmetic modulo 256 (``s - oldest <= last - oldest``), and counted in ``REQ_ACCEPTED`` when it arrives. Otherwise it is rejected and counted in ``REQ_REJECTED``. With ``pcs_tx_ready`` held at 1, the check on arrival sees the window after the writes of the beats that are on ``pcs_tx_data`` up to 8 cycles after the request word is on ``pcs_rx_data``, and before the writes of later beats. A request that is accepted on arrival and fails the second check where it takes effect, for example at a boundary beat that overwrites its burst, keeps its count in ``REQ_ACCEPTED`` and is counted in ``REQ_REJECTED`` as well. A control word with ``request`` set and a wrong CRC24 is ignored and counted in ``REQ_CRC_IGNORED``.
 
 An accepted request is served as a rewind at a burst boundary:
 
@@ -275,9 +277,11 @@ An accepted request is served as a rewind at a burst boundary:
 
 Where step 1 suppressed a burst start, one idle beat may separate the converted beat from the first replayed beat.
 
-Before the first beat of each replayed burst is read, the burst's channel is checked against ``RX_CALENDAR``. If it is XOFF, the replay stops at that burst boundary as in step 1: the beat holding the previous burst's end is sent with that end converted, and the replay holds. While it holds, idle beats are sent. They are not written to the buffer, and the FIFO is not read. When the channel is XON again the replay restarts from that burst as in step 2. A replay that has held for ``HOLD_LIMIT`` cycles is abandoned at the next transfer and counted in ``REPLAY_ABANDONED``. If the last beat written holds the start of a burst that step 1 suppressed, that beat is then sent again from that burst's starting control word, as in step 2 and without an XON check, because that burst was admitted when it started and its tail waits in the FIFO. New beats follow.
+Before the first beat of each replayed burst is read, the burst's channel is checked against ``RX_CALENDAR``. If it is XOFF, the replay stops at that burst boundary as in step 1: the beat holding the previous burst's end is sent with that end converted, and the replay holds. While it holds, idle beats are sent. They are not written to the buffer, and the FIFO is not read. When the channel is XON again the replay restarts from that burst as in step 2. A replay that has held for ``HOLD_LIMIT`` cycles is abandoned at the next transfer and counted in ``REPLAY_ABANDONED``. If the last beat written holds the start of a burst that step 1 suppressed, that beat is then sent again from that burst's starting control word, as in step 2 and without an XON check, because that burst was admitted when it started and its tail waits in the FIFO. The XOFF reaction time (see New traffic) allows for this. New beats follow.
 
 A request accepted during a replay takes effect at the replay's next burst boundary, as in step 1, and the replay continues from the newly requested burst. A request accepted during a hold takes effect at once, because a hold sits at a burst boundary. A request accepted while another waits to take effect replaces it, and the replaced one is not counted again. Every request's window is checked when it arrives and again where it takes effect, and one that fails the second check is rejected and counted. A request with a wrong CRC24 changes nothing that is pending, running or holding.
+
+Every beat is written to the buffer with a parity bit for each word over the word's 64 bits. Each time a beat is read back (a replayed beat or the resent beat of a suppressed start) and the parity of any of its words fails, ``PARITY_ERRORS`` counts one, also where that word becomes an idle control word in the first replayed beat. The beat is sent as it was read and the replay goes on, so a corrupted payload word reaches the device under the CRC24 of the burst's first sending. New beats are not read from the buffer and are not checked.
 
 Without contention (no burst on the wire, the channel XON, ``pcs_tx_ready`` held at 1), the first replayed beat is on ``pcs_tx_data`` ``REPLAY_LATENCY`` cycles after the cycle in which the request word is on ``pcs_rx_data``. ``REPLAY_LATENCY`` is 10 cycles, against a limit of 14.
 
@@ -334,7 +338,9 @@ A beat is offered with ``cap_valid`` and taken in a cycle in which ``cap_valid``
 Register port
 -------------
 
-An access follows the four-phase handshake. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. The block performs the access in the core and raises ``reg_ack`` with ``reg_rdata`` and ``reg_error``. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host keeps ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is 1, and starts no new access until ``reg_ack`` is 0. ``reg_rdata`` and ``reg_error`` are valid while ``reg_ack`` is 1, and ``reg_rdata`` is 0 for a write or a failed access. An access takes about 6 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+An access follows the four-phase handshake. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. The block performs the access in the core and raises ``reg_ack`` with ``reg_rdata`` and ``reg_error``. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host keeps ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is 1, and starts no new access until ``reg_ack`` is 0. ``reg_rdata`` and ``reg_error`` are valid while ``reg_ack`` is 1, and ``reg_rdata`` is 0 for a write or a failed access.
+
+An access is launched at the second rising edge of ``reg_clk`` at which ``reg_req`` is 1. The core answers at the seventh rising edge of ``clk`` after the launch, or at the eleventh for a write of 1 or 2 to ``SCRIPT_CMD`` that does not fail, and ``reg_ack`` rises at the fourth rising edge of ``reg_clk`` after the answer. Seven ``clk`` cycles are shorter than one ``reg_clk`` cycle, so an access takes six rising edges of ``reg_clk`` from the rise of ``reg_req``, and a script command six or seven, as the phase between the clocks falls. These counts hold where the input of a synchronizer does not change within the setup and hold window of its first flip-flop. Where it does, each of the two crossings can take one edge of its receiving clock more.
 
 An access to an address that the map does not list, a write to a read-only register, and a script memory access while the sequencer is busy fail with ``reg_error`` and have no effect. A register write and an event of the core that change one register in the same cycle are resolved as the map says.
 
@@ -418,7 +424,7 @@ Addresses are in 32-bit words. Counters are 32 bits, wrap, start at 0 after a co
    * - 0x012
      - ``REQ_ACCEPTED``
      - RC
-     - Retransmit requests accepted
+     - Retransmit requests accepted on arrival
    * - 0x013
      - ``REQ_REJECTED``
      - RC
@@ -466,7 +472,7 @@ Addresses are in 32-bit words. Counters are 32 bits, wrap, start at 0 after a co
    * - 0x01E
      - ``PARITY_ERRORS``
      - RC
-     - Replayed beats whose buffer parity failed
+     - Beats read from the buffer whose parity failed
    * - 0x100 + 4e
      - ``FAULT_CTRL[e]``
      - RW
@@ -506,6 +512,8 @@ Each script memory word is one descriptor:
    * - others
      - As ``END``
 
+With ``pcs_tx_ready`` held at 1, both channels XON and no request or replay in the way, the burst of a ``BURST`` descriptor that follows a ``WAIT`` of n cycles starts on ``pcs_tx_data`` max(n, 1) + 1 cycles after the start of the burst before the ``WAIT``. Where the ending control word of that burst leaves later, the next burst starts in that word.
+
 Resets
 ------
 
@@ -530,6 +538,8 @@ Resets
 
 Each reset must be held for at least 8 ``reg_clk`` cycles (80 ns). That covers the synchronizers of both domains and the return of the handshake on both sides. The first access may start in the first ``reg_clk`` cycle after ``reg_rst_n`` rises, and it is answered once the core is out of reset.
 
+The register side takes ``reg_req`` again from the fourth rising edge of ``reg_clk`` after ``reg_rst_n`` rises (two edges for its synchronizer and one for its registered reset). With the core running, an access whose ``reg_req`` rises before that edge is launched at the fifth and answered (``reg_ack`` rising) at the ninth rising edge of ``reg_clk`` after ``reg_rst_n`` rises, and a later one as any access. After a core reset the register side launches no access before the third rising edge of ``reg_clk`` after the second rising edge of ``clk`` after ``rst_n`` rises, which is where the core reset leaves its synchronizer and then its copy in the ``reg_clk`` domain. An access whose ``reg_req`` was sampled high at an earlier edge is launched at that edge, and a later one as any access. Each synchronizer on these paths can take one edge of its clock more, as for an access, where its input changes within the window of its first flip-flop.
+
 Parameters
 ----------
 
@@ -541,7 +551,7 @@ Parameters
      - Value
      - Meaning
    * - ``FAULT_ENTRIES``
-     - 16
+     - 8
      - Fault entries, set once between 8 and 32 from the first synthesis
    * - ``REPLAY_LATENCY``
      - 10 cycles

@@ -233,7 +233,11 @@ them and pass.
    the FIFO. The message model lets the resend wait for XON for at most one
    more hold-limit period, and the hold limit may fire at once. The
    specification takes that shortest path and sends the beat without an XON
-   check, because the burst was admitted under XON when it started.
+   check, because the burst was admitted under XON when it started. The
+   models leave out the XOFF reaction time of new bursts. The Interface
+   document (New traffic) lets that time stand still while a rewind keeps the FIFO from
+   being read, so the resend meets it however long the hold lasted, even
+   where the burst's channel turned XOFF during the hold.
 9. A request that arrives while that resend waits takes effect at once. Its
    replay runs through the last written beat, which carries the suppressed
    start.

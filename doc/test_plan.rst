@@ -15,7 +15,7 @@ The model is a set of classes in ``tb/rtx_port_model.sv``.
    * - Class
      - Function
    * - ``far_end``
-     - Receives every transfer on ``pcs_tx_*`` as the device would. It checks lane group order, the CRC24 of every control word over its segment, reserved bits, calendar pages and ``reset_calendar``, the calendar bits against ``TX_CALENDAR``, burst framing and length, sequence order with replays, every payload word against the PRBS31 stream of its generator, fault masks on the exact lane and burst, requests toward the device, and the XOFF reaction time. It keeps the content of every burst by sequence number, so that each replayed burst must equal its first sending, and it counts ring writes so that it can give the verdict of a request under the window rules.
+     - Receives every transfer on ``pcs_tx_*`` as the device would. It checks lane group order, the CRC24 of every control word over its segment, reserved bits, calendar pages and ``reset_calendar``, the calendar bits against ``TX_CALENDAR``, burst framing and length, sequence order with replays, every payload word against the PRBS31 stream of its generator from the generator's start state, fault masks on the exact lane and burst, requests toward the device, and the XOFF reaction time, which leaves out stalled cycles and the transfers of a rewind that do not read the FIFO. It keeps the content of every burst by sequence number, so that each replayed burst must equal its first sending, and it counts ring writes so that it can give the verdict of a request under the window rules.
    * - ``script_model``
      - Expands the script memory into the expected list of bursts (channel, generator, length), with repeats, waits, counted jumps and ``END``.
    * - ``device``
@@ -27,7 +27,9 @@ The model is a set of classes in ``tb/rtx_port_model.sv``.
 
 CRC24 is computed by the model's own function. It is checked at start-up against the bitwise form and against the value 0xCFBB28 of a lone all-zero control word.
 
-The register host drives the four-phase handshake on ``reg_clk``, which runs at 10.03 ns so that its phase against ``clk`` drifts through every value. A monitor fails an acknowledge that rises without a request or falls while the request is still high. Counters are read at quiet points and compared exactly with the model.
+The register host drives the four-phase handshake at the falling edges of ``reg_clk``, which runs at 10.03 ns so that its phase against ``clk`` drifts through every value. A monitor fails an acknowledge that rises without a request or falls while the request is still high. A second monitor keeps the times of the recent rising edges of both clocks and checks that ``reg_ack`` rises exactly at the edge that the answer time rules of the Interface document give, for every access whose ``reg_req`` rises after both resets were last asserted, also the first access after each reset. Counters are read at quiet points and compared exactly with the model.
+
+The bench's model of ``fakeram_256x64`` takes two plusargs, ``+ram_flip_word=HEX`` and ``+ram_flip_bit=N``. Every write of that word value is stored with bit N inverted. The word is chosen by its value rather than by a macro instance, because instance names differ between the RTL and the netlists and a payload word of the PRBS31 streams appears only once in the buffer. Without the plusargs the model is the plain macro, and its ports and timing are the same either way, so sign-off's gate-level runs use it unchanged.
 
 Runs
 ----
@@ -45,11 +47,11 @@ Runs
      - 
      - ``tx_gbps``, ``rx_gbps``
    * - ``replay``
-     - Requests on an empty window after power-up and after each reset, uncontended replays with their latency, unsent and just-sent numbers, overwritten numbers (one before ``oldest``, and one 127 bursts back) with the PCS stalled so that ``STATUS`` stands still, a full replay of the ring from ``oldest``, the window bounded at 255 bursts, requests with ``replay_enable`` at 0, and a request with a wrong CRC24. The first replayed control word always ended the previous burst on its first sending, so its CRC24 must be computed afresh.
+     - Requests on an empty window after power-up and after each reset, uncontended replays with their latency, unsent and just-sent numbers, overwritten numbers (one before ``oldest``, and one 127 bursts back) with the PCS stalled so that ``STATUS`` stands still, a full replay of the ring from ``oldest``, the window bounded at 255 bursts, requests with ``replay_enable`` at 0, and a request with a wrong CRC24. The first replayed control word always ended the previous burst on its first sending, so its CRC24 must be computed afresh. Two runs of 255 bursts (4 and 6 payload words) are then replayed from every sequence number, newest first, each request redirecting the replay of the one before, so that every table entry but two starts a replay in two start slots that differ in both bits.
      - 4, CRC24 of the first replayed control word
      - ``replay_cycles``
    * - ``rewind``
-     - A request at each beat offset of a burst in flight for each of the four start slots, a second request at offsets 0 to 15 cycles into a replay, and twelve trials from reset in which the beat that ends one burst is the one written over the first beat of the requested burst, with the request moved one cycle a trial from 14 cycles to 3 cycles ahead of that burst's first beat. An accepted request must be served with a boundary beat short of the overwrite, and a rejected one must leave the stream unchanged. Six more trials from reset request the oldest burst 13 to 8 cycles before the payload beat that is written over its first beat is sent, one cycle a trial, so that the request meets that write inside the block. A replay must then start from a boundary beat ahead of the overwriting beat.
+     - A request at each beat offset of a burst in flight for each of the four start slots, a second request at offsets 0 to 15 cycles into a replay, and twelve trials from reset in which the beat that ends one burst is the one written over the first beat of the requested burst, with the request moved one cycle a trial from 14 cycles to 3 cycles ahead of that burst's first beat. An accepted request must be served with a boundary beat short of the overwrite, and a rejected one must leave the stream unchanged and keep its count in ``REQ_ACCEPTED``. Six more trials from reset request the oldest burst 13 to 8 cycles before the payload beat that is written over its first beat is sent, one cycle a trial, so that the request meets that write inside the block. Requests 9 cycles or more ahead pass the check on arrival and count in ``REQ_ACCEPTED``, the one 8 cycles ahead is rejected there. A replay must start from a boundary beat ahead of the overwriting beat.
      - 2, 10, request overwritten by the boundary beat
      - 
    * - ``backpressure``
@@ -57,15 +59,15 @@ Runs
      - 1
      - 
    * - ``flow``
-     - XOFF during new traffic with the reaction time checked, XOFF at each boundary of a five-burst replay, a hold of 700 cycles, the hold limit expiring with nothing and with two bursts replayed, a held replay abandoned after the boundary beat suppressed a burst start, and calendar changes on both sides during a replay.
+     - XOFF during new traffic with the reaction time checked, XOFF at each boundary of a five-burst replay, a hold of 700 cycles, the hold limit expiring with nothing and with two bursts replayed, a held replay abandoned after the boundary beat suppressed a burst start, and calendar changes on both sides during a replay. In four more trials, one for each slot of the boundary beat's ending word, the channel of the suppressed burst turns XOFF 10 cycles into the hold on channel 30. That burst must be the first to start after the hold, in the slot of the converted end, 100 to 108 cycles after the boundary beat and more than ``XOFF_REACTION`` cycles after its XOFF, and its channel must start nothing more in the next 300 cycles while the sequencer stays busy.
      - 3, 6, 9, abandoned hold after a suppressed start
      - 
    * - ``resets``
-     - The register reset alone in every ``reg_clk`` cycle of a write, and just before each ``clk`` edge of the handshake, the core reset alone in every cycle, both together, and both at the minimum length of 80 ns from four states (a replay pending, capture full, the PCS stalled, channels in XOFF). After each reset the first access starts in the first ``reg_clk`` cycle, registers and traffic are checked, and a request on the empty window is rejected.
+     - The register reset alone in every ``reg_clk`` cycle of a write, and just before each ``clk`` edge of the handshake, the core reset alone in every cycle, both together, and both at the minimum length of 80 ns from four states (a replay pending, capture full, the PCS stalled, channels in XOFF). After each reset the first access starts in the first ``reg_clk`` cycle, registers and traffic are checked, and a request on the empty window is rejected. The first access after a register reset alone, with ``reg_req`` raised 50 ps after the release and at each of the next five falling edges, must be answered at the ninth rising edge of ``reg_clk`` after the release, or six edges after ``reg_req`` where that is later. The first access after a core reset alone is raised in the reset and up to two cycles after it, and the monitor checks its answer against the core reset's copy in the ``reg_clk`` domain.
      - 5, 4, reset copy just before a ``clk`` edge
      - 
    * - ``registers``
-     - Reset value and read-back of every register, fault entries, failing accesses to unlisted addresses and read-only registers, the script memory window, every descriptor type, ``tx_enable`` cleared during an endless script, script access refused while the sequencer runs, and counters cleared by a write.
+     - Reset value and read-back of every register, fault entries, failing accesses to unlisted addresses and read-only registers, the script memory window, every descriptor type, ``tx_enable`` cleared during an endless script, script access refused while the sequencer runs, and counters cleared by a write. The start of the burst after each ``WAIT`` is checked to the cycle and slot, for a wait of 300 cycles and for waits of 0 to 12 cycles after bursts of 4 to 31 words that end before and after the wait has run.
      - 
      - 
    * - ``faults``
@@ -80,13 +82,33 @@ Runs
      - The shortest bursts back to back at the lane rate and in every cycle with ``cap_ready`` high, ``cap_ready`` toggling every cycle, random gaps, a full capture FIFO with the drop count and flag, and capture disabled.
      - 7, 8
      - 
+   * - ``parity``
+     - Run with ``+ram_flip_word=fa8ea1325df75141 +ram_flip_bit=17``, the last payload word of burst 1 after power-up, which shares its beat with the start of burst 2. Its first sending must be clean. Replays of bursts 1 and 0 must carry the word with bit 17 inverted, the replay of burst 2 turns it into an idle control word, and the replay of burst 3 does not read its beat. ``PARITY_ERRORS`` must count 3, one for each read of that beat, and every other counter and word must be as without the error.
+     - 
+     - 
 
 Figures
 -------
 
 ``tx_gbps`` is the number of payload words that leave on ``pcs_tx_data`` in the measurement window, times 64, divided by the window in nanoseconds. ``rx_gbps`` is the number of payload words driven on ``pcs_rx_data`` in the same window, times 64, divided by the window. Every one of them must be counted in ``RX_BURSTS`` and captured. ``replay_cycles`` is the largest number of cycles from the request word on ``pcs_rx_data`` to the first replayed beat on ``pcs_tx_data`` over the uncontended requests of the ``replay`` run, and each of them is checked against ``REPLAY_LATENCY``.
 
+Mutants
+-------
+
+The mutants check of sign-off (``signoff run signoff/rtx_port.toml --only lock,design,bench,coverage,mutants``), run on commit ea2b950 with this testbench, catches 29 of 30 mutants drawn over all modules (96.7%) and 19 of 20 in control logic (95.0%). The coverage check of the same run gives 99.78% of lines and 99.22% of branches. The answer time rule of the first access after a register reset kills the mutant that releases the register reset one cycle sooner (the first stage of ``u_reg_reset_sync`` stuck at 1), which answers that access at the eighth rising edge of ``reg_clk`` in place of the ninth. The replays from every table entry kill a start slot bit of entry 90 stuck at 1. Two mutants survive, and neither changes anything at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why the ports cannot show it
+   * - Clock of the table entry 207 gate inverted, so the entry is written half a cycle early
+     - The entry then holds its new value during the cycle in which it is written, and nothing reads an entry in that cycle. A request for that burst arriving then is rejected on arrival, because the newest start is not yet in the window, and the replay walk waits one idle beat after a boundary beat that starts a burst. The oldest burst's successor, which the walk port also reads, cannot be the burst being written, because the window would then hold two bursts and drop none.
+   * - ``opcode != OP_JUMP`` stuck at 0 in the sequencer's ``is_end``, so fetch runs past ``END``
+     - At most two script words past ``END`` are read into the descriptor queue behind it. ``END`` still stops the sequencer when it is loaded and clears the queue, and a ``JUMP`` resolved past ``END`` changes only the loop count and the jump target buffer, which the next start clears. The script memory serves the register port only while the sequencer is stopped, so no access sees the extra reads.
+
 Limits of the testbench
 -----------------------
 
-``PARITY_ERRORS`` is only checked to stay at 0, because the buffer cannot be corrupted from the ports. A write to ``FAULT_CTRL[e]`` in the cycle in which the entry fires, and a counter event in the cycle of its clearing write, are not aimed at. The specification does not say how the 31 bits of a generator's start state map onto its first payload bits, so the first payload word of each generator must match one of four readings of 0x12345670 + s (state bits as the first 31 payload bits or as the 31 bits before them, in either bit order), and the same word is then required after every later reset. A request that the boundary beat rejects may or may not keep the count in ``REQ_ACCEPTED`` that it took on arrival, because the specification leaves that open. Waits are checked within 8 cycles below and 64 cycles above their length, since the output pipeline smooths burst starts. The answer time of the first access after a register reset is not checked, because the specification gives the access time only as about 6 ``reg_clk`` cycles.
+A write to ``FAULT_CTRL[e]`` in the cycle in which the entry fires, and a counter event in the cycle of its clearing write, are not aimed at. The parity run corrupts one payload word. A corrupted control word, several failing words in one beat, and a corruption in the flag macros are not tried. The check on arrival of a request is aimed at only with ``pcs_tx_ready`` held at 1, and the ``WAIT`` timing only between ``BURST`` descriptors with ``pcs_tx_ready`` held at 1. The XOFF reaction after a rewind is aimed at only for the suppressed start itself. A burst that waits in the FIFO behind a rewind while its own channel turns XOFF is held to the same rule by the far-end model but is not set up on purpose. Answer times are checked as simulation shows them, where no synchronizer takes the extra edge that an input changing within its window can cost. All figures on this page come from the sign-off bench check (``signoff run signoff/rtx_port.toml --only lock,design,bench``) and the mutants run above, both run at commit ea2b950 with the testbench of the commit that follows it.
