@@ -111,4 +111,4 @@ The mutants check of sign-off (``signoff run signoff/rtx_port.toml --only lock,d
 Limits of the testbench
 -----------------------
 
-A write to ``FAULT_CTRL[e]`` in the cycle in which the entry fires, and a counter event in the cycle of its clearing write, are not aimed at. The parity run corrupts one payload word. A corrupted control word, several failing words in one beat, and a corruption in the flag macros are not tried. The check on arrival of a request is aimed at only with ``pcs_tx_ready`` held at 1, and the ``WAIT`` timing only between ``BURST`` descriptors with ``pcs_tx_ready`` held at 1. The XOFF reaction after a rewind is aimed at only for the suppressed start itself. A burst that waits in the FIFO behind a rewind while its own channel turns XOFF is held to the same rule by the far-end model but is not set up on purpose. Answer times are checked as simulation shows them, where no synchronizer takes the extra edge that an input changing within its window can cost. All figures on this page come from the sign-off bench check (``signoff run signoff/rtx_port.toml --only lock,design,bench``) and the mutants run above, both run at commit ea2b950 with the testbench of the commit that follows it.
+A write to ``FAULT_CTRL[e]`` in the cycle in which the entry fires, and a counter event in the cycle of its clearing write, are not aimed at. The parity run corrupts one payload word. A corrupted control word, several failing words in one beat, and a corruption in the flag macros are not tried. The check on arrival of a request is aimed at only with ``pcs_tx_ready`` held at 1, and the ``WAIT`` timing only between ``BURST`` descriptors with ``pcs_tx_ready`` held at 1. The XOFF reaction after a rewind is aimed at only for the suppressed start itself. A burst that waits in the FIFO behind a rewind while its own channel turns XOFF is held to the same rule by the far-end model but is not set up on purpose. Answer times are checked as simulation shows them, where no synchronizer takes the extra edge that an input changing within its window can cost. All figures on this page come from the sign-off bench check (``signoff run signoff/rtx_port.toml --only lock,design,bench``) and the mutants run above, both run on the RTL and testbench of commit b2b8fe6.
