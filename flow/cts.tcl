@@ -26,8 +26,7 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off their clock nets"
 
-# No non-default rule on the tree's nets: the rule would name M1 to M7 only, and a reader that takes
-# the kit's nine-layer LEF refuses such a DEF (ODB-0387).
+# the tree builder's own rule is left off, and the trunk rule below is given once the macro feeds are in
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -max_skew $max_skew -apply_ndr none
 
@@ -216,6 +215,25 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 connect_supplies
+
+# Trunk nets get double spacing on the clock layers M4 to M7. Leaf nets keep the default rule, since
+# on them the rule took tracks beside the registers and widened the skew at both corners.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm getIoType] eq "INPUT" && ([$master isSequential] || [$master isBlock])} {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
 
 estimate_parasitics -placement
 clock_reports $reports/${stage}_clock.rpt
