@@ -5,19 +5,24 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/rtx_port
 # the layout to GDS, the sign-off run whole, then the project's own checks; every step runs
 SIGNOFF_OWN_CHECKS = checks check-clock-tree check-clock-tree-self-test check-gds-layers check-cells check-cells-self-test handoff
 
-.PHONY: signoff signoff-run check-cells
+.PHONY: signoff release signoff-run check-cells
 
-signoff: $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v
+# make signoff records the run's figures in runs/signoff.csv; make release judges the release bars
+SIGNOFF_FLAGS = --record
+release: SIGNOFF_FLAGS = --release
+release: SIGNOFF_OUT = $(BUILD)/signoff/release
+
+signoff release: $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-run || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' SIGNOFF_OUT=$(SIGNOFF_OUT) || failed=$$((failed + 1)); \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "== $$check: failed"; failed=$$((failed + 1)); }; \
+	  $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || { echo "== $$check: failed"; failed=$$((failed + 1)); }; \
 	done; \
-	echo "signoff: $$failed of $(words signoff-run $(SIGNOFF_OWN_CHECKS)) steps failed"; \
+	echo "$@: $$failed of $(words signoff-run $(SIGNOFF_OWN_CHECKS)) steps failed"; \
 	test $$failed -eq 0
 
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 check-cells: $(BACKEND_DIR)/final.def checks/cell_targets.py
 	$(PYTHON) checks/cell_targets.py $<
