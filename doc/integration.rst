@@ -32,6 +32,12 @@ Views
    * - Constraints, one file for each mode
      - ``rtx_port_func.sdc``, ``rtx_port_shift.sdc``
      - the mode's constraints with the sourced files written in place
+   * - Scan chains
+     - ``rtx_port.scan``
+     - the netlist view, traced from each ``scan_out`` back through the SI pins
+   * - Static IR drop
+     - ``reports/ir.rpt``, ``reports/ir.png``
+     - the final database, its extraction, ``rtx_port_func.sdc`` and the sign-off run of the same layout
 
 The technology set-up script (``flow/setup_platform.py``) writes the seven-layer variant of the ASAP7 platform that every view was made with. The chip level must use the same variant.
 
@@ -39,7 +45,41 @@ The platform's extraction rules describe one process corner, so the two parasiti
 
 The constraint files stand alone. Each port budget is counted from the clock pin of one register, chosen on the routed design as the register whose clock arrival lies nearest the mean of its clock at SS and FF, and the file names that pin as ``-reference_pin``. The clocks are propagated. The drivers and loads of the ports (``set_driving_cell`` and ``set_load``) stay in these files, but the timing models are written without them, so that the driver of ``clk`` is not counted into every arc.
 
-The timing models carry the block's own clock tree as clock tree paths of ``clk`` and ``reg_clk``. OpenSTA counts that latency only on a propagated clock, and with ideal clocks it times the block as if its tree were ideal too. The SRAM macros have a typical view only, which stands in at all three corners. The models leave out path exceptions that name ``-through`` or ``-to`` points, which in these constraints are the bounds between ``clk`` and ``reg_clk``.
+The timing models carry the block's own clock tree as clock tree paths of ``clk`` and ``reg_clk``. OpenSTA counts that latency only on a propagated clock, and with ideal clocks it times the block as if its tree were ideal too. The SRAM macros have a typical view only, which stands in at all three corners.
+
+The setup and hold arcs of the models hold the block's on-chip variation derates (0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the SRAM macros). The clock-to-output and clock tree arcs hold none, because the model writer leaves the derates out of delay arcs. The chip level must therefore derate the delay arcs of the ``rtx_port`` cell with its design-wide ``set_timing_derate -cell_delay`` values, as it derates its own cells, and must give the cell no ``-cell_check`` derate. With 0.95 and 1.05 the models then time every port within 2 ps of the flat block with its derates. Timed without any derate, the clock-to-output arcs come out 5% short of the flat block's. The models leave out path exceptions that name ``-through`` or ``-to`` points, which in these constraints are the bounds between ``clk`` and ``reg_clk``.
+
+Checks of the views
+-------------------
+
+``make handoff`` also checks the views, and fails where a check fails. Each check writes its report into ``build/handoff/reports/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Compares
+     - Leaves out
+   * - ``abstract.rpt``
+     - the abstract with the routed DEF: size, every port with its direction, use and pin shapes, and the layers of pins and obstructions
+     - the shapes inside the obstructions
+   * - ``liberty.rpt``, ``liberty_SS.rpt``, ``liberty_TT.rpt``, ``liberty_FF.rpt``
+     - the ports of each timing model with those of the netlist, then at each corner the setup and hold slack of every timed port through that corner's model against the flat netlist with its extraction, both under ``rtx_port_func.sdc``
+     - ``rst_n``, ``reg_rst_n`` and ``scan_in``, the shift mode, and the drivers and loads of the ports
+   * - ``parasitics.rpt``
+     - each parasitics file read on the netlist view, with every loaded net annotated
+     - the values of the parasitics
+   * - ``func_constraints.rpt``, ``shift_constraints.rpt``
+     - the worst slacks of the routed design under each flat constraint file and under its sources
+     - constraints that change no worst slack
+   * - ``scan_description.rpt``
+     - the trace behind ``rtx_port.scan`` on two broken copies of the netlist, one chain cut and one loop, which it must refuse
+     - the shift itself, which ``make check-scan-shift`` simulates
+   * - ``ir_limit.rpt``
+     - the worst drop of each rail in ``ir.rpt``, as the router's solver gives it, with the 2.5% limit
+     - current density
+
+In the timing model comparison the flat session measures each port's slack and the arrival of each reference pin at that corner. The model session loads that corner's model alone under a top with the block as its one cell, and puts a virtual clock in place of each reference pin, arriving late on setup and early on hold as the reference pin does. The model session applies the design-wide delay derates of the constraints, as a chip level does, and leaves out those that name the block's own cells, whose effect the model's setup and hold arcs already hold. A difference above 2 ps between the two slacks of any port fails the check. ``rst_n``, ``reg_rst_n`` and ``scan_in`` are bounded by ``set_max_delay -ignore_clock_latency``, which cannot take the block's clock latency out of a model's setup arc, so they are not compared. TT has no parasitics file of its own and is compared on the one extraction.
 
 Placement and pins
 ------------------
@@ -56,7 +96,43 @@ Power
 
 The static IR drop of the block itself is at most 2.5% on each rail, with the macros taken at 6 mW for each 256x64 and 3 mW for each 256x34. The chip grid must connect to every M7 strap. At a chip level that adds its own drop, the two shares must be agreed so that their sum stays within the chip's budget.
 
+``reports/ir.rpt`` gives the worst drop of ``VDD`` and ``VSS`` in mV and as a share of the supply, with its place on the die, the instance at that node and the nearest macro, and the worst drop at a standard cell. For a macro the place is the solver's point for the instance, and the drop is that of its worst pin node. The router's static analysis solves each rail on the final database at the typical corner (0.7 V). Each rail is fed over its block pins, which are the full length of every M7 strap, since the block has no pads or bumps of its own. The layer resistances are those that the database holds, which are the kit's values per square and per cut, and no RC settings are read, so the platform's estimation figures play no part. The report lists the resistances that it used. ``reports/ir.png`` shows both rails (``VDD`` above ``VSS``) with the macros outlined and the worst node crossed. Its scale runs from blue at no drop to red at the limit, and magenta marks nodes above the limit.
+
+The standard cells' power comes from the switching activity of the workload as the sign-off run's power check recorded it (``activity/activity.tcl`` in ``SIGNOFF_OUT``, by default ``build/signoff/rtx_port``, named by ``IR_ACTIVITY``). The values are read from that file and set with ``set_power_activity``, and the timer computes each cell's power from them at the typical corner. Each macro takes the specification's figure in place of its Liberty power. The report fails if the file is missing, if one of its lines does not read, or if fewer than 95% of its pins and ports are found in the design.
+
+The sign-off figures are the judged ones. The report sets them beside its own, read from the sign-off run's ``report.json``, with the power and corner that they rest on, and it fails if that run was made on another ``final.def``. The two solvers agree within about 10% on the standard cells at equal power, but not at the macros. The router's solver spreads a macro's current evenly over the M4 stripes of its supply pins and does not join the stripes inside the macro, whereas the sign-off solver takes each macro's pin as one node. The stripes above the last M6 strap, in the top 11 um of the die, are then fed through the M5 straps alone, so the router gives the higher drop at the macros. The sign-off also adds the specification's figure to each macro's Liberty power, which takes the macros to 91 mW against 60 mW in the report. The report notes both causes on any rail that differs by more than 10%.
+
 Test
 ----
 
-There are 16 scan chains: ``scan_in[0]`` to ``scan_out[0]`` on ``reg_clk``, and 15 balanced chains on ``clk``. ``scan_en`` and ``scan_mode`` are 1 in shift, which runs both clocks at 100 MHz from the tester. The scan outputs are 0 while ``scan_mode`` is 0. ASAP7's scan flip-flops have only an inverted output, so a chain may invert the shifted data. The chain lengths and inversions are listed in ``build/pnr/reports/7_place_scan_chains.txt``.
+There are 16 scan chains: ``scan_in[0]`` to ``scan_out[0]`` on ``reg_clk``, and 15 balanced chains on ``clk``. The scan outputs are 0 while ``scan_mode`` is 0. ASAP7's scan flip-flops have only an inverted output, so a chain may invert the shifted data.
+
+To shift, ``scan_en`` and ``scan_mode`` are held at 1 and both clocks run at 100 MHz from the tester, rising together. Each rising edge moves every chain by one flop, and ``scan_out`` shows the output of the last flop of its chain through the ``scan_mode`` gate, so it can be strobed before the next edge. ``rst_n`` and ``reg_rst_n`` are held high, with both clocks running, from at least 80 ns before the first shift until the last unload. The stages of the reset synchronizers lie outside the chains and cannot be loaded, so they must have released the synchronized resets by then.
+
+``rtx_port.scan`` describes the chains as the netlist view has them. It is traced from each ``scan_out`` port back through the output buffer, the ``scan_mode`` gate and every SI pin to ``scan_in``, and the trace fails if a chain does not reach its own ``scan_in``, a flop is reached twice, a chain mixes clocks, or a scan flop lies on no chain. Lines that start with ``#`` are comments. Each chain starts with a header line and ends with ``end chain N``:
+
+.. code-block:: text
+
+   chain 0 clock reg_clk scan_in scan_in[0] scan_out scan_out[0] length 87 inversion 1
+   0 1 u_reg_port.host_addr[3]$_DFFE_PP_
+   1 0 u_reg_port.reg_reset$_DFF_P_
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``clock``
+     - the clock port that clocks every flop of the chain, on its rising edge
+   * - ``length``
+     - the number of flops, and the number of shifts that loads the chain
+   * - ``inversion`` (header)
+     - 1 if a bit at ``scan_in`` reaches ``scan_out`` inverted after ``length`` shifts
+   * - position
+     - 0 for the flop whose SI is driven from ``scan_in``, up to ``length`` - 1 for the flop that drives ``scan_out``
+   * - ``inversion`` (position)
+     - 1 if the flop's QN output holds the complement of the bit that was shifted in at ``scan_in``, counting every inverting cell and flop output between them
+   * - flop
+     - the instance name in ``rtx_port.v``, where names with other characters than letters, digits, ``_`` and ``$`` are escaped identifiers
+
+The bit shifted in first ends at position ``length`` - 1. A chain is loaded with bit b for position k by applying b XOR (inversion of k) at ``scan_in`` in shift cycle ``length`` - 1 - k. The QN output of position k is seen at ``scan_out`` after ``length`` - 1 - k further shifts, inverted where the header's inversion and that of position k differ.

@@ -224,6 +224,10 @@ switch $step {
     puts "handoff: [file tail $output] at $corner"
   }
 
+  ir {
+    source [file join [file dirname [info script]] ir_report.tcl]
+  }
+
   default {
     error "unknown step $step"
   }
