@@ -13,6 +13,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch [expr {$strap_pitch / 2}] -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $strap_pitch -offset 0.513 -snap_to_grid
+# The pattern ends 9 um below the north core edge on VSS, so the top of the macro row reached VSS only
+# over the 0.12 um M5 straps: one more VSS strap half a pitch above the last VDD strap closes it.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -nets VSS -pitch $strap_pitch -number_of_straps 1 -offset [expr {0.513 + 15.5 * $strap_pitch / 2}] -snap_to_grid
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $strap_pitch -offset [expr {$strap_pitch / 4}] -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
