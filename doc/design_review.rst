@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work (findings 1 to 10), and a second reading of the plan gave findings 11 to 14. Each finding is a failing case worked through the plan step by step. Every fix is in the Specification and the Interface documents, and every case has a directed test in the top-level testbench (Test plan). The status column gives the result of the sign-off run of run 04.
+The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, and a reading of the closed design gave finding 15. Each finding is a failing case worked through the plan step by step. Every fix is in the Specification and the Interface documents, and every case has a directed test in the top-level testbench (Test plan). The status column gives the result of the release sign-off run (run 11).
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,9 @@ The plan was reviewed against the requirements before any design work (findings 
      - Both reset copies pass through two flip-flops of the receiving clock on both edges, the handshake toggles are reset only once the copy has acted, and the minimum reset is 80 ns.
      - ``resets`` (register reset 4 ps before each ``clk`` edge of a write); crossing check at sign-off
      - passing in the bench; the crossing check on the placed netlist of run 02 takes both reset copies as synchronizers
+   * - 15
+     - A replay held on channel A suppressed the start of burst B of channel C, XOFF for C arrived during the hold, and the hold limit then expired, so B's start left long after the XOFF reaction time that the XOFF rule states.
+     - medium
+     - The XOFF reaction time grows by one for each transfer in which a rewind keeps the FIFO from being read, so that a burst admitted under XON, the resent start of B included, leaves behind the rewind.
+     - ``flow`` (four trials of the case)
+     - passing

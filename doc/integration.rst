@@ -89,7 +89,112 @@ The block is a 4:1 rectangle. Its south long edge faces the PCS and carries ``pc
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.0 GHz and ``reg_clk`` at 100 MHz, asynchronous to each other. Port budgets are counted from the mean clock arrival at the block's registers: 350 ps on ``pcs_*``, 450 ps on ``cap_*`` and 5 ns on ``reg_*`` on ``reg_clk``. ``cap_ready`` reaches the capture output register's clock-gate enable in the same cycle and so needs its full budget at the chip level. ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and must each be held for at least 80 ns.
+``clk`` runs at 1.0 GHz and ``reg_clk`` at 100 MHz, asynchronous to each other. In the shift mode both run at 100 MHz. ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and must each be held for at least 80 ns. Each clock has its own tree inside the block, so the chip level delivers each clock to its port and balances the block's insertion delay below against its own registers.
+
+.. list-table:: Clock insertion delay at the register clock pins, mode ``func``, run 10
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Min / mean / max (ps)
+     - Skew (ps)
+   * - ``clk``
+     - SS
+     - 361.9 / 373.7 / 398.0
+     - 36.0
+   * - ``clk``
+     - TT
+     - 264.2 / 273.7 / 289.9
+     - 25.7
+   * - ``clk``
+     - FF
+     - 208.0 / 216.3 / 228.5
+     - 20.4
+   * - ``reg_clk``
+     - SS
+     - 150.1 / 151.1 / 153.2
+     - 3.2
+   * - ``reg_clk``
+     - TT
+     - 110.9 / 111.9 / 114.1
+     - 3.2
+   * - ``reg_clk``
+     - FF
+     - 88.3 / 89.3 / 91.4
+     - 3.2
+
+The macros are clocked within 12.1 ps of the registers' mean arrival of ``clk``. The skew limit is 50 ps. Both constraint files limit the slew on every clock-path pin to 80 ps and on every data pin to 160 ps, and the worst clock-path slew of run 10 is 63.4 ps at SS. The tree's trunk nets are routed with double spacing on M4 to M7. The DEF leaves that rule out, because a reader that loads the kit's nine-layer technology refuses a rule without M8 and M9, so the wires in the DEF and the GDS are as routed and the database alone holds the rule.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode ``func``, input and output delay
+     - Mode ``shift``
+   * - ``pcs_rx_*``, ``pcs_tx_ready``, ``pcs_tx_*``
+     - ``clk``
+     - 350 ps max, 0 min
+     - 4 ns max, 0 min
+   * - ``cap_ready``, ``cap_*``
+     - ``clk``
+     - 450 ps max, 0 min
+     - 4 ns max, 0 min
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``reg_error``
+     - ``reg_clk``
+     - 5 ns max, 0 min
+     - 4 ns max, 0 min
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``reg_clk``
+     - ``scan_in`` bounded to 1 ns with no hold check, ``scan_out`` at 0
+     - 4 ns max, 0 min
+   * - ``scan_in[1..15]``, ``scan_out[1..15]``
+     - ``clk``
+     - ``scan_in`` bounded to 1 ns with no hold check, ``scan_out`` at 0
+     - 4 ns max, 0 min
+   * - ``scan_en``, ``scan_mode``
+     - both
+     - held at 0
+     - held at 1, 4 ns max against each clock
+   * - ``rst_n``, ``reg_rst_n``
+     - own domain
+     - bounded to 1 ns, no hold
+     - as ``func``
+
+Every budget is counted from the clock arrival at one register's clock pin, the one whose arrival lies nearest the mean of its clock at every corner. Both modes use the same pins, which the flat constraint files name as ``-reference_pin``: ``u_replay_controller.g_table[103].value[3]$_DFF_P_/CLK`` for ``clk`` and ``u_reg_port.reg_error$_DFFE_PP_/CLK`` for ``reg_clk`` (run 10). ``cap_ready`` reaches the capture output register's clock-gate enable in the same cycle and so needs its full budget at the chip level. A minimum input delay of 0 against the mean arrival costs the inputs about 35 ps of hold at FF inside the block, which hold buffers behind the input ports already pay.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - request toggle of the register port
+     - ``clk``
+     - two-flip-flop synchronizer (``sync_bit``)
+   * - acknowledge toggle
+     - ``reg_clk``
+     - two-flip-flop synchronizer (``sync_bit``)
+   * - address, write flag and write data
+     - ``clk``
+     - qualified: held from the launch of an access until the next, read only after the synchronized request toggle
+   * - read data and error
+     - ``reg_clk``
+     - qualified: held from the answer until the next, taken only once the synchronized acknowledge toggle matches
+   * - synchronized core reset, synchronized register reset
+     - the other clock
+     - ``sync_bit``, which retimes both edges
+   * - ``rst_n``, ``reg_rst_n``
+     - own domain
+     - asynchronous assertion, release through ``reset_sync``
+
+Each crossing path carries ``set_max_delay -ignore_clock_latency`` of one core period with its hold check removed, and the chip level needs no constraint of its own between the two clocks.
+
+These estimates and limits stay with the views:
+
+- Every timing figure that touches the SRAM macros rests on their typical-only Liberty, which stands in at all three corners with a 10% derate, so those figures are estimates.
+- The platform has one set of RC rules, so the SS and FF parasitics views are the same extraction.
+- The net and cell names of the reset synchronizers use a ``.`` between levels, as every other name of the flat netlist does, so the DEF, the netlist and the SPEF name them alike.
 
 Power
 -----

@@ -1,7 +1,7 @@
 Specification
 =============
 
-``rtx_port`` is one Interlaken retransmit exerciser port of the network-processor test ASIC, which carries four of them. It emulates a chip-to-chip Interlaken link with the retransmit extension toward the device under test: 8 lanes at 25.78 Gb/s behind an external PCS that owns 64b/67b coding and lane framing. The block is built on ASAP7 with the seven-layer stack (M1 to M7), runs its core at 1.0 GHz, and holds about 50,000 placed standard cells and 11 SRAM macros. It is implemented and signed off flat, as one level.
+``rtx_port`` is one Interlaken retransmit exerciser port of the network-processor test ASIC, which carries four of them. It emulates a chip-to-chip Interlaken link with the retransmit extension toward the device under test: 8 lanes at 25.78 Gb/s behind an external PCS that owns 64b/67b coding and lane framing. The block is built on ASAP7 with the seven-layer stack (M1 to M7), runs its core at 1.0 GHz, and holds about 61,000 placed standard cells (planned as 50,000, see Data flow) and 11 SRAM macros. It is implemented and signed off flat, as one level.
 
 What is visible at the ports and registers is defined in the Interface document. This document is the plan: units, clocks, resets, pipeline, memories, floorplan, power grid and test.
 
@@ -66,6 +66,34 @@ The PCS interface moves one beat of four 64-bit words each way in each cycle, 25
      -
 
 ``FAULT_ENTRIES`` sets the number of fault entries, from 8 to 32. It is the one parameter that moves area much, and it is set once from the first synthesis so that the placed design comes nearest to 50,000 cells.
+
+The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8, the smallest setting. The planned size of 50,000 placed cells is corrected by the closure runs to about 61,000, because slew repair, hold repair, the clock tree and the port buffers add about 10,000 cells to the synthesized netlist. The figures below are those of run 08. A smaller placed count would still leave 8 entries the nearest setting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - Logic of the synthesized netlist, after sizing
+     - 33,904
+   * - Flip-flops
+     - 16,892
+   * - Clock gates
+     - 308
+   * - Slew and timing repair buffers, most of them for the 160 ps data slew limit
+     - 5,203
+   * - Hold buffers: clock-tree stage (``func``) 1,248, global routing ``func`` 1,248 and ``shift`` 153
+     - 2,649
+   * - Clock tree buffers, macro leaves included
+     - 1,387
+   * - Port buffers
+     - 941
+   * - Ties
+     - 33
+   * - Placed cells
+     - 61,317
+   * - Taps, besides
+     - 3,998
 
 Clocks, resets and modes
 ------------------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at the SS corner in mode ``func`` with 5% OCV and the clock uncertainties; before the clock tree it uses ideal clocks. Area is the standard-cell area over the core as the layout tool reports it, macros included in the utilization only.
+One row for each run that decided something. Timing is at the SS corner in mode ``func`` with 5% OCV and the clock uncertainties; before the clock tree it uses ideal clocks. Area is the standard-cell area, taps included and macros left out: the design area that the layout tool reports less the 7,070 um2 of the 11 macros. The utilization in brackets counts both over the 30,600 um2 core. Cells are placed cells without taps and fill, as the sign-off command counts them.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ One row for each run that decided something. Timing is at the SS corner in mode 
      - +16.9
      -
      -
-     - 17,718 (58%)
+     - 10,648 (58%)
      - 51,124 synthesized, 55,982 placed
 
    * - 03
@@ -46,7 +46,7 @@ One row for each run that decided something. Timing is at the SS corner in mode 
      - +5.0 (FF)
      - 0
      - 0
-     - 11,552 (61%)
+     - 11,668 (61%)
      - 66,765 placed
    * - 04
      - 99e8633
@@ -56,7 +56,47 @@ One row for each run that decided something. Timing is at the SS corner in mode 
      - +8.3 (FF)
      - 0
      - 0
-     - 11,428 (61%)
+     - 11,545 (61%)
      - 50,508 synthesized, 65,571 placed
+   * - 05
+     - 3aebf08 without the placer and macro-leaf changes
+     - GDS; sign-off slack, electrical, clocks
+     - +53.8
+     - 0
+     - +5.0 (FF)
+     - 0
+     -
+     - 11,643 (61%)
+     - 51,315 synthesized, 67,077 placed
+   * - 06
+     - 3aebf08 without the macro-leaf change
+     - GDS
+     - +14.5 (flow)
+     - 0
+     - +8.2 (FF, flow)
+     - 0
+     -
+     - 11,502 (61%)
+     - 61,380 placed
+   * - 07
+     - 3aebf08 on run 06's placement
+     - GDS; sign-off slack, electrical, clocks
+     - +52.4
+     - 0
+     - +8.5 (FF)
+     - 0
+     -
+     - 11,539 (61%)
+     - 61,317 placed
+   * - 08
+     - ea2b950
+     - sign-off but lock and record
+     - +52.4
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 11,539 (61%)
+     - 51,315 synthesized, 61,317 placed
 
-DRC counts markers outside the rules that stock ASAP7 blocks also break (31,081 such markers in run 04, not judged). Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst``, ``r04_first_signoff.rst``.
+DRC counts markers outside the rules that stock ASAP7 blocks also break (31,081 such markers in run 04, not judged). Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_hold_causes.rst``, ``r06_placer_repair.rst``, ``r07_macro_clock_leaves.rst``, ``r08_closure_signoff.rst``. Figures marked flow come from the flow's own timing of its extraction, the others from the sign-off command.

@@ -37,6 +37,6 @@ The margin was larger than the drift it covers. The hold slack of each endpoint 
 
 Fix. The clock-tree stage stitches the chains again once the tree is built: the flip-flops of one leaf net are walked together, leaf groups follow one another in bands from south to north, the chains stay balanced, and buffers that only served the old links are removed. The same stage run on run 06's placement left 927 links between leaves, and 187 scan endpoints under 10 ps before repair where there had been 3,665.
 
-The first run with both changes (run 05, commit of this record, 8 threads) then placed 67,077 cells with 3,292 hold buffers. The new data slew limit made the placer's own repair passes keep 6,900 inverters and buffers during global placement, which is the subject of run 06.
+The first run with both changes (run 05, PNR_DIR build/run05, 8 threads, signed off with --only slack,electrical,clocks at setup +53.8 ps and hold +5.0 ps) then placed 67,077 cells with 3,292 hold buffers. The new data slew limit made the placer's own repair passes keep 6,900 inverters and buffers during global placement, which is the subject of run 06.
 
 Not run here: the sign-off command in full.
