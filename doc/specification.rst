@@ -67,7 +67,7 @@ The PCS interface moves one beat of four 64-bit words each way in each cycle, 25
 
 ``FAULT_ENTRIES`` sets the number of fault entries, from 8 to 32. It is the one parameter that moves area much, and it is set once from the first synthesis so that the placed design comes nearest to 50,000 cells.
 
-The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8, the smallest setting. The planned size of 50,000 placed cells is corrected by the closure runs to about 61,000, because slew repair, hold repair, the clock tree and the port buffers add about 10,000 cells to the synthesized netlist. The figures below are those of run 08. A smaller placed count would still leave 8 entries the nearest setting.
+The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8, the smallest setting. The planned size of 50,000 placed cells is corrected by the closure runs to about 61,000, because slew repair, hold repair, the clock tree and the port buffers add about 10,000 cells to the synthesized netlist. The figures below are those of run 10. A smaller placed count would still leave 8 entries the nearest setting.
 
 .. list-table::
    :header-rows: 1
@@ -81,9 +81,9 @@ The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8
    * - Clock gates
      - 308
    * - Slew and timing repair buffers, most of them for the 160 ps data slew limit
-     - 5,203
-   * - Hold buffers: clock-tree stage (``func``) 1,248, global routing ``func`` 1,248 and ``shift`` 153
-     - 2,649
+     - 5,205
+   * - Hold buffers: clock-tree stage (``func``) 1,248, global routing ``func`` 1,297 and ``shift`` 323
+     - 2,868
    * - Clock tree buffers, macro leaves included
      - 1,387
    * - Port buffers
@@ -91,7 +91,7 @@ The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8
    * - Ties
      - 33
    * - Placed cells
-     - 61,317
+     - 61,538
    * - Taps, besides
      - 3,998
 
