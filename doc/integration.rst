@@ -205,7 +205,7 @@ The static IR drop of the block itself is at most 2.5% on each rail, with the ma
 
 The standard cells' power comes from the switching activity of the workload as the sign-off run's power check recorded it (``activity/activity.tcl`` in ``SIGNOFF_OUT``, by default ``build/signoff/rtx_port``, named by ``IR_ACTIVITY``). The values are read from that file and set with ``set_power_activity``, and the timer computes each cell's power from them at the typical corner. Each macro takes the specification's figure in place of its Liberty power. The report fails if the file is missing, if one of its lines does not read, or if fewer than 95% of its pins and ports are found in the design.
 
-The sign-off figures are the judged ones. The report sets them beside its own, read from the sign-off run's ``report.json``, with the power and corner that they rest on, and it fails if that run was made on another ``final.def``. The two solvers agree within about 10% on the standard cells at equal power, but not at the macros. The router's solver spreads a macro's current evenly over the M4 stripes of its supply pins and does not join the stripes inside the macro, whereas the sign-off solver takes each macro's pin as one node. The stripes above the last M6 strap, in the top 11 um of the die, are then fed through the M5 straps alone, so the router gives the higher drop at the macros. The sign-off also adds the specification's figure to each macro's Liberty power, which takes the macros to 91 mW against 60 mW in the report. The report notes both causes on any rail that differs by more than 10%.
+The sign-off figures are the judged ones. The report sets them beside its own, read from the sign-off run's ``report.json``, with the power and corner that they rest on, and it fails if that run was made on another ``final.def``. The two solvers agree within about 10% on the standard cells at equal power, but not at the macros. The router's solver spreads a macro's current evenly over the M4 stripes of its supply pins and does not join the stripes inside the macro, whereas the sign-off solver takes each macro's pin as one node. Where a macro's stripes reach a rail only through the M5 straps, the router therefore gives the higher drop. That was so for VSS at the north edge until the grid gained a VSS strap there (run 10), when the router read 2.58% on VSS. On run 10 the two solvers agree within 10% on both rails (VDD 10.0 mV against 11.0, VSS 9.6 mV against 10.3). The sign-off also adds the specification's figure to each macro's Liberty power, which takes the macros to 91 mW against 60 mW in the report. The report notes both causes on any rail that differs by more than 10%.
 
 Test
 ----

@@ -66,6 +66,46 @@ Run 10 (commit 06bce7b, from synthesis) adds one VSS strap on M6 near the north 
      - 0
      - 0
 
+.. list-table:: Cell breakdown, run 04 against run 10 (the flow's count of the final database)
+   :header-rows: 1
+
+   * - Cells
+     - Run 04
+     - Run 10
+   * - Logic
+     - 35,518
+     - 33,904
+   * - Flip-flops
+     - 16,892
+     - 16,892
+   * - Clock gates
+     - 308
+     - 308
+   * - Clock tree buffers
+     - 1,281
+     - 1,387
+   * - Hold buffers on scan links, functional paths, ports
+     - 6,480, 1,347, 1,127
+     - 435, 1,275, 1,158
+   * - Hold buffers inserted at the clock tree (``func``), global routing (``func``), global routing (``shift``)
+     - 6,070, 1,903, 1,237 (256 of them later removed)
+     - 1,248, 1,297, 323
+   * - Repair buffers
+     - 1,644
+     - 5,205
+   * - Port buffers
+     - 941
+     - 941
+   * - Ties
+     - 33
+     - 33
+   * - Placed cells
+     - 65,571
+     - 61,538
+   * - Taps, besides
+     - 3,998
+     - 3,998
+
 The hold buffers of run 10 are 435 on scan links, 1,275 on functional paths (most of them into the macros' pins, which ask 50 ps of hold) and 1,158 behind the input ports, whose minimum input delay of 0 against the mean clock arrival leaves about 35 ps to make up at FF. By mode, 1,248 went in at the clock-tree stage in ``func``, 1,297 at global routing in ``func`` and 323 in ``shift``.
 
 Not run here: ``lock`` and ``record``, which need the checkout itself and a recorded file, and the project's own checks, which ran on run 10 separately (hand-off, scan shift, known outputs, clock tree, GDS layers, cells).

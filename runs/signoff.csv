@@ -2,16 +2,16 @@ name,figure,value
 rtx_port,bench_replay_cycles,10
 rtx_port,bench_rx_gbps,248.2
 rtx_port,bench_tx_gbps,248.2
-rtx_port,cell_area_um2,11428.5
+rtx_port,cell_area_um2,11447
 rtx_port,core_area_um2,30600.5
 rtx_port,die_area_um2,32529.7
 rtx_port,excepted_endpoints,376
 rtx_port,exceptions,12
-rtx_port,hold_slack_ns,0.008251
+rtx_port,hold_slack_ns,0.007339
 rtx_port,max_delays_ns,1
 rtx_port,period_ns,1
-rtx_port,power_mw,120.906
-rtx_port,setup_slack_ns,0.060269
-rtx_port,synth_cells,50508
+rtx_port,power_mw,122.48
+rtx_port,setup_slack_ns,0.044932
+rtx_port,synth_cells,51315
 rtx_port,timed_endpoints,70836
-rtx_port,wire_length_um,519135
+rtx_port,wire_length_um,560789
