@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, and a reading of the closed design gave finding 15. Each finding is a failing case worked through the plan step by step. Every fix is in the Specification and the Interface documents, and every case has a directed test in the top-level testbench (Test plan). The status column gives the result of the sign-off run of run 11.
+The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, and a reading of the closed design gave finding 15. Each finding is a failing case worked through the plan step by step. Every fix is in the Specification and the Interface documents, and every case has a directed test in the top-level testbench (Test plan). The status column gives the result of the release sign-off run (run 12).
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ rtx_port is one Interlaken retransmit exerciser port of a network-processor test
 
 The picture shows the routed layout of run 11 without the power grid: the macro row along the north edge (script RAM at the west end, four slot columns of buffer macros with the flag pair in the middle), the transmit logic below it, and the receive and capture logic in the east 30%.
 
-**Status: signed off.** `make signoff` from a fresh clone with an empty build folder (run 11, commit 22d87eb) gave SIGNOFF PASS (28 checks passed, the rest not applicable) with the outline goal, and all eight steps of the project's own checks, hand-off included, passed. `make ci` passed on the same commit in 431 s. The RTL is frozen at commit aa71d7d, with the die outline of 360.72 x 90.18 um derived in the specification. The release is described under Release.
+**Status: signed off.** `make signoff` from a fresh clone with an empty build folder (run 11, commit 22d87eb) gave SIGNOFF PASS (28 checks passed, the rest not applicable) with the outline goal, and all eight steps of the project's own checks, hand-off included, passed. `make ci` passed on the same commit in 431 s. The RTL is frozen at commit aa71d7d, with the die outline of 360.72 x 90.18 um derived in the specification. Release 1.0 is commit 0e44f5d (see Release).
 
 ## Targets
 
@@ -46,6 +46,10 @@ Open, and listed where they stand:
 - Two mutants survive that change nothing the specification defines at the ports (doc/test_plan.rst).
 - The DRC deck ran on the windows that the sign-off command draws, not on the whole die.
 
+## Release
+
+Release 1.0 is commit 0e44f5d. From a fresh clone with an empty build folder, `.ci/run` passed (5 of 5 steps, 356 s), `make signoff` gave SIGNOFF PASS with 0 of 8 own steps failed (1,480 s), `make handoff` found every view up to date, and `make release`, which runs `signoff run signoff/rtx_port.toml --release`, gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 8 steps failed` (1,284 s). Its figures equal those of run 11 in the table above. Nothing stands in signoff/pending. The record is runs/r12_release.rst.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`:
@@ -68,6 +72,17 @@ It runs the bench, coverage and mutants through `signoff`, the flow through plac
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 
 The project's own checks, which `make signoff` and `make release` run after the sign-off command: the scan shift simulation through all 16 chains and its self-test, the four-state known-output simulation on the RTL and the synthesized netlist and its self-test, the clock-tree check (skew, and the slew at every clock-tree pin at SS, TT and FF in both modes) and its self-test, the GDS layer check and its self-test, the SLVT and cell check and its self-test, and the hand-off views with their checks (abstract against the DEF, each corner's timing model against the block's flat timing within 2 ps, parasitics annotation, flat constraints against their sources, the scan trace's self-test and the IR limit).
+
+The checks of the hand-off views, with what each leaves out (details in doc/integration.rst, Checks of the views):
+
+| Report | Compares | Leaves out |
+|---|---|---|
+| `abstract.rpt` | the LEF with the routed DEF: size, ports, directions, uses, pin shapes and layers | the shapes inside the obstructions |
+| `liberty.rpt`, `liberty_SS/TT/FF.rpt` | each corner's timing model, alone, with the block's flat timing at that corner: setup and hold slack of every timed port within 2 ps | `rst_n`, `reg_rst_n` and `scan_in`, the shift mode, port drivers and loads |
+| `parasitics.rpt` | each SPEF read on the netlist view, every loaded net annotated | the parasitic values |
+| `func_constraints.rpt`, `shift_constraints.rpt` | the worst slacks under each flat SDC and under its sources | constraints that change no worst slack |
+| `scan_description.rpt` | the chain trace on a cut chain and a loop, which it must refuse | the shift itself (the scan shift check) |
+| `ir.rpt`, `ir_limit.rpt` | each rail's drop from the router's solver with the workload's activity against 2.5%, beside the sign-off figure | current density |
 
 build/ is a link to a folder outside the checkout on the development machine, and an ordinary folder elsewhere.
 
