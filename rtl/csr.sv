@@ -3,6 +3,7 @@ module csr #(
 ) (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             test_enable,
 
   input  logic                             host_req,
   input  logic                             host_write,
@@ -102,12 +103,19 @@ module csr #(
   logic [31:0]           counter [COUNTERS];
 
   // access capture
-  always_ff @(posedge clk) begin
-    if (host_req) begin
-      access_write <= host_write;
-      access_addr <= host_addr;
-      access_wdata <= host_wdata;
-    end
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (host_req),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= host_write;
+    access_addr <= host_addr;
+    access_wdata <= host_wdata;
   end
 
   // decode
@@ -224,11 +232,18 @@ module csr #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == EXECUTE) begin
-      host_rdata <= (access_write | error) ? '0 : read_value;
-      host_error <= error;
-    end
+  logic answer_clk;
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (phase == EXECUTE),
+    .test_enable (test_enable),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    host_rdata <= (access_write | error) ? '0 : read_value;
+    host_error <= error;
   end
 
   // configuration registers
@@ -241,7 +256,6 @@ module csr #(
       script_start <= '0;
       hold_limit <= 16'd4096;
       script_addr <= '0;
-      tx_calendar <= '1;
     end else if (write_enable) begin
       if (select[ADDR_CONTROL]) begin
         {capture_enable, request_enable, replay_enable, tx_enable} <= access_wdata[3:0];
@@ -255,30 +269,85 @@ module csr #(
       if (select[ADDR_SCRIPT_ADDR]) begin
         script_addr <= access_wdata[7:0];
       end
-      if (select[ADDR_TX_CALENDAR_LO]) begin
-        tx_calendar[31:0] <= access_wdata;
-      end
-      if (select[ADDR_TX_CALENDAR_HI]) begin
-        tx_calendar[63:32] <= access_wdata;
-      end
     end
   end
 
+  // transmit calendar halves
+  logic        calendar_low_clk;
+  logic        calendar_high_clk;
+  logic [31:0] calendar_low;
+  logic [31:0] calendar_high;
+
+  clock_gate u_calendar_low_gate (
+    .clk         (clk),
+    .enable      (rst | (write_enable & select[ADDR_TX_CALENDAR_LO])),
+    .test_enable (test_enable),
+    .gated_clk   (calendar_low_clk)
+  );
+
+  always_ff @(posedge calendar_low_clk) begin
+    if (rst) begin
+      calendar_low <= '1;
+    end else begin
+      calendar_low <= access_wdata;
+    end
+  end
+
+  clock_gate u_calendar_high_gate (
+    .clk         (clk),
+    .enable      (rst | (write_enable & select[ADDR_TX_CALENDAR_HI])),
+    .test_enable (test_enable),
+    .gated_clk   (calendar_high_clk)
+  );
+
+  always_ff @(posedge calendar_high_clk) begin
+    if (rst) begin
+      calendar_high <= '1;
+    end else begin
+      calendar_high <= access_wdata;
+    end
+  end
+
+  assign tx_calendar = {calendar_high, calendar_low};
+
   // script window
-  always_ff @(posedge clk) begin
+  logic script_read_done;
+  logic data_lo_clk;
+  logic data_hi_clk;
+
+  assign script_read_done = (phase == SCRIPT_WAIT) & script_host_done & ~script_host_write;
+
+  clock_gate u_data_lo_gate (
+    .clk         (clk),
+    .enable      (rst | script_read_done | (write_enable & select[ADDR_SCRIPT_DATA_LO])),
+    .test_enable (test_enable),
+    .gated_clk   (data_lo_clk)
+  );
+
+  always_ff @(posedge data_lo_clk) begin
     if (rst) begin
       script_data_lo <= '0;
-      script_data_hi <= '0;
-    end else if (phase == SCRIPT_WAIT && script_host_done && !script_host_write) begin
+    end else if (script_read_done) begin
       script_data_lo <= script_host_rdata[31:0];
+    end else begin
+      script_data_lo <= access_wdata;
+    end
+  end
+
+  clock_gate u_data_hi_gate (
+    .clk         (clk),
+    .enable      (rst | script_read_done | (write_enable & select[ADDR_SCRIPT_DATA_HI])),
+    .test_enable (test_enable),
+    .gated_clk   (data_hi_clk)
+  );
+
+  always_ff @(posedge data_hi_clk) begin
+    if (rst) begin
+      script_data_hi <= '0;
+    end else if (script_read_done) begin
       script_data_hi <= script_host_rdata[63:32];
-    end else if (write_enable) begin
-      if (select[ADDR_SCRIPT_DATA_LO]) begin
-        script_data_lo <= access_wdata;
-      end
-      if (select[ADDR_SCRIPT_DATA_HI]) begin
-        script_data_hi <= access_wdata;
-      end
+    end else begin
+      script_data_hi <= access_wdata;
     end
   end
 
@@ -302,13 +371,28 @@ module csr #(
   end
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    always_ff @(posedge clk) begin
-      if (rst || (write_enable && select[ADDR_COUNTERS + i])) begin
-        counter[i] <= '0;
+    logic        clear;
+    logic        counter_clk;
+    logic [31:0] count;
+
+    assign clear = rst | (write_enable & select[ADDR_COUNTERS + i]);
+
+    clock_gate u_counter_gate (
+      .clk         (clk),
+      .enable      (clear | (|events_q[3*i +: 3])),
+      .test_enable (test_enable),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (clear) begin
+        count <= '0;
       end else begin
-        counter[i] <= counter[i] + 32'(events_q[3*i +: 3]);
+        count <= count + 32'(events_q[3*i +: 3]);
       end
     end
+
+    assign counter[i] = count;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module fault_table #(
 ) (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             test_enable,
 
   input  logic                             fault_write,
   input  logic [$clog2(FAULT_ENTRIES)-1:0] fault_index,
@@ -121,32 +122,85 @@ module fault_table #(
     end
   end
 
-  // entries
+  // entries, with one gated clock for the control word and one for each mask half
   for (genvar e = 0; e < FAULT_ENTRIES; e++) begin : g_entry
+    logic        write_low;
+    logic        write_high;
+    logic        control_clk;
+    logic        low_clk;
+    logic        high_clk;
+    logic [2:0]  lane_value;
+    logic [7:0]  seq_value;
+    logic [31:0] mask_low;
+    logic [31:0] mask_high;
+
+    assign write_low = fault_write & (int'(fault_index) == e) & (fault_field == 2'd1);
+    assign write_high = fault_write & (int'(fault_index) == e) & (fault_field == 2'd2);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         armed[e] <= 1'b0;
-        lane[e] <= '0;
-        seq[e] <= '0;
-        mask[e] <= '0;
         hit[e] <= '0;
       end else begin
         hit[e] <= hit_next[e];
         if (write_control[e]) begin
           armed[e] <= fault_wdata[31];
-          lane[e] <= fault_wdata[10:8];
-          seq[e] <= fault_wdata[7:0];
         end else if (fire[e]) begin
           armed[e] <= 1'b0;
         end
-        if (fault_write && int'(fault_index) == e && fault_field == 2'd1) begin
-          mask[e][31:0] <= fault_wdata;
-        end
-        if (fault_write && int'(fault_index) == e && fault_field == 2'd2) begin
-          mask[e][63:32] <= fault_wdata;
-        end
       end
     end
+
+    clock_gate u_control_gate (
+      .clk         (clk),
+      .enable      (rst | write_control[e]),
+      .test_enable (test_enable),
+      .gated_clk   (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
+      if (rst) begin
+        lane_value <= '0;
+        seq_value <= '0;
+      end else begin
+        lane_value <= fault_wdata[10:8];
+        seq_value <= fault_wdata[7:0];
+      end
+    end
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (rst | write_low),
+      .test_enable (test_enable),
+      .gated_clk   (low_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      if (rst) begin
+        mask_low <= '0;
+      end else begin
+        mask_low <= fault_wdata;
+      end
+    end
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (rst | write_high),
+      .test_enable (test_enable),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      if (rst) begin
+        mask_high <= '0;
+      end else begin
+        mask_high <= fault_wdata;
+      end
+    end
+
+    assign lane[e] = lane_value;
+    assign seq[e] = seq_value;
+    assign mask[e] = {mask_high, mask_low};
   end
 
   // tracking

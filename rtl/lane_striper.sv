@@ -213,6 +213,7 @@ module lane_striper #(
   ) u_fault_table (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (test_enable),
     .fault_write     (fault_write),
     .fault_index     (fault_index),
     .fault_field     (fault_field),

@@ -259,7 +259,8 @@ module receive_checker (
   logic [7:0]  expected_next;
   logic        known_next;
   logic [1:0]  page_next;
-  logic [63:0] xon_next;
+  logic [3:0]  calendar_write;
+  logic [15:0] calendar_value [4];
 
   logic [3:0]  keep;
   logic [3:0]  starts;
@@ -286,7 +287,10 @@ module receive_checker (
     expected_next = expected_seq;
     known_next = seq_known;
     page_next = page;
-    xon_next = rx_xon;
+    calendar_write = 4'h0;
+    for (int p = 0; p < 4; p++) begin
+      calendar_value[p] = 16'h0;
+    end
 
     keep = 4'h0;
     starts = 4'h0;
@@ -332,11 +336,12 @@ module receive_checker (
         if (crc_good_3[k] && word[CW_RESET_CALENDAR]) begin
           page_next = 2'd0;
         end
-        // write each page through a constant part-select. a variable one is flattened
+        // select each page by a constant index. a part-select at page_next is flattened
         // into a select at a negative offset, which the simulator reads as offset 0
         for (int p = 0; p < 4; p++) begin
           if (crc_good_3[k] && page_next == 2'(p)) begin
-            xon_next[16*p +: 16] = word[CW_CALENDAR_LSB +: 16];
+            calendar_write[p] = 1'b1;
+            calendar_value[p] = word[CW_CALENDAR_LSB +: 16];
           end
         end
         page_next = page_next + 2'd1;
@@ -388,13 +393,34 @@ module receive_checker (
       burst_open <= 1'b0;
       seq_known <= 1'b0;
       page <= 2'd0;
-      rx_xon <= '1;
     end else if (valid_3) begin
       burst_open <= open_next;
       seq_known <= known_next;
       page <= page_next;
-      rx_xon <= xon_next;
     end
+  end
+
+  // one gated clock per calendar page
+  for (genvar p = 0; p < 4; p++) begin : g_page
+    logic        page_clk;
+    logic [15:0] xon;
+
+    clock_gate u_page_gate (
+      .clk         (clk),
+      .enable      (rst | (valid_3 & calendar_write[p])),
+      .test_enable (test_enable),
+      .gated_clk   (page_clk)
+    );
+
+    always_ff @(posedge page_clk) begin
+      if (rst) begin
+        xon <= '1;
+      end else begin
+        xon <= calendar_value[p];
+      end
+    end
+
+    assign rx_xon[16*p +: 16] = xon;
   end
 
   always_ff @(posedge clk) begin

@@ -166,6 +166,7 @@ module rtx_port #(
   ) u_csr (
     .clk               (clk),
     .rst               (rst_control),
+    .test_enable       (scan_en),
     .host_req          (host_req),
     .host_write        (host_write),
     .host_addr         (host_addr),
@@ -228,6 +229,7 @@ module rtx_port #(
   script_sequencer u_script_sequencer (
     .clk             (clk),
     .rst             (rst_source),
+    .test_enable     (scan_en),
     .tx_enable       (tx_enable),
     .script_start    (script_start),
     .rx_xon          (rx_xon),

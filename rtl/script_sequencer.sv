@@ -1,6 +1,7 @@
 module script_sequencer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
   input  logic        tx_enable,
   input  logic [7:0]  script_start,
   input  logic [63:0] rx_xon,
@@ -162,13 +163,51 @@ module script_sequencer (
       exec_channel <= head.value[31:26];
       exec_slot <= head.value[25:22];
       exec_words <= head.value[21:16];
-      exec_count <= head.value;
-    end else if (exec_kind == KIND_BURST && accept) begin
-      exec_count[15:0] <= exec_count[15:0] - 16'd1;
-    end else if (exec_kind == KIND_WAIT) begin
-      exec_count <= exec_count - 32'd1;
     end
   end
+
+  // a burst counts down the low half alone and a wait the whole word, so each half has its own gate
+  logic        waiting;
+  logic [31:0] count_decremented;
+  logic        count_low_clk;
+  logic        count_high_clk;
+  logic [15:0] count_low;
+  logic [15:0] count_high;
+
+  assign waiting = exec_kind == KIND_WAIT;
+  assign count_decremented = exec_count - 32'd1;
+
+  clock_gate u_count_low_gate (
+    .clk         (clk),
+    .enable      (load | accept | waiting),
+    .test_enable (test_enable),
+    .gated_clk   (count_low_clk)
+  );
+
+  always_ff @(posedge count_low_clk) begin
+    if (load) begin
+      count_low <= head.value[15:0];
+    end else begin
+      count_low <= count_decremented[15:0];
+    end
+  end
+
+  clock_gate u_count_high_gate (
+    .clk         (clk),
+    .enable      (load | waiting),
+    .test_enable (test_enable),
+    .gated_clk   (count_high_clk)
+  );
+
+  always_ff @(posedge count_high_clk) begin
+    if (load) begin
+      count_high <= head.value[31:16];
+    end else begin
+      count_high <= count_decremented[31:16];
+    end
+  end
+
+  assign exec_count = {count_high, count_low};
 
   // xon, replay and request gate for the burst offered next cycle. the offer is withdrawn when the
   // gate closes, so an xoff also holds back a burst that is waiting for the encoder.
@@ -199,14 +238,43 @@ module script_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if (push && entry == int'(queue_count) - int'(pop)) begin
-        queue[entry] <= decoded;
-      end else if (pop && entry < QUEUE_DEPTH - 1) begin
-        queue[entry] <= queue[entry + 1];
+  // one gated clock per entry. an entry takes the decoded word or, on a pop, the entry behind it
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic        write;
+    logic        entry_clk;
+    descriptor_t value;
+
+    assign write = push & (entry == int'(queue_count) - int'(pop));
+
+    if (entry < QUEUE_DEPTH - 1) begin : g_shift
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (write | pop),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (write) begin
+          value <= decoded;
+        end else begin
+          value <= queue[entry + 1];
+        end
+      end
+    end else begin : g_last
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= decoded;
       end
     end
+
+    assign queue[entry] = value;
   end
 
   // fetch runs ahead in address order and resolves a jump when its word arrives. a one-entry target
@@ -324,10 +392,17 @@ module script_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (host_access) begin
-      ram_wdata <= host_wdata;
-    end
+  logic wdata_clk;
+
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (host_access),
+    .test_enable (test_enable),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    ram_wdata <= host_wdata;
   end
 
   always_ff @(posedge clk) begin
@@ -346,10 +421,17 @@ module script_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (host_ready) begin
-      host_rdata <= host_ready_read ? ram_rdata : 64'd0;
-    end
+  logic rdata_clk;
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (host_ready),
+    .test_enable (test_enable),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    host_rdata <= host_ready_read ? ram_rdata : 64'd0;
   end
 
 endmodule
