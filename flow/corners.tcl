@@ -77,19 +77,28 @@ proc repair_held_nets {ports} {
   read_sdc $::env(SDC_FILE)
 }
 
-# a buffer at each output that a gate drives, such as scan_out, which buffer_ports passed over as constant
-proc buffer_bare_outputs {buffer} {
+# Sign-off wants each port that switches to meet one buffer or inverter. The repairs leave most
+# ports so, and a port that still meets logic or several cells gets a buffer of its own.
+proc buffer_logic_ports {buffer} {
+  set block [ord::get_db_block]
   set count 0
-  foreach port [all_outputs] {
-    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
-    set net [$bterm getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
-          -buffer_name output_buffer_$count -net_name output_net_$count
-        incr count
-      }
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} {
+      continue
     }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^(BUF|INV|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
+        -buffer_name port_buffer_$count -net_name port_net_$count
+    } else {
+      insert_buffer -buffer_cell $buffer -load_pins [list $port] \
+        -buffer_name port_buffer_$count -net_name port_net_$count
+    }
+    incr count
   }
   return $count
 }
@@ -139,7 +148,7 @@ proc hold_buffer_kind {inst} {
 proc cell_breakdown {stage {when ""}} {
   set counts [dict create]
   foreach kind {logic flip_flops clock_gates tree_buffers hold_scan_link hold_functional hold_port \
-      port_buffers repair_buffers taps ties macros} {
+      port_buffers enable_tree repair_buffers taps ties macros} {
     dict set counts $kind 0
   }
   foreach inst [[ord::get_db_block] getInsts] {
@@ -162,8 +171,10 @@ proc cell_breakdown {stage {when ""}} {
       set kind tree_buffers
     } elseif {[regexp {^hold[0-9]+$} $name]} {
       set kind hold_[hold_buffer_kind $inst]
-    } elseif {[regexp {^(input|output|output_buffer_)[0-9]+$} $name]} {
+    } elseif {[regexp {^(input|output|output_buffer_|port_buffer_)[0-9]+$} $name]} {
       set kind port_buffers
+    } elseif {[regexp {^scan_en_(leaf|branch)_[0-9]+$} $name]} {
+      set kind enable_tree
     } elseif {[regexp {^(BUF|HB)} $cell]} {
       set kind repair_buffers
     } else {
@@ -180,4 +191,62 @@ proc cell_breakdown {stage {when ""}} {
     lappend line "$kind $count"
   }
   puts "$stage: cells$when $total: [join $line {, }]"
+}
+
+# Endpoints under the hold margin at SS and FF before a repair, with the path kind, the slack and
+# the launch-to-capture skew, one line each for the buffer census of the run records.
+proc hold_census {file margin} {
+  set out [open $file w]
+  puts $out "corner\tendpoint\tstartpoint\tkind\tslack_ps\tskew_ps\tcells_between"
+  foreach corner {FF SS} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+      set start [get_property $path_end startpoint]
+      set end [get_property $path_end endpoint]
+      set start_name [get_full_name $start]
+      set end_name [get_full_name $end]
+      set cells 0
+      foreach point [lrange [get_property $path_end points] 1 end-1] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"
+            && ![regexp {^(BUF|HB|INV)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+          incr cells
+        }
+      }
+      if {[get_property $start is_port] || [get_property $end is_port]} {
+        set kind port
+      } elseif {[string match */SI $end_name]} {
+        set kind scan_link
+      } elseif {$cells == 0} {
+        set kind register_to_register
+      } else {
+        set kind through_logic
+      }
+      puts $out [format "%s\t%s\t%s\t%s\t%.1f\t%.1f\t%d" $corner $end_name $start_name $kind \
+        [expr {[$path_end slack] * 1e12}] [expr {[$path_end clk_skew] * 1e12}] $cells]
+    }
+  }
+  close $out
+}
+
+# names of the cells that a repair added, for the census
+proc added_cells {file before} {
+  set out [open $file w]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      puts $out [$inst getName]
+      incr count
+    }
+  }
+  close $out
+  return $count
+}
+
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
 }

@@ -10,9 +10,6 @@ regexp {(_ASAP7_75t_\w+)$} $::env(TAP_CELL) -> flavour
 set root_buffer BUFx12$flavour
 set tree_buffers [lmap cell {BUFx4 BUFx6f BUFx8 BUFx12} { string cat $cell $flavour }]
 set max_skew 30
-# the worst drop of hold slack from the repair's estimate at global routing to the extracted
-# sign-off figure was 4.3 ps among endpoints repaired near the margin (run 05)
-set hold_margin 5
 
 # macro clock pins leave their nets, so that the tree builder puts no macro tree beside the register tree
 set macro_clocks {}
@@ -208,10 +205,16 @@ puts "cts: $crossings of $links scan links join flops on different clock nets, s
 
 clock_reports $reports/${stage}_clock_before_repair.rpt
 
-puts "cts: [buffer_bare_outputs BUFx2$flavour] output ports buffered"
 repair_held_nets {scan_en scan_mode}
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+
+# Setup is repaired here only where the tree broke it. On a tree that met, the repair still rebuffered
+# 1,800 to 3,300 nets with pairs of inverters for 0.1 to 0.2% of area (run 14). Hold waits for global
+# routing, whose clock estimate follows the routes: of the 1,248 hold buffers put in here in run 13,
+# 1,140 sat on nets that global routing padded again.
+estimate_parasitics -placement
+if {[worst_slack -max] < 0} {
+  repair_timing -setup
+}
 detailed_placement
 check_placement -verbose
 connect_supplies

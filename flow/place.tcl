@@ -50,10 +50,121 @@ dict for {chain flops} $chains {
 chain_listing $reports/${stage}_scan_chains.txt $chains
 connect_supplies
 
-# repair at the slow corner, then legal places
+# the next drive strength of a cell's own function and flavour, or nothing at the largest
+proc next_drive {master} {
+  set pattern {^([A-Za-z0-9]+?)x(\d+)(p\d+)?f?_(ASAP7_75t_\w+)$}
+  if {![regexp $pattern [$master getName] -> base drive fraction flavour]} {
+    return ""
+  }
+  set current [expr {$drive + ($fraction ne "" ? 0.5 : 0)}]
+  set best ""
+  foreach cell [get_lib_cells */${base}x*_$flavour] {
+    if {[get_property $cell dont_use] || ![regexp $pattern [get_name $cell] -> other size other_fraction]} {
+      continue
+    }
+    set strength [expr {$size + ($other_fraction ne "" ? 0.5 : 0)}]
+    if {$other eq $base && $strength > $current && ($best eq "" || $strength < $best_strength)} {
+      set best [get_name $cell]
+      set best_strength $strength
+    }
+  }
+  return $best
+}
+
+# gates that drive a signal net over the slew limit, once for each net
+proc slew_drivers {} {
+  set block [ord::get_db_block]
+  tee -quiet -variable text {report_check_types -max_slew -violators -digits 1}
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)/(\w+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        dict set drivers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  return [dict keys $drivers]
+}
+
+# Nets that span 60 um or more are kept on M4 to M7, whose wires have a quarter to a half of the
+# resistance of M2 and M3, so the repair below buffers them as they will be routed. In run 13 such
+# nets took 2,530 of the 4,904 repair buffers. The router's own command for this comes with the tools.
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[microns [expr {[$box dx] + [$box dy]}]] >= 60} {
+    lappend long_nets [$net getName]
+  }
+}
+if {$::env(NET_LAYERS_SCRIPT) ne ""} {
+  source $::env(NET_LAYERS_SCRIPT)
+  keep_nets_on_layers $long_nets M4 $::env(MAX_ROUTING_LAYER)
+  puts "place: [llength $long_nets] nets of 60 um or more kept on M4 to $::env(MAX_ROUTING_LAYER)"
+}
+
+# scan_en reaches every scan flop. The repair built its tree from small groups (935 buffers in
+# run 13), so a tree by place goes in first: BUFx16f leaves of up to 68 SE pins and BUFx24 branches
+# of up to 16 leaves, which the repair below mends where a group still breaks the slew limit.
+regexp {(_ASAP7_75t_\w+)$} $::env(TAP_CELL) -> flavour
+lassign [enable_tree scan_en [[ord::get_db] findMaster BUFx16f$flavour] 68 [[ord::get_db] findMaster BUFx24$flavour] 16] \
+  leaves branches
+puts "place: scan_en tree of $leaves leaves and $branches branches"
+
+# Weak gates drive most nets over the 160 ps limit at SS (run 13: 1,439 of the 1,541 short nets
+# that got a repair buffer had an x1 or x2 driver), so each such driver first takes the next drive
+# strength, a few rounds over. Registers keep their size, since a larger flop spends more at its clock
+# pin on every cycle, where a buffer spends only when the data move.
+set resized 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  foreach name [slew_drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set larger [next_drive [$inst getMaster]]
+    if {$larger ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      incr changed
+    }
+  }
+  incr resized $changed
+  if {$changed == 0} {
+    break
+  }
+}
+puts "place: $resized drivers of nets over the slew limit took a larger drive"
+
+# Repair at the slow corner, then legal places. Ports get no buffer of their own here: the constraints
+# give each input's driver and each output's load, the repairs buffer the port nets that need it, and
+# global routing buffers a port that still meets logic. Run 13 had 939 port buffers, one on every port.
 estimate_parasitics -placement
-buffer_ports
+
+# The smallest buffers cover little of a net under the slew limit at SS, so the repair chained them:
+# run 13 placed 4,815 repair buffers, 1,514 of them BUFx3 and 698 BUFx2, and 935 on scan_en alone.
+# With BUFx5 and below barred for this one step, the same placement took a quarter fewer (run 14).
+set small_buffers [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUFx5_*}]
+set_dont_use $small_buffers
 repair_design
+unset_dont_use $small_buffers
 repair_timing -setup
 detailed_placement
 optimize_mirroring

@@ -29,7 +29,17 @@ slack_summary route_global
 repair_design
 repair_held_nets {scan_en scan_mode}
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold is repaired once, here. The delay cells, barred elsewhere with the other small cells, add their
+# delay in one stage where buffer chains took three to five BUFx2 on each port input (run 13). The
+# repair's own settings keep it to the ends under the margin, since by default it also pads ends that
+# already meet it, which took 1,400 of the 1,700 ends that it buffered in run 13.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
+unset_dont_use $delay_cells
+hold_census $reports/${stage}_hold_census.tsv $hold_margin
+set before [cell_names]
+repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_OPTIONS)
+added_cells $reports/${stage}_hold_func.txt $before
 timing_reports $reports/${stage}_timing.rpt
 slack_summary route_global
 cell_breakdown route_global " after the func repair"
@@ -38,11 +48,17 @@ cell_breakdown route_global " after the func repair"
 # replaces func in the session, so the func reports come first.
 set_mode shift
 read_sdc $::env(SHIFT_SDC_FILE)
-repair_timing -hold -hold_margin $hold_margin
+hold_census $reports/${stage}_shift_hold_census.tsv $hold_margin
+set before [cell_names]
+repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_OPTIONS)
+added_cells $reports/${stage}_hold_shift.txt $before
+set_dont_use $delay_cells
 timing_reports $reports/${stage}_shift_timing.rpt
 puts [format "route_global: shift hold WNS %.1f ps at FF and %.1f ps at SS" \
   [worst_slack -min -corner FF] [worst_slack -min -corner SS]]
 cell_breakdown route_global " after the shift repair"
+regexp {(_ASAP7_75t_\w+)$} $::env(TAP_CELL) -> flavour
+puts "route_global: [buffer_logic_ports BUFx2$flavour] ports that meet logic buffered"
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -623,3 +623,65 @@ proc leaf_crossings {} {
   }
   return [list $crossings $links]
 }
+
+# groups of at most $size pins, split in halves across the longer side of their spread
+proc split_by_place {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins { lindex $pin 1 }]
+  set ys [lmap pin $pins { lindex $pin 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 $half-1] $size] [split_by_place [lrange $sorted $half end] $size]]
+}
+
+# One level of a buffer tree on a net: its load pins in groups by place, each group behind a buffer
+# at the group's middle. Returns the new buffers' input pins, which form the next level's loads.
+proc buffer_level {net pins size master prefix} {
+  set block [ord::get_db_block]
+  set inputs {}
+  set index 0
+  foreach group [split_by_place $pins $size] {
+    set x 0
+    set y 0
+    foreach pin $group {
+      incr x [lindex $pin 1]
+      incr y [lindex $pin 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set name ${prefix}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach pin $group {
+      set iterm [lindex $pin 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm Y] connect $output
+    set input [$buffer findITerm A]
+    $input connect $net
+    lappend inputs [list $input $x $y]
+    incr index
+  }
+  return $inputs
+}
+
+# A tree for a port that reaches every scan flop, built by place before the repair: each leaf
+# drives up to $leaf_size pins and each upper buffer up to $branch_size leaves.
+proc enable_tree {port leaf_master leaf_size branch_master branch_size} {
+  set net [port_net $port]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set leaves [buffer_level $net $pins $leaf_size $leaf_master ${port}_leaf]
+  set branches [buffer_level $net $leaves $branch_size $branch_master ${port}_branch]
+  return [list [llength $leaves] [llength $branches]]
+}

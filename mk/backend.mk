@@ -22,19 +22,23 @@ LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CLOCK_SKEW_LIMIT ?= 50
 
 SHIFT_SDC_FILE = constraints/shift.sdc
-BACKEND_VARIABLES = FAST_LIBS CLOCK_WIRE_LAYER RCX_RULES SHIFT_SDC_FILE
+# options of the hold repair that only some routers take, set with the tools
+HOLD_REPAIR_OPTIONS ?=
+
+BACKEND_VARIABLES = FAST_LIBS CLOCK_WIRE_LAYER RCX_RULES SHIFT_SDC_FILE HOLD_REPAIR_OPTIONS
 BACKEND_ENV = $(call environment,$(filter-out REPORTS_DIR,$(FLOW_VARIABLES)) $(BACKEND_VARIABLES)) \
   REPORTS_DIR='$(BACKEND_DIR)/reports'
 
-BACKEND_STAGES = 8_cts 9_route_global 10_route_detail 11_fill final
+BACKEND_STAGES = 8_cts 9_route_global 10_route_detail 11_eco 12_fill final
 previous_8_cts = 7_place
 previous_9_route_global = 8_cts
 previous_10_route_detail = 9_route_global
-previous_11_fill = 10_route_detail
-previous_final = 11_fill
+previous_11_eco = 10_route_detail
+previous_12_fill = 11_eco
+previous_final = 12_fill
 backend_sources = $(call stage_script,$(1)) flow/setup.tcl flow/corners.tcl flow/scan.tcl
 
-.PHONY: cts route_global route_detail fill final gds backend backend-picture check-clock-tree check-gds-layers
+.PHONY: cts route_global route_detail eco fill final gds backend backend-picture check-clock-tree check-gds-layers
 .PRECIOUS: $(BACKEND_STAGES:%=$(BACKEND_DIR)/%.stamp) $(BACKEND_STAGES:%=$(BACKEND_DIR)/%.odb)
 
 # this file is read before mk/flow.mk, so its names are expanded late
@@ -48,7 +52,8 @@ $(BACKEND_STAGES:%=$(BACKEND_DIR)/%.odb): $(BACKEND_DIR)/%.odb: $(BACKEND_DIR)/%
 cts: $(BACKEND_DIR)/8_cts.odb
 route_global: $(BACKEND_DIR)/9_route_global.odb
 route_detail: $(BACKEND_DIR)/10_route_detail.odb
-fill: $(BACKEND_DIR)/11_fill.odb
+eco: $(BACKEND_DIR)/11_eco.odb
+fill: $(BACKEND_DIR)/12_fill.odb
 final: $(BACKEND_DIR)/final.odb
 
 # the DEF, netlist and parasitics come with the final database

@@ -51,9 +51,12 @@ MIN_CLOCK_ROUTING_LAYER = M4
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 SYNTH_DONT_USE = $(DONT_USE) SDF*
 
+# a script of the router's own that keeps given nets on given layers, set with the tools; none leaves them to the router
+NET_LAYERS_SCRIPT ?=
+
 FLOW_VARIABLES = FLOORPLAN_ROWS FLOORPLAN_SITES PLATFORM_DIR DESIGN_TOP SYNTH_NETLIST SDC_FILE VT_ORDER PRIMARY_VT_TAG SLOW_LIBS TECH_LEF \
   CELL_LEFS MACRO_LEFS MACRO_LIBS TAP_CELL DONT_USE REPORTS_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  MIN_CLOCK_ROUTING_LAYER
+  MIN_CLOCK_ROUTING_LAYER NET_LAYERS_SCRIPT
 SYNTH_VARIABLES = DESIGN_FILES DESIGN_INCLUDES DESIGN_DEFINES SYNTH_DONT_USE SYNTH_DIR
 settings = $(foreach variable,$(1),$(variable)=$($(variable)))
 environment = $(foreach variable,$(1),$(variable)='$($(variable))')
@@ -92,7 +95,8 @@ $(foreach pair,$(join $(wordlist 2,$(words $(STAGES)),$(STAGES)),$(addprefix :,$
 stage_name = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
 stage_script = flow/$(call stage_name,$(1)).tcl
 stage_input = $(if $(previous_$(1)),$(PNR_DIR)/$(previous_$(1)).odb,$(SYNTH_NETLIST))
-stage_sources = $(call stage_script,$(1)) flow/setup.tcl $(if $(filter 2_scan_swap 7_place,$(1)),flow/scan.tcl)
+stage_sources = $(call stage_script,$(1)) flow/setup.tcl $(if $(filter 2_scan_swap 7_place,$(1)),flow/scan.tcl) \
+  $(if $(filter 7_place,$(1)),$(NET_LAYERS_SCRIPT))
 
 $(PNR_DIR)/%.stamp: $$(call stage_sources,$$*) $$(call stage_input,$$*) $(SDC_SOURCES) $(PLATFORM_DONE) FORCE
 	$(call write_stamp,$(call settings,$(FLOW_VARIABLES)))

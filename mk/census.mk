@@ -1,0 +1,22 @@
+census_saved_goal := $(.DEFAULT_GOAL)
+
+# The buffers that the layout added, each traced to the net of the synthesized netlist that it serves,
+# and the hold buffers by stage, mode and path kind with their ends' slack before the repair.
+CENSUS_REPORT = $(BACKEND_DIR)/reports/census.md
+HOLD_LISTS = func=9_route_global_hold_func shift=9_route_global_hold_shift eco_func=11_eco_func_hold eco_shift=11_eco_shift_hold
+HOLD_CENSUSES = func=9_route_global_hold_census shift=9_route_global_shift_hold_census \
+  eco_func=11_eco_func_hold_census eco_shift=11_eco_shift_hold_census
+
+.PHONY: census
+census: $(CENSUS_REPORT)
+$(CENSUS_REPORT): $(BACKEND_DIR)/final.def flow/buffer_census.py
+	$(PYTHON) flow/buffer_census.py --def $< $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	  --earlier place=$(PNR_DIR)/7_place.def --earlier cts=$(BACKEND_DIR)/8_cts.def \
+	  --earlier route_global=$(BACKEND_DIR)/9_route_global.def --last-stage eco \
+	  $(foreach entry,$(HOLD_LISTS),--list $(word 1,$(subst =, ,$(entry)))=$(BACKEND_DIR)/reports/$(word 2,$(subst =, ,$(entry))).txt) \
+	  $(foreach entry,$(HOLD_CENSUSES),--hold-census $(word 1,$(subst =, ,$(entry)))=$(BACKEND_DIR)/reports/$(word 2,$(subst =, ,$(entry))).tsv) \
+	  --nets $(BACKEND_DIR)/reports/census_nets.csv --report $@ > /dev/null
+	@echo "wrote $@"
+
+# keep the including makefile's default goal
+.DEFAULT_GOAL := $(census_saved_goal)
