@@ -8,6 +8,11 @@ SYNTH_THREADS ?= 4
 PNR_THREADS ?= 4
 SIM_THREADS ?= 4
 
+# laypnr pads hold ends that already meet the margin unless told to leave them
+HOLD_REPAIR_OPTIONS = -hold_missed_only
+# laypnr's set_net_routing keeps the long nets on the upper layers
+NET_LAYERS_SCRIPT = tools/net_layers.tcl
+
 SYNTH_DIR ?= build/synth
 PNR_DIR ?= build/pnr
 SYNTH_SCRIPT = tools/synth.tcl
