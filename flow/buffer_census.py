@@ -349,14 +349,20 @@ def main():
         for component in components:
             if not added(component) or kind(component) != 'hold':
                 continue
-            step = step_of.get(component, 'unlisted')
+            step = step_of.get(component, 'other steps')
             stage = stage_of.get(component, arguments.last_stage)
+            # the padded end may lie behind inverters and buffers of the netlist too
             pending = list(output_net[component])
             leaves = []
+            seen = set()
             while pending:
                 current = pending.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
                 for load in loads[current]:
-                    if added(load[0]):
+                    passes = load[0] != 'PIN' and re.match(r'(BUF|INV|HB)', components[load[0]][0])
+                    if (added(load[0]) or passes) and load[0] in output_net:
                         pending.extend(output_net[load[0]])
                     else:
                         leaves.append(load)
@@ -372,13 +378,13 @@ def main():
             if found:
                 path_kind = found['kind']
             elif any(leaf[0] == 'PIN' for leaf in leaves):
-                path_kind = 'port (met the margin)'
+                path_kind = 'port, not under the margin in the census'
             elif any(components[leaf[0]][0].startswith('fakeram') for leaf in leaves if leaf[0] != 'PIN'):
-                path_kind = 'macro pin (not listed)'
+                path_kind = 'macro pin, not in the census'
             elif any(leaf[1] == 'SI' for leaf in leaves):
-                path_kind = 'scan_link (met the margin)'
+                path_kind = 'scan_link, not under the margin in the census'
             else:
-                path_kind = 'functional (met the margin)'
+                path_kind = 'functional, not under the margin in the census'
             table_rows[(stage, step, path_kind)].append(found)
         out.append('')
         out.append('Hold buffers by stage, mode and path kind, with the slack and the capture clock lateness before the repair')

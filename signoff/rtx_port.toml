@@ -85,3 +85,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+# release 1.1: the repair and hold buffers of release 1.0 (8,073) halved, and the standard cells'
+# power on the workload 10% below release 1.0's 31.4 mW
+[[goal]]
+figure = "placed_cells"
+max = 56000
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.3
