@@ -129,8 +129,8 @@ puts "place: scan_en tree of $leaves leaves and $branches branches"
 
 # Weak gates drive most nets over the 160 ps limit at SS (run 13: 1,439 of the 1,541 short nets
 # that got a repair buffer had an x1 or x2 driver), so each such driver first takes the next drive
-# strength, a few rounds over. Registers keep their size, since a larger flop spends more at its clock
-# pin on every cycle, where a buffer spends only when the data move.
+# strength, a few rounds over. Registers keep their size: sizing them too ended with 630 more placed
+# cells once the tree and hold repair were in (run 14).
 set resized 0
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
