@@ -1,7 +1,7 @@
 Specification
 =============
 
-``rtx_port`` is one Interlaken retransmit exerciser port of the network-processor test ASIC, which carries four of them. It emulates a chip-to-chip Interlaken link with the retransmit extension toward the device under test: 8 lanes at 25.78 Gb/s behind an external PCS that owns 64b/67b coding and lane framing. The block is built on ASAP7 with the seven-layer stack (M1 to M7), runs its core at 1.0 GHz, and holds about 61,000 placed standard cells (planned as 50,000, see Data flow) and 11 SRAM macros. It is implemented and signed off flat, as one level.
+``rtx_port`` is one Interlaken retransmit exerciser port of the network-processor test ASIC, which carries four of them. It emulates a chip-to-chip Interlaken link with the retransmit extension toward the device under test: 8 lanes at 25.78 Gb/s behind an external PCS that owns 64b/67b coding and lane framing. The block is built on ASAP7 with the seven-layer stack (M1 to M7), runs its core at 1.0 GHz, and holds about 55,400 placed standard cells (planned as 50,000, see Data flow) and 11 SRAM macros. It is implemented and signed off flat, as one level.
 
 What is visible at the ports and registers is defined in the Interface document. This document is the plan: units, clocks, resets, pipeline, memories, floorplan, power grid and test.
 
@@ -67,7 +67,7 @@ The PCS interface moves one beat of four 64-bit words each way in each cycle, 25
 
 ``FAULT_ENTRIES`` sets the number of fault entries, from 8 to 32. It is the one parameter that moves area much, and it is set once from the first synthesis so that the placed design comes nearest to 50,000 cells.
 
-The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8, the smallest setting. The planned size of 50,000 placed cells is corrected by the closure runs to about 61,000, because slew repair, hold repair, the clock tree and the port buffers add about 10,000 cells to the synthesized netlist. The figures below are those of run 10. A smaller placed count would still leave 8 entries the nearest setting.
+The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8, the smallest setting. The planned size of 50,000 placed cells is exceeded by about 11%, because slew repair, the clock tree, hold repair and the enable tree add about 5,500 cells to the synthesized netlist of 49,979. The figures below are those of run 15 (release 1.1). A smaller placed count would still leave 8 entries the nearest setting.
 
 .. list-table::
    :header-rows: 1
@@ -75,23 +75,25 @@ The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8
    * - Cells
      - Count
    * - Logic of the synthesized netlist, after sizing
-     - 33,904
+     - 32,462
    * - Flip-flops
      - 16,892
    * - Clock gates
-     - 308
-   * - Slew and timing repair buffers, most of them for the 160 ps data slew limit
-     - 5,205
-   * - Hold buffers: clock-tree stage (``func``) 1,248, global routing ``func`` 1,297 and ``shift`` 323
-     - 2,868
+     - 364
+   * - Slew repair buffers, for the 160 ps data slew limit
+     - 3,206
+   * - ``scan_en`` tree: 256 leaves and 16 branches
+     - 272
+   * - Hold buffers: global routing ``func`` 823 and ``shift`` 25, the hold ECO on the routed design 11
+     - 859
    * - Clock tree buffers, macro leaves included
-     - 1,387
-   * - Port buffers
-     - 941
+     - 1,324
+   * - Port buffers, at ports that would otherwise meet logic
+     - 28
    * - Ties
      - 33
    * - Placed cells
-     - 61,538
+     - 55,440
    * - Taps, besides
      - 3,998
 
@@ -130,6 +132,10 @@ Each clock has its own tree of ``BUFx4`` to ``BUFx12`` buffers on M4 to M7, buil
 The cell tables are characterized at input slews of 5, 10, 20, 40, 80, 160 and 320 ps. Up to 80 ps the steps are 40 ps or less, and a delay read there stays within the densely characterized part, so 80 ps is the slew limit on every pin of a clock path (buffers, clock gates and register and macro clock pins), at every corner. Data pins may reach 160 ps, the last point below the end of the tables, so that no delay rests on the widest step or on extrapolation. Both limits are set in the constraints of both modes, and the tree is built to meet the clock limit at SS.
 
 The scan chains are stitched again once the tree is built, so that the flip-flops on one leaf net are neighbours in a chain. A link between flip-flops on two leaf nets carries the skew between those leaves into its hold check. The chains are still balanced, and chain 0 stays on ``reg_clk``.
+
+A register that holds its value on most cycles is clocked through a clock gate whose enable is exactly the condition under which the register changes, reset included. The 364 gates cover 15,248 of the 16,884 scan flip-flops. The registers that stay ungated change on most cycles of the workload, or are narrower than 16 bits.
+
+Hold is repaired once, after global routing, whose clock estimate follows the routes. The repair uses the delay cells (``HB1xp67`` to ``HB4xp67``) and pads only the ends under a margin of 5 ps, the largest drop from that estimate to the extracted figure seen in run 05. The routed design is then extracted, and the ends that routing took under the same margin are repaired and routed again (the hold ECO). A port input needs 40 to 55 ps of delay against the minimum input delay of 0, which two delay cells give.
 
 Pipeline
 --------

@@ -18,5 +18,17 @@ $(CENSUS_REPORT): $(BACKEND_DIR)/final.def flow/buffer_census.py
 	  --nets $(BACKEND_DIR)/reports/census_nets.csv --report $@ > /dev/null
 	@echo "wrote $@"
 
+# Standard-cell power by group and unit, macro power, and the flip-flops behind each clock gate, on the
+# final netlist with the workload's activity as the sign-off run recorded it
+POWER_CENSUS_DIR = $(BACKEND_DIR)/reports/power
+
+.PHONY: power-census
+power-census: $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.spef flow/power_census.tcl flow/power_census.py
+	POWER_NETLIST=$(BACKEND_DIR)/final.v POWER_SPEF=$(BACKEND_DIR)/final.spef \
+	  POWER_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl POWER_OUT=$(POWER_CENSUS_DIR) \
+	  $(STA) -no_init -no_splash -threads $(STA_THREADS) -exit flow/power_census.tcl > $(POWER_CENSUS_DIR).log 2>&1 \
+	  || { tail -n 20 $(POWER_CENSUS_DIR).log; exit 1; }
+	$(PYTHON) flow/power_census.py --tables $(POWER_CENSUS_DIR) --report $(SIGNOFF_OUT)/report.json
+
 # keep the including makefile's default goal
 .DEFAULT_GOAL := $(census_saved_goal)
