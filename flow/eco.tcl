@@ -11,14 +11,26 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
 
-# One round in the mode that the session holds: hold on the extracted wires, repaired with the margin
-# of the repair at global routing, then the new cells placed and only the nets they touch routed again.
+# The sign-off command's own extraction of the routed stage, one file for each corner. The flow's
+# extraction clocked a buffer macro 11.7 ps earlier than sign-off's and its launching register 6.7 ps
+# earlier, which left 6.5 ps of hold in the flow against 0.5 ps at sign-off (run 15).
+proc read_signoff_parasitics {} {
+  foreach corner {SS FF} {
+    set spef $::env(ECO_PARASITICS)/$corner.spef
+    if {![file readable $spef]} {
+      error "no sign-off parasitics $spef for the hold ECO"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+
+# One round in the mode that the session holds: hold on the sign-off extraction, repaired with the
+# margin of the repair at global routing, then the new cells placed and only the nets they touch
+# routed again.
 proc hold_round {mode} {
   global block stage reports hold_margin delay_cells
   global_route -start_incremental
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(STAGE_OUTPUT)_$mode.spef
-  read_spef $::env(STAGE_OUTPUT)_$mode.spef
+  read_signoff_parasitics
   hold_census $reports/${stage}_${mode}_hold_census.tsv $hold_margin
   set before [cell_names]
   unset_dont_use $delay_cells
@@ -42,7 +54,8 @@ proc hold_round {mode} {
 }
 
 # The repair at global routing leaves ends just at the margin, and the extraction takes a few of
-# them below it, in both modes.
+# them below it, in both modes. The shift round reads the same files, in which the nets that the
+# first round changed keep their estimate.
 hold_round func
 set_mode shift
 read_sdc $::env(SHIFT_SDC_FILE)

@@ -16,22 +16,8 @@ foreach inst [$block getInsts] {
     lappend physical [$master getName]
   }
 }
-save_design
-
-# The sign-off reader loads the kit's nine-layer LEF and refuses a rule that names no M8 or M9
-# (ODB-0387), so the DEF leaves the clock rule out. Its widths are the defaults, so the wires stay as drawn.
-set def $::env(STAGE_OUTPUT).def
-set channel [open $def]
-set text [read $channel]
-close $channel
-regsub {\nNONDEFAULTRULES \d+ ;\n.*?\nEND NONDEFAULTRULES\n} $text "\n" text
-regsub -all {\s+\+ NONDEFAULTRULE \S+} $text {} text
-if {[string first NONDEFAULTRULE $text] >= 0} {
-  error "the clock rule is still named in $def"
-}
-set channel [open $def w]
-puts -nonewline $channel $text
-close $channel
+write_db $::env(STAGE_OUTPUT).odb
+write_signoff_def $::env(STAGE_OUTPUT).def
 
 write_verilog -remove_cells $physical $::env(STAGE_OUTPUT).v
 

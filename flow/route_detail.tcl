@@ -17,6 +17,9 @@ puts "route_detail: $violations violations left"
 connect_supplies
 save_design
 
+# a copy for the sign-off command's extraction, which the hold ECO reads
+write_signoff_def $::env(STAGE_OUTPUT)_signoff.def
+
 # timing on extracted wires, which the database written above does not keep
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_OUTPUT).spef

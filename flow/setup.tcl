@@ -63,6 +63,24 @@ proc connect_supplies {} {
   global_connect
 }
 
+# The sign-off reader loads the kit's nine-layer LEF and refuses a rule that names no M8 or M9
+# (ODB-0387), so a DEF for sign-off leaves the clock rule out. Its widths are the defaults, so the
+# wires stay as drawn.
+proc write_signoff_def {def} {
+  write_def $def
+  set channel [open $def]
+  set text [read $channel]
+  close $channel
+  regsub {\nNONDEFAULTRULES \d+ ;\n.*?\nEND NONDEFAULTRULES\n} $text "\n" text
+  regsub -all {\s+\+ NONDEFAULTRULE \S+} $text {} text
+  if {[string first NONDEFAULTRULE $text] >= 0} {
+    error "the clock rule is still named in $def"
+  }
+  set channel [open $def w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
 proc save_design {} {
   set stage $::env(STAGE_OUTPUT)
   write_db $stage.odb

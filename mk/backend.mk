@@ -25,7 +25,10 @@ SHIFT_SDC_FILE = constraints/shift.sdc
 # options of the hold repair that only some routers take, set with the tools
 HOLD_REPAIR_OPTIONS ?=
 
-BACKEND_VARIABLES = FAST_LIBS CLOCK_WIRE_LAYER RCX_RULES SHIFT_SDC_FILE HOLD_REPAIR_OPTIONS
+# the sign-off command's extraction of the routed stage, on which the hold ECO repairs
+ECO_PARASITICS = $(BACKEND_DIR)/eco_parasitics/parasitics
+
+BACKEND_VARIABLES = FAST_LIBS CLOCK_WIRE_LAYER RCX_RULES SHIFT_SDC_FILE HOLD_REPAIR_OPTIONS ECO_PARASITICS
 BACKEND_ENV = $(call environment,$(filter-out REPORTS_DIR,$(FLOW_VARIABLES)) $(BACKEND_VARIABLES)) \
   REPORTS_DIR='$(BACKEND_DIR)/reports'
 
@@ -48,6 +51,14 @@ $(BACKEND_STAGES:%=$(BACKEND_DIR)/%.stamp): $(BACKEND_DIR)/%.stamp: $$(call back
 
 $(BACKEND_STAGES:%=$(BACKEND_DIR)/%.odb): $(BACKEND_DIR)/%.odb: $(BACKEND_DIR)/%.stamp
 	$(call backend_stage,$*)
+
+$(BACKEND_DIR)/11_eco.stamp: $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
+
+$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef &: $(BACKEND_DIR)/10_route_detail.odb
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D layout=$(BACKEND_DIR)/10_route_detail_signoff --only parasitics \
+	  --out $(BACKEND_DIR)/eco_parasitics > $(BACKEND_DIR)/logs/eco_parasitics.log 2>&1 \
+	  || { tail -n 20 $(BACKEND_DIR)/logs/eco_parasitics.log; exit 1; }
+	@grep -E '^(PASS|FAIL|ERROR) ' $(BACKEND_DIR)/logs/eco_parasitics.log
 
 cts: $(BACKEND_DIR)/8_cts.odb
 route_global: $(BACKEND_DIR)/9_route_global.odb

@@ -22,7 +22,7 @@ signoff release: $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.def $(BACKEND_DIR
 	test $$failed -eq 0
 
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D layout=$(BACKEND_DIR)/final $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 check-cells: $(BACKEND_DIR)/final.def checks/cell_targets.py
 	$(PYTHON) checks/cell_targets.py $<

@@ -1,10 +1,14 @@
 include = "signoff/rtx_port.limits.toml"
 design = "design.json"
 
+# the layout under sign-off; the hold ECO has the parasitics of the routed stage before it extracted here
+[vars]
+layout = "build/pnr/final"
+
 [files]
 synth = "build/synth/rtx_port.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
