@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, and a reading of the closed design gave finding 15. Each finding is a failing case worked through the plan step by step. Every fix is in the Specification and the Interface documents, and every case has a directed test in the top-level testbench (Test plan). The status column gives the result of the release sign-off run (run 12).
+The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, a reading of the closed design gave finding 15, and a reading of the changes of release 1.1 (clock gates, ports without buffers, hold repair) gave findings 16 to 18. Each finding is a failing case worked through the plan step by step. Every fix is in the Specification and the Interface documents, and every case has a directed test in the top-level testbench (Test plan). The status column gives the result of the release sign-off run (run 12).
 
 .. list-table::
    :header-rows: 1
@@ -102,4 +102,22 @@ The plan was reviewed against the requirements before any design work (findings 
      - medium
      - The XOFF reaction time grows by one for each transfer in which a rewind keeps the FIFO from being read, so that a burst admitted under XON, the resent start of B included, leaves behind the rewind.
      - ``flow`` (four trials of the case)
+     - passing
+   * - 16
+     - The hold ECO repaired to 5 ps on the flow's own extraction, which clocks a buffer macro 11.7 ps earlier than the sign-off extraction does, so a macro data pin at +5.3 ps in the flow would read -0.7 ps at sign-off. Run 15 read +0.5 ps there.
+     - medium
+     - The hold ECO reads the sign-off command's own extraction of the routed stage, and repairs to the same 5 ps on it.
+     - runs 15 and 16; sign-off slack check
+     - see the README (Release)
+   * - 17
+     - With the port buffers gone, an output port may be driven by an x1 inverter, and a chip-level wire heavier than the constraints' 4 fF load would break the 160 ps slew limit that the block was signed off against, while no view states that load.
+     - medium
+     - The integration notes give the driving cell and load that every port was signed off with, the drivers of the outputs, and that a heavier load needs a chip-level buffer.
+     - sign-off electrical check on the block's constraints
+     - documented
+   * - 18
+     - The specification called each gate's enable exactly the register's change condition, yet the upper half of the script sequencer's count opens on every wait cycle without changing, and an 11-bit control word of the fault table is gated although narrower registers were said to stay ungated.
+     - low
+     - The specification states that an enable covers every cycle in which its register can change, and no narrow-register rule. The extra openings cost power only.
+     - bench, equivalence and mutants of run 15
      - passing

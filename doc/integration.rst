@@ -161,7 +161,7 @@ The macros are clocked within 6.3 ps of the registers' mean arrival of ``clk``. 
      - bounded to 1 ns, no hold
      - as ``func``
 
-Every budget is counted from the clock arrival at one register's clock pin, the one whose arrival lies nearest the mean of its clock at every corner. Both modes use the same pins, which the flat constraint files name as ``-reference_pin``: ``u_replay_controller.u_beat_fifo.g_entry[3].value[234]$_DFF_P_/CLK`` for ``clk`` and ``u_reg_port.host_wdata[5]$_DFFE_PP_/CLK`` for ``reg_clk`` (run 15). ``cap_ready`` reaches the capture output register's clock-gate enable in the same cycle and so needs its full budget at the chip level. A minimum input delay of 0 against the mean arrival costs the inputs about 50 ps of hold at FF inside the block, which two delay cells behind each input port already pay. The block's ports have no buffers of their own: each input meets one delay cell, buffer or inverter, and each output is driven by one, as the constraints' driving cell and load allow; 28 ports that would otherwise meet logic or several cells have a buffer.
+Every budget is counted from the clock arrival at one register's clock pin, the one whose arrival lies nearest the mean of its clock at every corner. Both modes use the same pins, which the flat constraint files name as ``-reference_pin``: ``u_replay_controller.u_beat_fifo.g_entry[3].value[234]$_DFF_P_/CLK`` for ``clk`` and ``u_reg_port.host_wdata[5]$_DFFE_PP_/CLK`` for ``reg_clk`` (run 15). ``cap_ready`` reaches the capture output register's clock-gate enable in the same cycle and so needs its full budget at the chip level. A minimum input delay of 0 against the mean arrival costs the inputs about 50 ps of hold at FF inside the block, which two delay cells behind each input port already pay. The block's ports have no buffers of their own. Each input meets one cell, a delay cell on 273 of the 332 inputs and a buffer on the rest, and each output is driven by one inverter or buffer, an ``INVx1`` on 423 of the 613 outputs. 28 ports that would otherwise meet logic or several cells have a buffer. The block is signed off with every input driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF, under the 160 ps slew limit at SS. A chip-level load above 4 fF, or a wire that an ``INVx1`` cannot drive within that limit, needs a buffer at the chip level.
 
 .. list-table:: Crossings
    :header-rows: 1

@@ -133,9 +133,9 @@ The cell tables are characterized at input slews of 5, 10, 20, 40, 80, 160 and 3
 
 The scan chains are stitched again once the tree is built, so that the flip-flops on one leaf net are neighbours in a chain. A link between flip-flops on two leaf nets carries the skew between those leaves into its hold check. The chains are still balanced, and chain 0 stays on ``reg_clk``.
 
-A register that holds its value on most cycles is clocked through a clock gate whose enable is exactly the condition under which the register changes, reset included. The 364 gates cover 15,248 of the 16,884 scan flip-flops. The registers that stay ungated change on most cycles of the workload, or are narrower than 16 bits.
+A register that holds its value on most cycles is clocked through a clock gate whose enable covers every cycle in which the register can change, reset included, and the register takes a new value on every edge that the gate passes. The 364 gates cover 15,248 of the 16,884 scan flip-flops. The registers that stay ungated change on most cycles of the workload, or are a few bits wide with no load condition of their own.
 
-Hold is repaired once, after global routing, whose clock estimate follows the routes. The repair uses the delay cells (``HB1xp67`` to ``HB4xp67``) and pads only the ends under a margin of 5 ps, the largest drop from that estimate to the extracted figure seen in run 05. The routed design is then extracted, and the ends that routing took under the same margin are repaired and routed again (the hold ECO). A port input needs 40 to 55 ps of delay against the minimum input delay of 0, which two delay cells give.
+Hold is repaired once, after global routing, whose clock estimate follows the routes. The repair uses the delay cells (``HB1xp67`` to ``HB4xp67``) and pads only the ends under a margin of 5 ps, the largest drop from that estimate to the extracted figure seen in run 05. The routed design is then extracted by the sign-off command, and the ends that routing took under the same margin on that extraction are repaired and routed again (the hold ECO). The flow's own extraction clocks the macros up to 12 ps earlier than the sign-off extraction, so the ECO reads the latter. A port input needs 40 to 55 ps of delay against the minimum input delay of 0, which two delay cells give.
 
 Pipeline
 --------

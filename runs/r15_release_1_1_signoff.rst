@@ -90,3 +90,34 @@ Run 13 is release 1.0 as rebuilt. Power is on the workload at TT, timing at SS f
      - 99.79%, 99.21%, 96.7%, 95%
 
 The standard cells' power fell by 4.2 mW (13%): the flip-flops by 1.92 mW and the clock tree by 0.96 mW, nearly all of it from the 56 new clock gates, the slew buffers by 0.47 mW, and the hold and port buffers by 1.16 mW. The upsized drivers put 0.31 mW on the logic. The IR drop is set by the macros' declared power, which did not change. The sign-off command counts 37,812 markers of the stock classes that it does not judge, against 33,208.
+
+Macro power
+-----------
+
+From ``make power-census`` on run 15's final netlist, with the workload's activity as the sign-off run recorded it (the census reads the router's extraction, and its totals lie within 0.3% of the sign-off command's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Chip enable high
+     - Write enable high
+     - Liberty: clock pin, switching, leakage (mW each)
+     - Declared (mW each)
+   * - 8 buffer data macros, ``fakeram_256x64``
+     - 42 to 43% of cycles
+     - 85%
+     - 2.690, 0.004 to 0.010, 0.129
+     - 6.0
+   * - 2 buffer flag macros, ``fakeram7_256x34``
+     - 42 to 43%
+     - 85%
+     - 2.690, 0.000, 0.129
+     - 3.0
+   * - Script RAM, ``fakeram_256x64``
+     - 3.3%
+     - 0%
+     - 2.690, 0.001, 0.129
+     - 6.0
+
+The block's own accesses show only in the switching column, at most 0.01 mW a macro. The clock pin takes the same 2.69 mW on every macro whether it is accessed or not, because the kit's models charge each clock pulse regardless of the chip enable, so the 31.1 mW from Liberty follows from the block clocking every macro on every cycle. The other 60.0 mW are the figures that the specification declares for the IR analysis, which the sign-off command adds on top. No macro clock is gated, which the models would reward by up to 2.69 mW a macro (the script RAM is idle on 97% of the cycles), but macro power is no target of this release.
