@@ -107,8 +107,8 @@ The plan was reviewed against the requirements before any design work (findings 
      - The hold ECO repaired to 5 ps on the flow's own extraction, which clocks a buffer macro 11.7 ps earlier than the sign-off extraction does, so a macro data pin at +5.3 ps in the flow would read -0.7 ps at sign-off. Run 15 read +0.5 ps there.
      - medium
      - The hold ECO reads the sign-off command's own extraction of the routed stage, and repairs to the same 5 ps on it.
-     - runs 15 and 16; sign-off slack check
-     - see the README (Release)
+     - runs 15 and 17; sign-off slack check
+     - passing: +4.9 ps of hold at sign-off in run 17, against +0.5 ps in run 15
    * - 17
      - With the port buffers gone, an output port may be driven by an x1 inverter, and a chip-level wire heavier than the constraints' 4 fF load would break the 160 ps slew limit that the block was signed off against, while no view states that load.
      - medium

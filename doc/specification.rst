@@ -1,7 +1,7 @@
 Specification
 =============
 
-``rtx_port`` is one Interlaken retransmit exerciser port of the network-processor test ASIC, which carries four of them. It emulates a chip-to-chip Interlaken link with the retransmit extension toward the device under test: 8 lanes at 25.78 Gb/s behind an external PCS that owns 64b/67b coding and lane framing. The block is built on ASAP7 with the seven-layer stack (M1 to M7), runs its core at 1.0 GHz, and holds about 55,400 placed standard cells (planned as 50,000, see Data flow) and 11 SRAM macros. It is implemented and signed off flat, as one level.
+``rtx_port`` is one Interlaken retransmit exerciser port of the network-processor test ASIC, which carries four of them. It emulates a chip-to-chip Interlaken link with the retransmit extension toward the device under test: 8 lanes at 25.78 Gb/s behind an external PCS that owns 64b/67b coding and lane framing. The block is built on ASAP7 with the seven-layer stack (M1 to M7), runs its core at 1.0 GHz, and holds about 55,500 placed standard cells (planned as 50,000, see Data flow) and 11 SRAM macros. It is implemented and signed off flat, as one level.
 
 What is visible at the ports and registers is defined in the Interface document. This document is the plan: units, clocks, resets, pipeline, memories, floorplan, power grid and test.
 
@@ -67,7 +67,7 @@ The PCS interface moves one beat of four 64-bit words each way in each cycle, 25
 
 ``FAULT_ENTRIES`` sets the number of fault entries, from 8 to 32. It is the one parameter that moves area much, and it is set once from the first synthesis so that the placed design comes nearest to 50,000 cells.
 
-The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8, the smallest setting. The planned size of 50,000 placed cells is exceeded by about 11%, because slew repair, the clock tree, hold repair and the enable tree add about 5,500 cells to the synthesized netlist of 49,979. The figures below are those of run 15 (release 1.1). A smaller placed count would still leave 8 entries the nearest setting.
+The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8, the smallest setting. The planned size of 50,000 placed cells is exceeded by about 11%, because slew repair, the clock tree, hold repair and the enable tree add about 5,500 cells to the synthesized netlist of 49,979. The figures below are those of run 17 (release 1.1). A smaller placed count would still leave 8 entries the nearest setting.
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +84,8 @@ The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8
      - 3,206
    * - ``scan_en`` tree: 256 leaves and 16 branches
      - 272
-   * - Hold buffers: global routing ``func`` 823 and ``shift`` 25, the hold ECO on the routed design 11
-     - 859
+   * - Hold buffers: global routing ``func`` 823 and ``shift`` 25, the hold ECO on the routed design 23
+     - 871
    * - Clock tree buffers, macro leaves included
      - 1,324
    * - Port buffers, at ports that would otherwise meet logic
@@ -93,7 +93,7 @@ The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8
    * - Ties
      - 33
    * - Placed cells
-     - 55,440
+     - 55,452
    * - Taps, besides
      - 3,998
 

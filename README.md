@@ -1,23 +1,23 @@
 # rtx_port
 
-rtx_port is one Interlaken retransmit exerciser port of a network-processor test ASIC. It sends bursts from a script toward the device under test over eight 25.78 Gb/s lanes behind an external PCS, keeps the last 512 beats for retransmission, replays from any burst that the device requests, injects faults on an exact lane and burst, and checks and captures the device's stream. It is built flat on ASAP7 with the seven-layer stack (M1 to M7) at 1.0 GHz, with about 55,400 placed cells and 11 SRAM macros.
+rtx_port is one Interlaken retransmit exerciser port of a network-processor test ASIC. It sends bursts from a script toward the device under test over eight 25.78 Gb/s lanes behind an external PCS, keeps the last 512 beats for retransmission, replays from any burst that the device requests, injects faults on an exact lane and burst, and checks and captures the device's stream. It is built flat on ASAP7 with the seven-layer stack (M1 to M7) at 1.0 GHz, with about 55,500 placed cells and 11 SRAM macros.
 
-![Routed rtx_port, run 15](doc/layout.png)
+![Routed rtx_port, run 17](doc/layout.png)
 
-The picture shows the routed layout of run 15 without the power grid: the macro row along the north edge (script RAM at the west end, four slot columns of buffer macros with the flag pair in the middle), the transmit logic below it, and the receive and capture logic in the east 30%.
+The picture shows the routed layout of run 17 without the power grid: the macro row along the north edge (script RAM at the west end, four slot columns of buffer macros with the flag pair in the middle), the transmit logic below it, and the receive and capture logic in the east 30%.
 
-**Status: signed off.** `make signoff` from a fresh clone with an empty build folder (run 15, commit face7d5) gave SIGNOFF PASS (28 checks passed, the rest not applicable) with the release 1.1 goals of at most 56,000 placed cells and 28.3 mW of standard-cell power, and all eight steps of the project's own checks, hand-off included, passed. Release 1.1 recovers area and power from release 1.0 without changing what the block does: the RTL gained 56 clock gates (commit eca8744), and the layout repairs slew and hold at their causes (runs 13 to 15). The die outline of 360.72 x 90.18 um is unchanged. Releases 1.0 and 1.1 are listed under Release.
+**Status: signed off.** `make signoff` from a fresh clone with an empty build folder (run 17, commit 663ba4c) gave SIGNOFF PASS (28 checks passed, the rest not applicable) with the release 1.1 goals of at most 56,000 placed cells and 28.3 mW of standard-cell power, and all eight steps of the project's own checks, hand-off included, passed. Release 1.1 recovers area and power from release 1.0 without changing what the block does: the RTL gained 56 clock gates (commit eca8744), and the layout repairs slew and hold at their causes (runs 13 to 17). The die outline of 360.72 x 90.18 um is unchanged. Releases 1.0 and 1.1 are listed under Release.
 
 ## Targets
 
-Figures are from run 15 at commit face7d5 unless another run is named.
+Figures are from run 17 at commit 663ba4c unless another run is named.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Core clock at SS 0.63 V 100 C, 5% OCV, uncertainty 30 ps | 1.0 GHz | setup slack +25.9 ps, TNS 0 |
-| Hold at every corner, uncertainty 10 ps | slack >= 0 | +0.5 ps (worst, FF, at a buffer macro data pin) |
+| Hold at every corner, uncertainty 10 ps | slack >= 0 | +4.9 ps (worst, FF, at the script RAM's data pin) |
 | Register-port clock, asynchronous | 100 MHz | met, crossings proved by the crossing check |
-| Scan shift mode | 100 MHz | setup +766.0 ps, hold +0.5 ps; 16 chains shift in the own simulation |
+| Scan shift mode | 100 MHz | setup +766.0 ps, hold +4.9 ps; 16 chains shift in the own simulation |
 | Full scan and clock gating | every flop but the 4 reset synchronizers | 16,884 scan flops in 16 chains, 364 clock gates over 15,248 of them |
 | PCS, capture and register port budgets | 350 ps, 450 ps, 5 ns | met; port registers within 9.5 ps of the mean arrival |
 | Clock skew and slew (specification, Clock tree) | 50 ps; 80 ps on clock paths, 160 ps on data | skew 29.7 ps (sign-off), 30.9 ps at SS (own clock check); clock-path slew 54.2 ps at SS (own clock check); data slew 138.3 ps at SS |
@@ -25,8 +25,8 @@ Figures are from run 15 at commit face7d5 unless another run is named.
 | Pin sides | as planned | held by checks/floorplan_targets.py in CI |
 | Layers | M1 to M7, no shape on M8, M9, V7, V8 | no net above M7; own GDS layer check passes |
 | Static IR drop, 6 mW per 256x64 and 3 mW per 256x34 | <= 2.5% per rail | VDD 1.57% (11.0 mV), VSS 1.47% (10.3 mV) (sign-off) |
-| SLVT share | <= 32% of cells | 4.7% (2,596 of 55,440) |
-| Placed cells (release 1.1 goal) | at most 56,000 | 55,440 (61,538 in release 1.0) |
+| SLVT share | <= 32% of cells | 4.7% (2,596 of 55,452) |
+| Placed cells (release 1.1 goal) | at most 56,000 | 55,452 (61,538 in release 1.0) |
 | Standard-cell power on the workload at TT (release 1.1 goal) | at most 28.3 mW | 27.2 mW (31.4 mW in release 1.0); the macros add 91.1 mW |
 | Replay latency without contention | <= 14 cycles | 10 cycles (`bench_replay_cycles`) |
 | Sustained transmit and receive | >= 197 Gb/s | 248.2 and 248.2 Gb/s |
@@ -39,8 +39,8 @@ Closed: the specification and interface, the protocol models (both pass, four br
 
 Open, and listed where they stand:
 
-- The placed design holds about 55,400 cells against the planned 50,000: 3,206 slew repair buffers, 272 in the `scan_en` tree, 859 hold buffers (552 of them on the port inputs, which the minimum input delay of 0 needs), 1,324 clock tree buffers and 28 port buffers come on top of the synthesized netlist of 49,979, and FAULT_ENTRIES is already at its smallest setting. The specification states the size with its breakdown.
-- Hold closes at +0.5 ps at sign-off. The flow's own extraction reads +6.5 ps at the same macro data pin, because the sign-off extraction clocks the macro later, and the hold ECO repairs to 5 ps on the flow's extraction (run 15).
+- The placed design holds about 55,500 cells against the planned 50,000: 3,206 slew repair buffers, 272 in the `scan_en` tree, 871 hold buffers (552 of them on the port inputs, which the minimum input delay of 0 needs), 1,324 clock tree buffers and 28 port buffers come on top of the synthesized netlist of 49,979, and FAULT_ENTRIES is already at its smallest setting. The specification states the size with its breakdown.
+- The flow's own extraction clocks the macros up to 12 ps earlier than the sign-off extraction, so the hold ECO repairs on the sign-off command's extraction of the routed stage, which `make final` runs for it (about 4 minutes). The cause of the difference is not found.
 - Every timing figure that touches the SRAM macros is an estimate, since their Liberty is typical only, and the macros are black boxes in the GDS, DRC and LVS, since the kit has only their abstracts. Each macro's Liberty power (2.82 mW) sits on its clock pin, whether the macro is accessed or not, and the sign-off command adds the specification's declared figures on top, so the 91.1 mW of macro power is 31.1 mW from Liberty and 60.0 mW declared.
 - The kit has one set of RC rules, so the slow and fast corners share it, and the two SPEF views are the same extraction.
 - The clock tree's trunk nets are routed with double spacing, but the DEF leaves the rule out, because the sign-off command reads the DEF with the kit's nine-layer technology and refuses a rule without M8 and M9 (ODB-0387). The wires are as routed, and the sign-off routing check judges them by the default rules.
@@ -66,7 +66,7 @@ It runs the bench, coverage and mutants through `signoff`, the flow through plac
 | `make synth` | synthesis into build/synth |
 | `make place` | floorplan, scan swap, macros, pins, taps, grid and placement into build/pnr |
 | `make picture` | layout pictures of the grid and the placement |
-| `make final gds` | clock trees, routing, the hold ECO on the routed design, fill and the GDS |
+| `make final gds` | clock trees, routing, the sign-off command's extraction of the routed stage and the hold ECO on it, fill and the GDS |
 | `make census` | the buffers that the layout added, by the net each serves, and the hold buffers by stage, mode and path kind |
 | `make power-census` | standard-cell power by group and unit, macro power, and the flip-flops behind each clock gate, with the sign-off run's activity |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, flat SDC, scan description and IR report into build/handoff, with their checks |
