@@ -119,5 +119,5 @@ The plan was reviewed against the requirements before any design work (findings 
      - The specification called each gate's enable exactly the register's change condition, yet the upper half of the script sequencer's count opens on every wait cycle without changing, and an 11-bit control word of the fault table is gated although narrower registers were said to stay ungated.
      - low
      - The specification states that an enable covers every cycle in which its register can change, and no narrow-register rule. The extra openings cost power only.
-     - bench, equivalence and mutants of run 15
+     - bench, equivalence and mutants of run 17
      - passing

@@ -91,7 +91,7 @@ Clocks and resets
 
 ``clk`` runs at 1.0 GHz and ``reg_clk`` at 100 MHz, asynchronous to each other. In the shift mode both run at 100 MHz. ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and must each be held for at least 80 ns. Each clock has its own tree inside the block, so the chip level delivers each clock to its port and balances the block's insertion delay below against its own registers.
 
-.. list-table:: Clock insertion delay at the register clock pins, mode ``func``, run 15
+.. list-table:: Clock insertion delay at the register clock pins, mode ``func``, run 17
    :header-rows: 1
 
    * - Clock
@@ -123,7 +123,7 @@ Clocks and resets
      - 88.2 / 89.7 / 91.7
      - 3.5
 
-The macros are clocked within 6.3 ps of the registers' mean arrival of ``clk``. The skew limit is 50 ps. Both constraint files limit the slew on every clock-path pin to 80 ps and on every data pin to 160 ps, and the worst clock-path slew of run 15 is 54.2 ps at SS. Of the 16,884 scan flip-flops, 15,248 are clocked through the block's 364 clock gates. The tree's trunk nets are routed with double spacing on M4 to M7. The DEF leaves that rule out, because a reader that loads the kit's nine-layer technology refuses a rule without M8 and M9, so the wires in the DEF and the GDS are as routed and the database alone holds the rule.
+The macros are clocked within 6.3 ps of the registers' mean arrival of ``clk``. The skew limit is 50 ps. Both constraint files limit the slew on every clock-path pin to 80 ps and on every data pin to 160 ps, and the worst clock-path slew of run 17 is 54.2 ps at SS. Of the 16,884 scan flip-flops, 15,248 are clocked through the block's 364 clock gates. The tree's trunk nets are routed with double spacing on M4 to M7. The DEF leaves that rule out, because a reader that loads the kit's nine-layer technology refuses a rule without M8 and M9, so the wires in the DEF and the GDS are as routed and the database alone holds the rule.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -161,7 +161,7 @@ The macros are clocked within 6.3 ps of the registers' mean arrival of ``clk``. 
      - bounded to 1 ns, no hold
      - as ``func``
 
-Every budget is counted from the clock arrival at one register's clock pin, the one whose arrival lies nearest the mean of its clock at every corner. Both modes use the same pins, which the flat constraint files name as ``-reference_pin``: ``u_replay_controller.u_beat_fifo.g_entry[3].value[234]$_DFF_P_/CLK`` for ``clk`` and ``u_reg_port.host_wdata[5]$_DFFE_PP_/CLK`` for ``reg_clk`` (run 15). ``cap_ready`` reaches the capture output register's clock-gate enable in the same cycle and so needs its full budget at the chip level. A minimum input delay of 0 against the mean arrival costs the inputs about 50 ps of hold at FF inside the block, which two delay cells behind each input port already pay. The block's ports have no buffers of their own. Each input meets one cell, a delay cell on 273 of the 332 inputs and a buffer on the rest, and each output is driven by one inverter or buffer, an ``INVx1`` on 423 of the 613 outputs. 28 ports that would otherwise meet logic or several cells have a buffer. The block is signed off with every input driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF, under the 160 ps slew limit at SS. A chip-level load above 4 fF, or a wire that an ``INVx1`` cannot drive within that limit, needs a buffer at the chip level.
+Every budget is counted from the clock arrival at one register's clock pin, the one whose arrival lies nearest the mean of its clock at every corner. Both modes use the same pins, which the flat constraint files name as ``-reference_pin``: ``u_replay_controller.u_beat_fifo.g_entry[3].value[234]$_DFF_P_/CLK`` for ``clk`` and ``u_reg_port.host_wdata[5]$_DFFE_PP_/CLK`` for ``reg_clk`` (run 17). ``cap_ready`` reaches the capture output register's clock-gate enable in the same cycle and so needs its full budget at the chip level. A minimum input delay of 0 against the mean arrival costs the inputs about 50 ps of hold at FF inside the block, which two delay cells behind each input port already pay. The block's ports have no buffers of their own. Each input meets one cell, a delay cell on 273 of the 332 inputs and a buffer on the rest, and each output is driven by one inverter or buffer, an ``INVx1`` on 423 of the 613 outputs. 28 ports that would otherwise meet logic or several cells have a buffer. The block is signed off with every input driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF, under the 160 ps slew limit at SS. A chip-level load above 4 fF, or a wire that an ``INVx1`` cannot drive within that limit, needs a buffer at the chip level.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -205,7 +205,7 @@ The static IR drop of the block itself is at most 2.5% on each rail, with the ma
 
 The standard cells' power comes from the switching activity of the workload as the sign-off run's power check recorded it (``activity/activity.tcl`` in ``SIGNOFF_OUT``, by default ``build/signoff/rtx_port``, named by ``IR_ACTIVITY``). The values are read from that file and set with ``set_power_activity``, and the timer computes each cell's power from them at the typical corner. Each macro takes the specification's figure in place of its Liberty power. The report fails if the file is missing, if one of its lines does not read, or if fewer than 95% of its pins and ports are found in the design.
 
-The sign-off figures are the judged ones. The report sets them beside its own, read from the sign-off run's ``report.json``, with the power and corner that they rest on, and it fails if that run was made on another ``final.def``. The two solvers agree within about 10% on the standard cells at equal power, but not at the macros. The router's solver spreads a macro's current evenly over the M4 stripes of its supply pins and does not join the stripes inside the macro, whereas the sign-off solver takes each macro's pin as one node. Where a macro's stripes reach a rail only through the M5 straps, the router therefore gives the higher drop. That was so for VSS at the north edge until the grid gained a VSS strap there (run 10), when the router read 2.58% on VSS. On run 15 the two solvers agree within 10% on both rails (VDD 10.0 mV against 11.0, VSS 9.6 mV against 10.3). The sign-off also adds the specification's figure to each macro's Liberty power, which takes the macros to 91 mW against 60 mW in the report. The report notes both causes on any rail that differs by more than 10%.
+The sign-off figures are the judged ones. The report sets them beside its own, read from the sign-off run's ``report.json``, with the power and corner that they rest on, and it fails if that run was made on another ``final.def``. The two solvers agree within about 10% on the standard cells at equal power, but not at the macros. The router's solver spreads a macro's current evenly over the M4 stripes of its supply pins and does not join the stripes inside the macro, whereas the sign-off solver takes each macro's pin as one node. Where a macro's stripes reach a rail only through the M5 straps, the router therefore gives the higher drop. That was so for VSS at the north edge until the grid gained a VSS strap there (run 10), when the router read 2.58% on VSS. On run 17 the two solvers agree within 10% on both rails (VDD 10.0 mV against 11.0, VSS 9.6 mV against 10.3). The sign-off also adds the specification's figure to each macro's Liberty power, which takes the macros to 91 mW against 60 mW in the report. The report notes both causes on any rail that differs by more than 10%.
 
 Test
 ----

@@ -95,7 +95,7 @@ Figures
 Mutants
 -------
 
-The mutants check of sign-off (``signoff run signoff/rtx_port.toml --only lock,design,bench,coverage,mutants``), run on commit ea2b950 with this testbench, catches 29 of 30 mutants drawn over all modules (96.7%) and 19 of 20 in control logic (95.0%). The coverage check of the same run gives 99.78% of lines and 99.22% of branches. With the 56 clock gates of commit eca8744 the testbench, unchanged and now among the locked files, gives the same 29 of 30 and 19 of 20 with the same two survivors, 99.79% of lines and 99.21% of branches (run 15): five covered hold branches became gate enables, and the same four branches stay uncovered. In the mutants run on commit eca8744 the seven mutants drawn on the new gating logic were all caught. The answer time rule of the first access after a register reset kills the mutant that releases the register reset one cycle sooner (the first stage of ``u_reg_reset_sync`` stuck at 1), which answers that access at the eighth rising edge of ``reg_clk`` in place of the ninth. The replays from every table entry kill a start slot bit of entry 90 stuck at 1. Two mutants survive, and neither changes anything at the ports:
+The mutants check of sign-off (``signoff run signoff/rtx_port.toml --only lock,design,bench,coverage,mutants``), run on commit ea2b950 with this testbench, catches 29 of 30 mutants drawn over all modules (96.7%) and 19 of 20 in control logic (95.0%). The coverage check of the same run gives 99.78% of lines and 99.22% of branches. With the 56 clock gates of commit eca8744 the testbench, unchanged and now among the locked files, gives the same 29 of 30 and 19 of 20 with the same two survivors, 99.79% of lines and 99.21% of branches (run 17): five covered hold branches became gate enables, and the same four branches stay uncovered. In the mutants run on commit eca8744 the seven mutants drawn on the new gating logic were all caught. The answer time rule of the first access after a register reset kills the mutant that releases the register reset one cycle sooner (the first stage of ``u_reg_reset_sync`` stuck at 1), which answers that access at the eighth rising edge of ``reg_clk`` in place of the ninth. The replays from every table entry kill a start slot bit of entry 90 stuck at 1. Two mutants survive, and neither changes anything at the ports:
 
 .. list-table::
    :header-rows: 1

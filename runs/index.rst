@@ -188,5 +188,15 @@ One row for each run that decided something. Timing is at the SS corner in mode 
      - 0
      - 11,050 (59%)
      - 49,979 synthesized, 55,452 placed
+   * - 18
+     - 40b28d1, fresh clone
+     - release, SIGNOFF PASS with ``--release``
+     - +25.9
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 11,050 (59%)
+     - 49,979 synthesized, 55,452 placed
 
-DRC counts markers outside the rules that stock ASAP7 blocks also break (31,081 such markers in run 04, not judged). Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_hold_causes.rst``, ``r06_placer_repair.rst``, ``r07_macro_clock_leaves.rst``, ``r08_closure_signoff.rst``, ``r11_fresh_signoff.rst``, ``r12_release.rst``, ``r13_release_1_0_census.rst``, ``r14_recovery_trials.rst``, ``r15_release_1_1_signoff.rst``, ``r17_release_1_1_signoff.rst``. Figures marked flow come from the flow's own timing of its extraction, the others from the sign-off command.
+DRC counts markers outside the rules that stock ASAP7 blocks also break (31,081 such markers in run 04, not judged). Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_hold_causes.rst``, ``r06_placer_repair.rst``, ``r07_macro_clock_leaves.rst``, ``r08_closure_signoff.rst``, ``r11_fresh_signoff.rst``, ``r12_release.rst``, ``r13_release_1_0_census.rst``, ``r14_recovery_trials.rst``, ``r15_release_1_1_signoff.rst``, ``r17_release_1_1_signoff.rst``, ``r18_release_1_1.rst``. Figures marked flow come from the flow's own timing of its extraction, the others from the sign-off command.

@@ -72,12 +72,12 @@ On run 13's placement, through global routing:
      - 622
      - +5.2
 
-A2's routed layout missed hold by 3.7 ps at FF at three ends in the sign-off command (build f1), since the repair leaves ends right at the margin and the extraction moves a few below it. Stage ``11_eco`` now extracts the routed design, repairs the ends under the margin in each mode with the same 5 ps, and routes the touched nets again: 7 to 11 cells in builds f3 and f6, no router violation, and the sign-off slack check passed.
+Build f1, which repaired hold as A2 does, missed hold by 3.7 ps at FF at three ends in the sign-off command, since the repair leaves ends right at the margin and the extraction moves a few below it. Stage ``11_eco`` extracts the routed design, repairs the ends under the margin in each mode with the same 5 ps, and routes the touched nets again: 7 to 11 cells in builds f3 and f6, no router violation, and the sign-off slack check passed. Run 17 moved the ECO onto the sign-off command's own extraction (design review finding 16).
 
 Clock tree and synthesis
 ------------------------
 
-On one placement, BUFx16f in the tree's buffer list gave 1,198 tree buffers against 1,260, clusters of 32 sinks 1,155, and a 40 um cluster span 1,158 with 3,200 more logic cells from the setup repair. None was kept: the gains lay within the spread between placements. Synthesis with ``-goal area`` gave 51,353 cells and with the highest effort 51,315, against 51,315, so the synthesized netlist was already as small as the RTL allowed.
+On one placement, BUFx16f in the tree's buffer list gave 1,198 tree buffers against 1,260, clusters of 32 sinks 1,155, and a 40 um cluster span 1,158 with 3,200 more logic cells from the setup repair. None was kept: the gains lay within the spread between placements. Synthesis aimed at area alone gave 51,342 cells, and synthesis at its highest effort 51,315, against 51,315, so the synthesized netlist was already as small as this RTL allowed.
 
 Clock gates
 -----------

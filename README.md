@@ -50,7 +50,9 @@ Open, and listed where they stand:
 
 ## Release
 
-Release 1.0 is commit 0e44f5d. From a fresh clone with an empty build folder, `.ci/run` passed (5 of 5 steps, 356 s), `make signoff` gave SIGNOFF PASS with 0 of 8 own steps failed (1,480 s), `make handoff` found every view up to date, and `make release`, which runs `signoff run signoff/rtx_port.toml --release`, gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 8 steps failed` (1,284 s). Its figures are those of run 13 in the before-and-after table of runs/r15_release_1_1_signoff.rst. It stays buildable from its own commit. The record is runs/r12_release.rst.
+Release 1.0 is commit 0e44f5d. From a fresh clone with an empty build folder, `.ci/run` passed (5 of 5 steps, 356 s), `make signoff` gave SIGNOFF PASS with 0 of 8 own steps failed (1,480 s), `make handoff` found every view up to date, and `make release`, which runs `signoff run signoff/rtx_port.toml --release`, gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 8 steps failed` (1,284 s). Its figures are those of run 13 in the before-and-after table of the run 17 record, and run 13 rebuilt it from an empty folder at commit 979faa9, which adds only documents to it. The record of its release run is that of run 12.
+
+Release 1.1 is commit 40b28d1. From a fresh clone with an empty build folder, `.ci/run` passed (5 of 5 steps, 513 s), `make signoff` gave SIGNOFF PASS with the release 1.1 goals and 0 of 8 own steps failed (2,185 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 8 steps failed` (1,535 s). Its figures equal those of run 17 in the table above: 55,452 placed cells against 61,538, and 27.2 mW of standard-cell power against 31.4 mW. Nothing stands in tb/pending. The record is that of run 18.
 
 ## Building and testing
 
