@@ -150,4 +150,6 @@ On the workload at TT the sign-off command gave 122.5 mW: 91.1 mW for the macros
 
 Leakage is 0.03 mW of the standard cells at TT. By unit, the replay controller took 3.83 mW, the receive checker 2.69, the burst encoder 2.34, the lane striper 1.95, the capture port 1.79 and the CSR block 0.98, besides the flat logic and the added cells. Of the 16,884 scan flip-flops, 13,636 (81%) were behind one of the 308 clock gates. About 2,200 flip-flops were clocked on every cycle while their data stood still, each at about 1.2 uW: the fault table's masks and control words (0.73 mW), the statistics counters (0.58 mW), the script queue and the script RAM's data words, the transmit calendar and the receive XON pages.
 
+The gates' enables, read from the same activity, show that the largest gates seldom close: the encoder's beat gate (892 flip-flops, 1.44 mW of clock power behind it) was enabled on every cycle, the buffer write gate (290) and the select and checker data gates (256 each) on 99.5% of cycles, and the macro and read stage gates (260 each) on 85%. Only the capture queue entries (enabled on 17% of cycles), the beat FIFO entries (11%), the skid entries (42%) and the payload slot gates (0.5 to 22%) held their registers still for much of the workload. ``make power-census`` lists every gate with its enable activity, its flip-flops and the clock power behind it.
+
 Each macro took 2.82 mW from its Liberty model, 2.69 mW of it at the clock pin whether the macro was accessed or not, and 0.13 mW of leakage. The eleven make 31.1 mW. The other 60.0 mW are the powers that the specification declares for the IR analysis (6 mW for each 256x64 and 3 mW for each 256x34), which the sign-off command adds.

@@ -84,6 +84,11 @@ Clock gates
 
 The 56 clock gates of commit eca8744 (1,612 flip-flops, see run 13) took synthesis from 51,315 to 49,979 cells, because the hold multiplexers of those registers went away. On the gated netlist (build f5) the setup repair after the tree, with setup already met, rebuffered 1,804 nets with pairs of inverters for 0.1 to 0.2% of area, 1,800 cells more. The clock-tree stage now repairs setup only where the tree broke it.
 
+Not tried
+---------
+
+The 17 select nets of fanout 257 that feed the 256-bit multiplexers still took 7 to 10 buffers each after these changes, about 150 in all. A copy of each select register for every quarter of its loads would still leave 64 loads over about 130 um to each copy, so it was not tried for so few cells. The registers that drive the other high-fanout nets were left alone for the same reason.
+
 Full builds
 -----------
 
