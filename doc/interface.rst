@@ -381,6 +381,10 @@ Addresses are in 32-bit words. Counters are 32 bits, wrap, start at 0 after a co
      - ``PARAMS``
      - RO
      - Bits 7:0 ``FAULT_ENTRIES``
+   * - 0x006
+     - ``REVISION``
+     - RO
+     - Bits 31:24 major revision (1), bits 23:16 minor revision (2), bits 3:0 metal revision (0). Bits 15:4 are 0
    * - 0x008
      - ``SCRIPT_ADDR``
      - RW
@@ -487,6 +491,8 @@ Addresses are in 32-bit words. Counters are 32 bits, wrap, start at 0 after a co
      - Bits 63:32 of the mask. Reset 0
 
 Fault entries exist for e below ``FAULT_ENTRIES``. A write to ``FAULT_CTRL[e]`` in the cycle in which entry e fires takes the written value, and the fault is still applied and counted. ``armed`` reads 0 once the entry has fired.
+
+``REVISION`` tells one build of the block from another. The major and minor revisions change with each release of the block. The metal revision is 0 in a release and is increased by each later change made in the metal layers alone, so that it reads the number of such changes. ``REVISION`` has no reset and returns the same value in every read that does not fail.
 
 Setting ``tx_enable`` starts the sequencer at ``SCRIPT_START``. Clearing it stops the sequencer after the burst that it is starting, and the sequencer is busy until then.
 

@@ -111,4 +111,74 @@ The mutants check of sign-off (``signoff run signoff/rtx_port.toml --only lock,d
 Limits of the testbench
 -----------------------
 
-A write to ``FAULT_CTRL[e]`` in the cycle in which the entry fires, and a counter event in the cycle of its clearing write, are not aimed at. The parity run corrupts one payload word. A corrupted control word, several failing words in one beat, and a corruption in the flag macros are not tried. The check on arrival of a request is aimed at only with ``pcs_tx_ready`` held at 1, and the ``WAIT`` timing only between ``BURST`` descriptors with ``pcs_tx_ready`` held at 1. The XOFF reaction after a rewind is aimed at only for the suppressed start itself. A burst that waits in the FIFO behind a rewind while its own channel turns XOFF is held to the same rule by the far-end model but is not set up on purpose. Answer times are checked as simulation shows them, where no synchronizer takes the extra edge that an input changing within its window can cost. All figures on this page come from the sign-off bench check (``signoff run signoff/rtx_port.toml --only lock,design,bench``) and the mutants run above, both run on the RTL and testbench of commit b2b8fe6.
+A write to ``FAULT_CTRL[e]`` in the cycle in which the entry fires, and a counter event in the cycle of its clearing write, are not aimed at. The parity run corrupts one payload word. A corrupted control word, several failing words in one beat, and a corruption in the flag macros are not tried. The check on arrival of a request is aimed at only with ``pcs_tx_ready`` held at 1, and the ``WAIT`` timing only between ``BURST`` descriptors with ``pcs_tx_ready`` held at 1. The XOFF reaction after a rewind is aimed at only for the suppressed start itself. A burst that waits in the FIFO behind a rewind while its own channel turns XOFF is held to the same rule by the far-end model but is not set up on purpose. Answer times are checked as simulation shows them, where no synchronizer takes the extra edge that an input changing within its window can cost. The release 1.1 figures on this page come from the sign-off bench check (``signoff run signoff/rtx_port.toml --only lock,design,bench``) and the mutants run above, both run on the RTL and testbench of commit b2b8fe6.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the read-only ``REVISION`` register at 0x006 (Interface, Register map). The release 1.1 testbench in ``tb/`` stays as it is. The release 1.2 testbench is ``eco/revision_tb.patch``, applied to the patched copy of the RTL and the testbench after ``eco/revision_rtl.patch``. Every run and check of release 1.1 stays, and the one check that changes is the list of unmapped addresses in the ``registers`` run, which loses 0x006 and keeps 0x007.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Change
+   * - Reference model
+     - ``REG_REVISION`` (0x006) and ``REVISION_VALUE`` (0x01020000, major revision 1, minor revision 2, metal revision 0). A change in the metal layers alone that raises the metal revision must raise ``REVISION_VALUE`` with it.
+   * - Every reset
+     - Each power-up, core reset and register reset that a run applies is followed by a read of ``REVISION``, which must return 0x01020000 without ``reg_error``. The read comes right after the first access that follows the reset, so that the tests' own first access keeps its timing. The first accesses after a register reset in ``resets`` drive the handshake by hand, so the read follows each of them directly, and a run whose last reset had no access after it reads the register before its verdict. A reset that asserts while the read for the previous reset is still owed fails the run as a testbench error. Because every run reads the register, sign-off's gate-level runs check it on both netlists.
+   * - ``registers``
+     - ``REVISION`` is read among the reset values. A write of 0xFEFDFFFF to it must fail with ``reg_error`` and read data 0, and a later read must still return 0x01020000, as for the other read-only registers.
+   * - Tie cell models
+     - ``tb/models`` gains ``TIEHIx1_ASAP7_75t_L`` (output 1) and ``TIELOx1_ASAP7_75t_L`` (output 0) for the four-state simulator, which needs a model of every cell that ``metal_tie`` instantiates. The sign-off bench check takes both cells from the kit's Liberty by itself, as it does for ``ICGx1_ASAP7_75t_R``, so the bench files of the design description do not list them.
+
+The figures below come from scratch runs of the sign-off bench, coverage and mutants checks (``--only design,bench,coverage,mutants``) on the RTL with ``eco/revision_rtl.patch`` applied and this testbench, set against run 17 of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (run 17)
+     - Release 1.2 (scratch run)
+   * - Bench runs passed
+     - 11 of 11
+     - 11 of 11
+   * - ``tx_gbps``, ``rx_gbps``
+     - 248.2, 248.2
+     - 248.2, 248.2
+   * - ``replay_cycles``
+     - 10
+     - 10
+   * - Lines covered
+     - 99.79%
+     - 99.79% (1405 of 1408)
+   * - Branches covered
+     - 99.21%
+     - 99.21% (505 of 509)
+   * - Mutants caught, all modules
+     - 29 of 30
+     - 29 of 30
+   * - Mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+
+The uncovered lines and branches are those of release 1.1, and the two survivors are the two described under Mutants. The ``metal_tie`` select on ``VALUE`` is switched off by its parameter and is not counted. ``REVISION`` is read 76 times in ``resets``, 19 times in ``rewind``, 4 times in ``replay`` and once in each other run. No mutant of the draw falls on the new decode, so each new check was seen to fail on a changed copy of the RTL or the testbench instead:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Failure
+   * - Release 1.1 RTL, 0x006 unmapped
+     - ``REVISION after a reset reads 00000000 with reg_error 1`` in every run
+   * - Metal revision bit 0 joined to the ``TIEHIx1`` output
+     - ``REVISION after a reset reads 01020001``, so the simulation reads the tie-high cell as 1
+   * - 0x006 left out of the read-only set
+     - ``write of 006 did not fail`` in ``registers``
+   * - Read after a register reset left out in ``resets``
+     - ``a reset asserted before REVISION was read after the last one``, five times
+
+The ``registers`` and ``resets`` runs also pass in the four-state simulator with the two tie models. The gate-level runs on the release 1.2 netlists, and the other nine runs in the four-state simulator, were not part of these scratch runs.
