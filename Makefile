@@ -8,6 +8,16 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 CONFIG := signoff/rtx_port.toml
 
+# release 1.2 is an ECO on the release 1.1 layout, which the flow in build/pnr rebuilds unchanged
+ECO_DIR ?= build/eco
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_SOURCE_DONE = $(ECO_SOURCE)/patched
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/rtx_port.v
+RELEASE_DIR ?= $(ECO_DIR)
+RELEASE_DESIGN_JSON = eco/design.json
+RELEASE_MODELS = $(ECO_SOURCE)/tb/models
+
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
 
@@ -16,8 +26,8 @@ include $(sort $(wildcard mk/*.mk))
 help:
 	@echo "targets: model bench mutants synth floorplan place picture equiv early ci signoff"
 
-bench:
+bench: $(ECO_SOURCE_DONE)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants:
+mutants: $(ECO_SOURCE_DONE)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants

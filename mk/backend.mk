@@ -89,23 +89,23 @@ $(BACKEND_DIR)/reports/final.png: $(BACKEND_DIR)/final.def flow/picture.tcl
 	  $(OPENROAD) -threads $(OPENROAD_THREADS) -no_init -exit flow/picture.tcl > $(BACKEND_DIR)/logs/final.picture.log
 
 # skew and latency of each clock at each corner, and clock-path slew where the constraints limit it
-check-clock-tree: $(BACKEND_DIR)/final.def checks/clock_tree.py checks/clock_tree.tcl
+check-clock-tree: $(RELEASE_DIR)/final.def checks/clock_tree.py checks/clock_tree.tcl
 	$(call environment,$(FLOW_VARIABLES) FAST_LIBS TYPICAL_LIBS RCX_RULES) \
 	  $(PYTHON) checks/clock_tree.py --def $< --mode func=$(SDC_FILE) --mode shift=$(SHIFT_SDC_FILE) \
 	  --corner SS --corner TT --corner FF --max-skew $(CLOCK_SKEW_LIMIT) \
-	  --report $(BACKEND_DIR)/reports/clock_tree.rpt --logs $(BACKEND_DIR)/logs \
+	  --report $(RELEASE_DIR)/reports/clock_tree.rpt --logs $(RELEASE_DIR)/logs \
 	  --openroad $(OPENROAD) --threads $(OPENROAD_THREADS)
 
 # copies of the functional constraints with a tighter, a missing and an unreadable clock-path slew limit,
 # and a 5 ps skew limit, must each fail at SS for its own reason
 .PHONY: check-clock-tree-self-test
-check-clock-tree-self-test: $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.spef checks/clock_tree.py checks/clock_tree.tcl
+check-clock-tree-self-test: $(RELEASE_DIR)/final.def $(RELEASE_DIR)/final.spef checks/clock_tree.py checks/clock_tree.tcl
 	$(call environment,$(FLOW_VARIABLES) FAST_LIBS TYPICAL_LIBS RCX_RULES) \
 	  $(PYTHON) checks/clock_tree.py --self-test --def $< --spef $(word 2,$^) --mode func=$(SDC_FILE) --corner SS \
-	  --max-skew $(CLOCK_SKEW_LIMIT) --report $(BACKEND_DIR)/reports/clock_tree_self_test.rpt --logs $(BACKEND_DIR)/logs \
+	  --max-skew $(CLOCK_SKEW_LIMIT) --report $(RELEASE_DIR)/reports/clock_tree_self_test.rpt --logs $(RELEASE_DIR)/logs \
 	  --openroad $(OPENROAD) --threads $(OPENROAD_THREADS)
 
-check-gds-layers: $(BACKEND_DIR)/final.gds checks/gds_layers.py
+check-gds-layers: $(RELEASE_DIR)/final.gds checks/gds_layers.py
 	$(KLAYOUT_PYTHON) checks/gds_layers.py --self-test $<
 
 # keep the including makefile's default goal

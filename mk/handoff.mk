@@ -1,6 +1,6 @@
 handoff_saved_goal := $(.DEFAULT_GOAL)
 
-# the views are made from the final database of BACKEND_DIR
+# the views are made from the final database of RELEASE_DIR
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
@@ -8,8 +8,8 @@ STA ?= sta
 STA_THREADS ?= 4
 
 HANDOFF_ENV = $(call environment,PLATFORM_DIR DESIGN_TOP SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS MAX_ROUTING_LAYER) \
-  HANDOFF_DATABASE=$(BACKEND_DIR)/final.odb HANDOFF_SPEF=$(BACKEND_DIR)/final.spef
-HANDOFF_SOURCES = flow/handoff.tcl $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.spef $(PLATFORM_DONE)
+  HANDOFF_DATABASE=$(RELEASE_DIR)/final.odb HANDOFF_SPEF=$(RELEASE_DIR)/final.spef
+HANDOFF_SOURCES = flow/handoff.tcl $(RELEASE_DIR)/final.odb $(RELEASE_DIR)/final.spef $(PLATFORM_DONE)
 view = $(HANDOFF_DIR)/$(DESIGN_TOP)$(1)
 source_constraints_func = $(SDC_FILE)
 source_constraints_shift = $(SHIFT_SDC_FILE)
@@ -29,17 +29,17 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 handoff-views: $(HANDOFF_VIEWS)
 
 # layout and netlist as routed
-$(call view,.gds): $(BACKEND_DIR)/final.gds
+$(call view,.gds): $(RELEASE_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(call view,.v): $(BACKEND_DIR)/final.v
+$(call view,.v): $(RELEASE_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The platform's extraction rules hold one corner, so both parasitics views are the final
 # extraction and differ only in name.
-$(call view,_SS.spef) $(call view,_FF.spef): $(BACKEND_DIR)/final.spef
+$(call view,_SS.spef) $(call view,_FF.spef): $(RELEASE_DIR)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -81,9 +81,9 @@ $(HANDOFF_DIR)/reports/%_constraints.rpt: $(call view,_%.sdc) $(HANDOFF_DIR)/wor
 	$(call handoff_session,recheck_$*,HANDOFF_STEP=recheck HANDOFF_SDC=$< HANDOFF_FIGURES=$(HANDOFF_DIR)/work/$*.figures \
 	  HANDOFF_OUTPUT=$@)
 
-$(HANDOFF_DIR)/reports/abstract.rpt: $(call view,.lef) $(BACKEND_DIR)/final.def checks/handoff_abstract.tcl $(PLATFORM_DONE)
+$(HANDOFF_DIR)/reports/abstract.rpt: $(call view,.lef) $(RELEASE_DIR)/final.def checks/handoff_abstract.tcl $(PLATFORM_DONE)
 	$(call handoff_check,abstract,$(OPENROAD_CHECK),$(call environment,DESIGN_TOP TECH_LEF CELL_LEFS MACRO_LEFS MAX_ROUTING_LAYER) \
-	  CHECK_LEF=$< CHECK_DEF=$(BACKEND_DIR)/final.def)
+	  CHECK_LEF=$< CHECK_DEF=$(RELEASE_DIR)/final.def)
 
 # a step of a check with a log of its own: $(1) the check, $(2) the step, $(3) the timer, $(4) its settings
 define handoff_check_step
@@ -154,12 +154,12 @@ IR_ACTIVITY = $(SIGNOFF_OUT)/activity/activity.tcl
 IR_SIGNOFF_REPORT = $(SIGNOFF_OUT)/report.json
 IR_WORK = $(HANDOFF_DIR)/work/ir
 
-$(HANDOFF_DIR)/reports/ir.rpt: flow/ir_report.tcl $(call view,_func.sdc) $(HANDOFF_SOURCES) $(BACKEND_DIR)/final.def \
+$(HANDOFF_DIR)/reports/ir.rpt: flow/ir_report.tcl $(call view,_func.sdc) $(HANDOFF_SOURCES) $(RELEASE_DIR)/final.def \
     $$(IR_ACTIVITY) $$(IR_SIGNOFF_REPORT)
 	$(call handoff_session,ir,HANDOFF_STEP=ir HANDOFF_SDC=$(call view,_func.sdc) HANDOFF_OUTPUT=$@ IR_WORK=$(IR_WORK) \
 	  IR_SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_MACRO_MW='$(IR_MACRO_MW)' \
 	  IR_ACTIVITY=$(IR_ACTIVITY) IR_SIGNOFF_REPORT=$(IR_SIGNOFF_REPORT) \
-	  IR_LAYOUT_DIGEST=$$(sha256sum $(BACKEND_DIR)/final.def | cut -d ' ' -f 1))
+	  IR_LAYOUT_DIGEST=$$(sha256sum $(RELEASE_DIR)/final.def | cut -d ' ' -f 1))
 	@grep -E '^ir:' $(HANDOFF_DIR)/logs/ir.log
 
 # The sign-off run's records that the IR report reads, which only make signoff-run writes. They are

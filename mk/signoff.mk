@@ -3,7 +3,8 @@ signoff_saved_goal := $(.DEFAULT_GOAL)
 SIGNOFF_OUT ?= $(BUILD)/signoff/rtx_port
 
 # the layout to GDS, the sign-off run whole, then the project's own checks; every step runs
-SIGNOFF_OWN_CHECKS = checks check-clock-tree check-clock-tree-self-test check-gds-layers check-cells check-cells-self-test handoff
+SIGNOFF_OWN_CHECKS = checks check-clock-tree check-clock-tree-self-test check-gds-layers check-cells check-cells-self-test \
+  check-spares check-spares-self-test check-revision-ties check-revision-ties-self-test handoff
 
 .PHONY: signoff release signoff-run check-cells
 
@@ -12,7 +13,7 @@ SIGNOFF_FLAGS = --record
 release: SIGNOFF_FLAGS = --release
 release: SIGNOFF_OUT = $(BUILD)/signoff/release
 
-signoff release: $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v
+signoff release: $(RELEASE_DIR)/final.gds $(RELEASE_DIR)/final.def $(RELEASE_DIR)/final.v
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' SIGNOFF_OUT=$(SIGNOFF_OUT) || failed=$$((failed + 1)); \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
@@ -22,9 +23,9 @@ signoff release: $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.def $(BACKEND_DIR
 	test $$failed -eq 0
 
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D layout=$(BACKEND_DIR)/final $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D layout=$(RELEASE_DIR)/final $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
-check-cells: $(BACKEND_DIR)/final.def checks/cell_targets.py
+check-cells: $(RELEASE_DIR)/final.def checks/cell_targets.py
 	$(PYTHON) checks/cell_targets.py $<
 
 # a layout over the SLVT share and one without a COMPONENTS section must fail, and one at the limit pass
