@@ -88,10 +88,11 @@ $(BACKEND_DIR)/reports/final.png: $(BACKEND_DIR)/final.def flow/picture.tcl
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  $(OPENROAD) -threads $(OPENROAD_THREADS) -no_init -exit flow/picture.tcl > $(BACKEND_DIR)/logs/final.picture.log
 
-# skew and latency of each clock at each corner, and clock-path slew where the constraints limit it
-check-clock-tree: $(RELEASE_DIR)/final.def checks/clock_tree.py checks/clock_tree.tcl
+# skew and latency of each clock at each corner, and clock-path slew where the constraints limit it,
+# on the released parasitics, which come from the sign-off extractor
+check-clock-tree: $(RELEASE_DIR)/final.def $(RELEASE_DIR)/final.spef checks/clock_tree.py checks/clock_tree.tcl
 	$(call environment,$(FLOW_VARIABLES) FAST_LIBS TYPICAL_LIBS RCX_RULES) \
-	  $(PYTHON) checks/clock_tree.py --def $< --mode func=$(SDC_FILE) --mode shift=$(SHIFT_SDC_FILE) \
+	  $(PYTHON) checks/clock_tree.py --def $< --spef $(word 2,$^) --mode func=$(SDC_FILE) --mode shift=$(SHIFT_SDC_FILE) \
 	  --corner SS --corner TT --corner FF --max-skew $(CLOCK_SKEW_LIMIT) \
 	  --report $(RELEASE_DIR)/reports/clock_tree.rpt --logs $(RELEASE_DIR)/logs \
 	  --openroad $(OPENROAD) --threads $(OPENROAD_THREADS)

@@ -10,7 +10,7 @@ ECO_PATCH_TCL = $(ECO_DIR)/patch.tcl
 ECO_STAGE_PARASITICS = $(ECO_DIR)/eco_parasitics/parasitics
 
 ECO_ENV = $(call environment,$(filter-out REPORTS_DIR,$(FLOW_VARIABLES)) FAST_LIBS CLOCK_WIRE_LAYER RCX_RULES \
-  SHIFT_SDC_FILE HOLD_REPAIR_OPTIONS ECO_PATCH_TCL) REPORTS_DIR='$(ECO_DIR)/reports' ECO_PARASITICS='$(ECO_STAGE_PARASITICS)'
+  SHIFT_SDC_FILE HOLD_REPAIR_OPTIONS ECO_PATCH_TCL OPENROAD OPENROAD_THREADS) REPORTS_DIR='$(ECO_DIR)/reports' ECO_PARASITICS='$(ECO_STAGE_PARASITICS)'
 
 .PHONY: eco-source eco-synth eco-patch eco-start eco-logic eco-timing eco-fill eco-final eco-gds eco-picture
 .PRECIOUS: $(ECO_DIR)/%.stamp $(ECO_DIR)/%.odb
@@ -63,7 +63,7 @@ $(ECO_DIR)/14_eco_timing.stamp: flow/eco_timing.tcl $(ECO_DIR)/13_eco_logic.odb 
 	$(call write_stamp,$(call settings,$(FLOW_VARIABLES) HOLD_REPAIR_OPTIONS))
 $(ECO_DIR)/15_fill.stamp: flow/fill.tcl $(ECO_DIR)/14_eco_timing.odb $(eco_stage_sources) FORCE
 	$(call write_stamp,$(call settings,$(FLOW_VARIABLES)))
-$(ECO_DIR)/final.stamp: flow/final.tcl $(ECO_DIR)/15_fill.odb $(eco_stage_sources) FORCE
+$(ECO_DIR)/final.stamp: flow/eco_final.tcl flow/extract.tcl $(ECO_DIR)/15_fill.odb $(eco_stage_sources) FORCE
 	$(call write_stamp,$(call settings,$(FLOW_VARIABLES)))
 
 $(ECO_DIR)/13_eco_logic.odb: $(ECO_DIR)/13_eco_logic.stamp
@@ -73,10 +73,10 @@ $(ECO_DIR)/14_eco_timing.odb: $(ECO_DIR)/14_eco_timing.stamp
 $(ECO_DIR)/15_fill.odb: $(ECO_DIR)/15_fill.stamp
 	$(call eco_stage,15_fill,flow/fill.tcl,$(ECO_DIR)/14_eco_timing.odb)
 $(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp
-	$(call eco_stage,final,flow/final.tcl,$(ECO_DIR)/15_fill.odb)
+	$(call eco_stage,final,flow/eco_final.tcl,$(ECO_DIR)/15_fill.odb)
 
 # the sign-off command's extraction of the patched layout, on which the timing stage repairs
-$(ECO_STAGE_PARASITICS)/SS.spef $(ECO_STAGE_PARASITICS)/FF.spef &: $(ECO_DIR)/13_eco_logic.odb $(ECO_SOURCE_DONE)
+$(ECO_STAGE_PARASITICS)/SS.spef $(ECO_STAGE_PARASITICS)/FF.spef &: $(ECO_DIR)/13_eco_logic.odb | $(ECO_SOURCE_DONE)
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D layout=$(ECO_DIR)/13_eco_logic_signoff --only parasitics \
 	  --out $(ECO_DIR)/eco_parasitics > $(ECO_DIR)/logs/eco_parasitics.log 2>&1 \
 	  || { tail -n 20 $(ECO_DIR)/logs/eco_parasitics.log; exit 1; }
