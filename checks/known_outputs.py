@@ -20,7 +20,8 @@ class Failure(Exception):
 
 def design_sources(path):
     design = json.loads(path.read_text())
-    root = path.resolve().parent
+    # paths in a design description count from the project's root, as sign-off reads them
+    root = pathlib.Path.cwd()
     lines = [f"+incdir+{(root / folder).resolve()}" for folder in design.get("inc") or []]
     defines = design.get("defines") or {}
     if isinstance(defines, dict):

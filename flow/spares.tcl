@@ -84,24 +84,31 @@ proc ungated_clk {net} {
   }
   return 0
 }
+# a leaf net is one whose every load is the clock pin of a flip-flop
 set leaf_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
     continue
   }
   set sinks 0
+  set others 0
   set x 0
   set y 0
   foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
       set box [$inst getBBox]
       set x [expr {$x + [$box xMin]}]
       set y [expr {$y + [$box yMin]}]
       incr sinks
+    } else {
+      incr others
     }
   }
-  if {$sinks > 0 && [ungated_clk $net]} {
+  if {$sinks > 0 && $others == 0 && [ungated_clk $net]} {
     lappend leaf_nets [list $net [expr {$x / $sinks}] [expr {$y / $sinks}]]
   }
 }
