@@ -46,49 +46,7 @@ The sign-off configuration's ``[frozen]`` table names the start DEF and keeps ``
 Spare cells
 -----------
 
-Spare cells let a fix found after tape-out be made in the metal layers alone. Their mix follows from the fixes that this block is likely to need. Most fixes of a control block are an added term in a decode or an enable (NAND2, NOR2, AOI21, OAI21, AOI22, OAI22), an inverted or gated signal (INV, AND from NAND and INV), a corrected parity or CRC term (XOR2), a changed select (a 2:1 multiplexer, built from AO22 and INV since the library has no multiplexer cell), a delay or a stronger drive on a long net (BUF and INV at two drive strengths), and a retimed or held bit (a flip-flop). Tie cells give the constants that a fix may need.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 15 55
-
-   * - Cell
-     - Per cluster
-     - Use
-   * - ``NAND2x1``
-     - 3
-     - decode terms, AND with an inverter
-   * - ``NOR2x1``
-     - 3
-     - decode terms, OR with an inverter
-   * - ``AOI21x1``, ``OAI21x1``
-     - 2 each
-     - added enable or clear terms
-   * - ``AOI22x1``, ``OAI22x1``
-     - 1 each
-     - two-term selects
-   * - ``AO22x1``
-     - 2
-     - 2:1 multiplexer with a spare inverter
-   * - ``XOR2x1``
-     - 2
-     - parity and CRC terms
-   * - ``INVx1``, ``INVx4``
-     - 3 and 1
-     - inversion, drive
-   * - ``BUFx2``, ``BUFx6f``
-     - 2 and 1
-     - delay, drive on long nets
-   * - ``DFFHQNx1``
-     - 2
-     - retimed or held bits
-   * - ``TIEHIx1``, ``TIELOx1``
-     - 1 each
-     - constants for a fix, and the ties of the spares' inputs
-
-The spares come in clusters, spread over the standard-cell area so that every standard cell lies within about 30 um of a spare of each kind. Every input of a spare is tied to the cluster's own tie cell (low), outputs are open, and spares are ``dont_touch`` and outside the scan chains, so that no repair, scan stitch or fill touches them. Spare flip-flops have their clock pins tied low and are not on the clock tree: the clock tree is frozen by the ECO, and a tied clock costs no clock power. A fix that uses a spare flip-flop joins its clock pin to the nearest leaf net of the tree, and that fix's timing is checked as any other change.
-
-The largest distance from a standard cell to the nearest spare of each kind is measured on the final DEF by ``checks/spare_distance.py``.
+The spare cells are laid by the logic stage (``flow/spares.tcl``), as the Specification gives them (Spare cells and revision ties).
 
 Extraction correlation
 ----------------------

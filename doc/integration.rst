@@ -3,10 +3,21 @@ Integration notes
 
 ``rtx_port`` is delivered as a hardened block for the test ASIC, which places four copies. These notes give what the chip level needs to place, connect, time and test it.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 keeps the outline, pins, macros, power grid, placement and clock tree of release 1.1. For the chip it changes three things:
+
+- ``REVISION`` at 0x006 reads 0x01020000 (Interface, Register map). Software tells builds of the block apart by it, and its metal revision field counts the changes made in the metal layers alone. An access to 0x006 no longer fails.
+- 513 spare cells in 19 clusters lie in free sites over the standard-cell area (Specification, Spare cells and revision ties). They are outside the scan chains, so the chain lengths and the scan description are those of release 1.1. The 38 spare flip-flops are clocked from leaf nets of ``clk`` and take part in the block's clock power.
+- The timing views, netlist, parasitics and GDS are those of the changed layout, and must replace the release 1.1 views together.
+
+A fix found after tape-out can be made in the metal layers alone. It is drawn on the release's final database: the spares of the nearest cluster are cut from their cluster's tie and joined to the signals of the fix, and only the changed nets are routed again. The block's signal wires run on M2 to M7 and reach the cell pins on M1 through V1, so such a change touches the masks of V1 to V6 and M2 to M7 that its wires cross, and leaves M1 and all layers below it as they are. The metal revision of ``REVISION`` is raised in the same change by moving one bit's net from its ``TIELOx1`` to the ``TIEHIx1`` beside it. The chip level must then take the block's new GDS and views, and rerun its own checks on them.
+
 Views
 -----
 
-``make handoff`` builds the views below into ``build/handoff/`` from the final database of the layout (``BACKEND_DIR``, by default ``build/pnr``), after the whole flow from a clean checkout.
+``make handoff`` builds the views below into ``build/handoff/`` from the final database of the released layout (``RELEASE_DIR``, by default ``build/eco``, the engineering change of release 1.2 on the release 1.1 layout in ``build/pnr``), after the whole flow from a clean checkout.
 
 .. list-table::
    :header-rows: 1

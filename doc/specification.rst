@@ -61,7 +61,7 @@ The PCS interface moves one beat of four 64-bit words each way in each cycle, 25
      - Capture beats with words in place, FIFO, valid/ready
      - flip-flops
    * - Wrappers
-     - ``sram_256x64``, ``sram_256x34``, ``clock_gate``, ``sync_bit``, ``reset_sync``
+     - ``sram_256x64``, ``sram_256x34``, ``clock_gate``, ``sync_bit``, ``reset_sync``, ``metal_tie`` (release 1.2)
      - The only modules that name kit cells or macros
      -
 
@@ -130,6 +130,8 @@ Clock tree
 Each clock has its own tree of ``BUFx4`` to ``BUFx12`` buffers on M4 to M7, built after placement. Clock skew, the spread of the register clock arrivals of one clock at one corner, is at most 50 ps, which is 5% of the core period. The tree builder is given 30 ps, so that routing and the macro leaves keep inside the limit. The macros' clock pins get a leaf buffer of their own, fed from the tree net that brings them nearest the registers' mean arrival, because a leaf wire that runs out to a macro clocks it up to 100 ps late.
 
 The cell tables are characterized at input slews of 5, 10, 20, 40, 80, 160 and 320 ps. Up to 80 ps the steps are 40 ps or less, and a delay read there stays within the densely characterized part, so 80 ps is the slew limit on every pin of a clock path (buffers, clock gates and register and macro clock pins), at every corner. Data pins may reach 160 ps, the last point below the end of the tables, so that no delay rests on the widest step or on extrapolation. Both limits are set in the constraints of both modes, and the tree is built to meet the clock limit at SS.
+
+From release 1.2 the 38 spare flip-flops are sinks of the ``clk`` tree too, two on each of 19 leaf nets that no clock gate drives (Spare cells and revision ties). They were added by the ECO after the tree was built, so they were not balanced by it.
 
 The scan chains are stitched again once the tree is built, so that the flip-flops on one leaf net are neighbours in a chain. A link between flip-flops on two leaf nets carries the skew between those leaves into its hold check. The chains are still balanced, and chain 0 stays on ``reg_clk``.
 
@@ -239,6 +241,59 @@ RTL freeze. The RTL is frozen at commit aa71d7d with this outline, which the flo
 
 The macros stand in one row flush with the north core edge over the west 70%. The script RAM is at the west end, next to the register port and the sequencer. The buffer follows as four slot columns, each holding bank 0 and bank 1 of one slot with their pin edges facing a shared channel (MY and R0), and the two flag macros stand as a pair in the middle, between slots 1 and 2. The generator, encoder and replay controller sit below the flag pair, so that the 256-bit new-beat bus runs east and west over at most two slot columns. Each slot's output stage and fault XOR sit under its column, above its pins. The receive checker and capture fill the east 30% from the south edge to the north edge. Channels are kept free of logic by soft blockages at their mouths and are wide enough for about five hold buffers on each macro input.
 
+Spare cells and revision ties
+-----------------------------
+
+Spare cells let a fix found after tape-out be made in the metal layers alone. Their mix follows from the fixes that this block is likely to need. Most fixes of a control block are an added term in a decode or an enable (NAND2, NOR2, AOI21, OAI21, AOI22, OAI22), an inverted or gated signal (INV, AND from NAND and INV), a corrected parity or CRC term (XOR2), a changed select (a 2:1 multiplexer, built from AO22 and INV since the library has no multiplexer cell), a delay or a stronger drive on a long net (BUF and INV at two drive strengths), and a retimed or held bit (a flip-flop). Tie cells give the constants that a fix may need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``NAND2x1``
+     - 3
+     - decode terms, AND with an inverter
+   * - ``NOR2x1``
+     - 3
+     - decode terms, OR with an inverter
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - added enable or clear terms
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - two-term selects
+   * - ``AO22x1``
+     - 2
+     - 2:1 multiplexer with a spare inverter
+   * - ``XOR2x1``
+     - 2
+     - parity and CRC terms
+   * - ``INVx1``, ``INVx4``
+     - 3 and 1
+     - inversion, drive
+   * - ``BUFx2``, ``BUFx6f``
+     - 2 and 1
+     - delay, drive on long nets
+   * - ``DFFHQNx1``
+     - 2
+     - retimed or held bits
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - constants for a fix, and the ties of the spares' inputs
+
+Each cluster holds 27 cells: the mix above and the ``TIELOx1`` that ties the inputs of the cluster. The clusters are laid by the floorplan's geometry, found by query: one row of clusters at mid-height of the strip under the macro row, 35.5 um apart, one cluster at mid-height of each channel of the macro row that is at least 5 um wide and of the gap at its west end, and two rows of three over the east 30%. This gives 19 clusters and 513 spare cells, 0.9% of the placed cells. A cell of the strip is then at most about 28 um from its cluster's point, and a cell at the top of a channel about 21 um.
+
+Every input of a spare is tied to its cluster's ``TIELOx1``, outputs are open, and spares are ``dont_touch`` and outside the scan chains, so that no repair, scan stitch or fill touches them. The clock pins of the spare flip-flops are on the clock tree, each on the leaf net of ``clk`` that lies nearest its cluster and that no clock gate drives. A flip-flop with a tied clock would be an unclocked register, which the sign-off timing refuses, and a flip-flop on a gated leaf would change only when an unrelated gate opens. A fix that needs a spare flip-flop in a gated domain takes its clock from the gate of the register that it follows. The 38 spare flip-flops cost clock power, and they add a sink to 19 leaf nets.
+
+The largest distance from any standard cell to the nearest spare of each kind, between cell centres, is at most 32 um. ``checks/spare_distance.py`` measures it on the final DEF and fails above that.
+
+A change in the metal layers alone uses the spares of the nearest cluster: the spare's inputs are cut from the cluster's tie and joined to the signals of the fix, its output is joined to the load, and the wires of the changed nets are drawn again. Signal wires run on M2 to M7 and reach the cells' M1 pins through V1, so such a change touches the masks of V1 to V6 and M2 to M7 that its wires cross, and M1 and every layer below it stay.
+
+Each of the four metal revision bits of ``REVISION`` comes from a ``metal_tie`` pair: one ``TIEHIx1`` and one ``TIELOx1``, kept by synthesis (``keep``) and by every later step (``dont_touch``), and placed side by side. The bit's net joins the ``TIELOx1`` output in release 1.2, so the metal revision is 0. A metal change raises the revision by moving the net of each bit that changes from one tie output to the other, which is a wire of about 1 um on M2 with its V1 vias beside the pair. ``checks/revision_ties.py`` reads the pairs, their distance and the tie that drives each bit from the final DEF, and compares the value with the one that the RTL states.
+
 Power grid
 ----------
 
@@ -247,7 +302,7 @@ The supplies are ``VDD`` and ``VSS``. The grid uses M1 and M2 followpins, M5 str
 Test
 ----
 
-Full scan covers every flip-flop except the stages of the four reset synchronizers. There are 16 chains. Chain 0 holds the ``reg_clk`` domain, and fifteen balanced chains hold the core domain, so that no chain crosses clocks. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after global placement. Once the clock tree is built the chains are stitched again, so that flip-flops on one leaf net are neighbours (see Clock tree). No chain ends on a synchronizer's first stage. Clock gates are ``ICGx1`` cells behind ``clock_gate``, with their test enable on ``scan_en``. The scan outputs are gated by ``scan_mode``.
+Full scan covers every flip-flop except the stages of the four reset synchronizers and, from release 1.2, the 38 spare flip-flops, whose inputs are tied. There are 16 chains. Chain 0 holds the ``reg_clk`` domain, and fifteen balanced chains hold the core domain, so that no chain crosses clocks. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after global placement. Once the clock tree is built the chains are stitched again, so that flip-flops on one leaf net are neighbours (see Clock tree). No chain ends on a synchronizer's first stage. Clock gates are ``ICGx1`` cells behind ``clock_gate``, with their test enable on ``scan_en``. The scan outputs are gated by ``scan_mode``.
 
 Sign-off
 --------

@@ -1,5 +1,5 @@
 SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = bench flow equivalence early targets
+CI_STEPS = bench flow equivalence early targets self-tests
 CI_AFTER_FLOW = equivalence early targets
 CI_THREADS = SYNTH_THREADS=$(THREADS) PNR_THREADS=$(THREADS) OPENROAD_THREADS=$(THREADS) EQUIV_THREADS=$(THREADS)
 
@@ -60,3 +60,6 @@ flow-settings:
 	@mkdir -p $(PNR_DIR)
 	@printf '%s\n' $(foreach variable,$(FLOW_VARIABLES),'$(variable)=$($(variable))') > $(PNR_DIR)/settings.txt
 	@echo "wrote $(PNR_DIR)/settings.txt"
+
+# the layout checks of the release, each on its own bad and good inputs
+ci-self-tests: check-cells-self-test check-spares-self-test check-revision-ties-self-test

@@ -129,10 +129,11 @@ reason = "the ECO replaces the next-state cones of seven csr registers, removes 
 workload = "test=workload"
 
 # release 1.1: the repair and hold buffers of release 1.0 (8,073) halved, and the standard cells'
-# power on the workload 10% below release 1.0's 31.4 mW
+# power on the workload 10% below release 1.0's 31.4 mW; release 1.2 keeps both, with its 513
+# spare cells on top of the placed cells
 [[goal]]
 figure = "placed_cells"
-max = 56000
+max = 56513
 
 [[goal]]
 figure = "standard_cell_power_mw"
