@@ -56,7 +56,7 @@ equiv: $$(EQUIV_DATABASE) $(DESIGN_JSON) $$(DESIGN_FILES) tools/equiv_job.py
 # diagnosis line lists them, and a run that finds none or cannot decide stops the ECO. The checker
 # refuses a path through a link, so it reads the netlists by their real paths.
 ECO_DIFFERENCES = $(ECO_DIR)/differences.txt
-$(ECO_DIFFERENCES): $(SYNTH_NETLIST) $(ECO_NETLIST)
+$(ECO_DIFFERENCES): $$(SYNTH_NETLIST) $$(ECO_NETLIST)
 	@mkdir -p $(ECO_DIR)/logs
 	rc=0; $(EQ) $(realpath $(SYNTH_NETLIST)) $(realpath $(ECO_NETLIST)) --top $(DESIGN_TOP) --paired \
 	  $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --threads $(EQUIV_THREADS) --wall 900 \
