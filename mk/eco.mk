@@ -1,7 +1,8 @@
 eco_saved_goal := $(.DEFAULT_GOAL)
 
 # The register change is a patch on a copy of the RTL and the testbench, and the layout change a
-# set of stages on the release 1.1 final database, which stays in PNR_DIR.
+# set of stages on the release 1.1 final database, which stays in PNR_DIR. This file is read before
+# mk/flow.mk, so the names that it sets are expanded late in prerequisites.
 ECO_PATCHES = eco/revision_rtl.patch eco/revision_tb.patch
 ECO_START = $(PNR_DIR)/final
 ECO_START_DIGEST = eco/start.sha256
@@ -36,7 +37,7 @@ endif
 
 # the cones that changed, as a patch for the database
 eco-patch: $(ECO_PATCH_TCL)
-$(ECO_PATCH_TCL): $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_DIR)/differences.txt flow/eco_patch.py
+$(ECO_PATCH_TCL): $$(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_DIR)/differences.txt flow/eco_patch.py
 	@mkdir -p $(ECO_DIR)/reports
 	$(PYTHON) flow/eco_patch.py --base $(SYNTH_NETLIST) --new $(ECO_NETLIST) --top $(DESIGN_TOP) \
 	  --differences $(ECO_DIR)/differences.txt \
@@ -55,7 +56,7 @@ $(ECO_DIR)/start.txt: $(ECO_START).def $(ECO_START).odb $(ECO_START_DIGEST)
 	@mv $@.new $@
 
 # stages, each from the database of the one before
-eco_stage_sources = flow/setup.tcl flow/corners.tcl flow/scan.tcl $(SDC_SOURCES) $(SHIFT_SDC_FILE) $(PLATFORM_DONE)
+eco_stage_sources = flow/setup.tcl flow/corners.tcl flow/scan.tcl $$(SDC_SOURCES) $(SHIFT_SDC_FILE) $$(PLATFORM_DONE)
 $(ECO_DIR)/13_eco_logic.stamp: flow/eco_logic.tcl flow/spares.tcl $(ECO_PATCH_TCL) $(ECO_START).odb $(ECO_DIR)/start.txt $(eco_stage_sources) FORCE
 	$(call write_stamp,$(call settings,$(FLOW_VARIABLES)))
 $(ECO_DIR)/14_eco_timing.stamp: flow/eco_timing.tcl $(ECO_DIR)/13_eco_logic.odb $(ECO_STAGE_PARASITICS)/SS.spef \
@@ -91,7 +92,7 @@ $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.
 	@test -s $@
 
 eco-gds: $(ECO_DIR)/final.gds
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds_merge.py $(PLATFORM_DONE)
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds_merge.py $$(PLATFORM_DONE)
 	$(STAGE_TIMER) -f 'gds: %e s wall, %M kB peak' -o $(ECO_DIR)/logs/gds.time \
 	  $(KLAYOUT_PYTHON) flow/gds_merge.py --def $< --top $(DESIGN_TOP) --tech-lef $(TECH_LEF) \
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --layer-map $(LAYER_MAP) --allow-empty '$(EMPTY_GDS_CELLS)' --output $@ $(CELL_GDS) $(MACRO_GDS) \
