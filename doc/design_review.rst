@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, a reading of the closed design gave finding 15, and a reading of the changes of release 1.1 (clock gates, ports without buffers, hold repair) gave findings 16 to 18, and a reading of the plan of release 1.2 gave findings 19 to 28. Each finding is a failing case worked through the plan step by step. Every fix is in the Specification and the Interface documents, and every case has a directed test in the top-level testbench (Test plan). The status column gives the result of the release sign-off run (run 12).
+The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, a reading of the closed design gave finding 15, a reading of the changes of release 1.1 (clock gates, ports without buffers, hold repair) gave findings 16 to 18, and a reading of the plan of release 1.2 (the revision register and spare cells as an ECO) gave findings 19 to 28. Each finding is a failing case worked through the plan step by step. The fixes of findings 1 to 15 are in the Specification and the Interface documents, each with a directed test in the top-level testbench (Test plan), and the later findings name the run or check that shows their fix. The status column gives the result of the release sign-off run (run 12), and for findings 16 to 18 and 19 to 28 that of runs 17 and 21.
 
 .. list-table::
    :header-rows: 1
@@ -126,58 +126,58 @@ The plan was reviewed against the requirements before any design work (findings 
      - high
      - The ECO copies every cell under ``metal_tie`` by its hierarchical name, not through a cone, sets it ``dont_touch`` before the sweep, and places each pair abutted near the ``host_rdata`` registers. The plan states that the sweep passes over ``dont_touch`` cells.
      - A check of the final DEF that finds for each metal bit one ``TIEHIx1`` and one ``TIELOx1`` abutted, the bit net on the ``TIELOx1`` and the ``TIEHIx1`` output open, with a self-test on a DEF that lacks one ``TIEHIx1``
-     - open
+     - passing: the patch copies each new cell that the RTL names, the ties are ``dont_touch`` before the sweep and each ``TIEHIx1`` starts on its partner; the revision tie check finds the four pairs 0.00 um apart with metal revision 0 (run 21), and its self-test fails on a missing ``TIEHIx1``
    * - 20
      - ``select`` bits 6, 7 and 31 are constant 0 in release 1.1, so synthesis leaves no register for them (the netlist holds ``select[0]`` to ``[5]`` and ``[8]`` to ``[30]``). The plan changes the decode through the unmapped list, and ``LISTED`` feeds both ``select`` and ``invalid``. Setting its bit 6 makes ``select[6]`` a live register. That register has no name in the database to match, needs a sink on the frozen clock tree and a place in a scan chain, and would unbalance the fifteen core chains.
      - medium
      - The patch leaves the mask of ``select`` as in release 1.1 and gives ``invalid`` a mask of its own that lists 0x006, with bit 6 added to ``READ_ONLY``. The ECO stops if the new netlist holds a register that the release 1.1 netlist lacks.
      - Register lists of both synthesized netlists compared in 13_eco_logic, and a patch that sets bit 6 of ``LISTED`` must stop it
-     - open
+     - passing: ``invalid`` has its own mask (``MAPPED``), and the equivalence checker and the patch found no new register (run 21); a patch that sets bit 6 of ``LISTED`` was not tried
    * - 21
      - Spare flip-flops have their clock pins tied low. The timer's setup check reports such a pin as an unclocked register pin (a ``DFFHQNx1`` with ``CLK`` on a ``TIELOx1`` gives "There is 1 unclocked register/latch pin"). The sign-off ``constrained`` check requires that check to be clean, so two flip-flops in each cluster fail sign-off. The Specification (Test) also says that every flip-flop but the synchronizer stages is scanned.
      - high
      - Spare flip-flops are clocked from ungated leaf nets of ``clk`` in 13_eco_logic, with D tied low. They are listed under the ``[frozen]`` exceptions as added clock-tree sinks, and the clock slew and skew are checked as for release 1.1. The Specification (Test) names the spare flip-flops as outside scan.
      - Sign-off ``constrained`` and ``frozen`` on the ECO layout, and the clock tree check
-     - open
+     - passing: ``constrained``, ``clocks`` and ``frozen`` pass (run 21); the first layout hung the flip-flops on trunk nets and read 193.6 ps of skew in the clock-tree check, so they now join nets whose every load is a register clock pin (29.9 ps)
    * - 22
      - A later fix that uses a spare flip-flop joins its clock to the nearest leaf net. 364 clock gates serve 15,248 of the 16,884 scan flip-flops, so the nearest leaf is most likely a gated clock, for example a counter's, which opens only on its events. A retimed bit on it then changes only when that unrelated counter counts. The added sink also breaks ``clock_tree`` in that change's own ``[frozen]`` check.
      - medium
      - The spare flip-flops stay on ungated leaf nets of ``clk`` from release 1.2 (finding 21), and a fix that needs another clock or enable moves the clock pin to the gate of the register whose timing it follows.
      - A trace of each spare flip-flop's clock pin to ``clk`` through buffers only, on the final DEF
-     - open
+     - fixed in the flow: ``flow/spares.tcl`` takes only nets that trace to ``clk`` through buffers; no separate check of the final DEF
    * - 23
      - Every standard cell must lie within about 30 um of a spare of each kind (the spare distance check allows 32 um). In the release 1.1 layout, 518 standard cells (hold buffers and the gates at the macro pins) stand in the channels between macros above y = 48 um, up to y = 87.75 um, while the cell strip under the macro row ends at y = 45.98 um. A cluster in that strip is at least 41.8 um from a cell at the top of a channel, so the check fails unless clusters are put into the channels that the Floorplan keeps for hold buffers. The plan gives neither the cluster sites nor their number.
      - medium
      - The plan gives the cluster sites and count. About six clusters go along the middle of the strip under the macros (23 um of reach each side at 22 um height), about six in two rows over the east 30%, and one small cluster near the top of each wide channel. That makes about 18 clusters of 27 cells, or 490 spares, under the 600 cap.
      - Spare distance check on the 13_eco_logic DEF, with the count of spares
-     - open
+     - passing: 19 clusters, six of them in the channels, and the largest distance is 29.0 um (run 21)
    * - 24
      - 14_eco_timing repairs hold on the sign-off extraction of the 13_eco_logic layout and then routes again. The router also moves neighbouring wires and clock trunks, and no extraction or repair follows before the final layout. Release 1.1 signed off at +4.9 ps of hold at FF, so an end that the repair left at its 5 ps margin has under 5 ps to lose to a moved clock trunk. It can then read negative at sign-off with no round left to repair it.
      - medium
      - 14_eco_timing is repeated (sign-off extraction, repair, incremental route) until the sign-off extraction shows no setup or hold end under 0, up to a stated number of rounds. The wires of unchanged nets are held as special nets while only the changed nets are routed.
      - Sign-off slack on the final ECO layout, and the ``nets_rerouted`` figure of ``frozen`` against the count of changed nets
-     - open
+     - passing at sign-off (hold +5.2 ps at FF, run 21) with one round; rounds are not repeated, and the wires of unchanged nets are not held
    * - 25
      - The ``[frozen]`` exceptions are said to list the dead gates of the old cones and the filler cells. If the dead gates are found by comparing the two synthesized netlists, the list lacks the hold and repair buffers (``HB*xp67``, ``BUF*``) that fed the disconnected D pins and die with them, since no synthesized netlist has them. The fill stage also places ``DECAP`` cells, which "filler cells" leaves unclear. The configuration keeps one ``reason`` for the whole table, so a reason for each cell cannot be given there.
      - medium
      - 13_eco_logic writes every removed start cell by kind (dead logic, dead hold and repair buffers, fill and decap). The exceptions are patterns by kind, with the reason for each kind in a comment beside it and one ``reason`` for the table.
      - Sign-off ``frozen`` on the ECO layout, and a self-test in which one locked cell is moved and ``placement`` fails
-     - open
+     - passing: ``frozen`` with 136 listed removed cells and 38 added sinks (run 21); fill and decap cells are not counted by the check; the self-test with a moved locked cell was not run
    * - 26
      - The testbench and the netlist simulation take library cells from behavioural models beside the macros' (the clock gate's is one), and the patch adds ``TIEHIx1`` and ``TIELOx1`` with no model. Without a model, the bench fails to elaborate, or the RTL check reads the tie outputs as undriven, which it takes as 0. That passes in release 1.2 only because every metal bit is 0. At the first metal change, a bit moved to ``TIEHIx1`` reads 1 in the netlist and 0 in the RTL, so the RTL check fails on the change that it is meant to pass.
      - medium
      - The patch adds models of both tie cells to the design's file list, and the bench checks ``REVISION`` against the value that the model computes from the revision parameters.
      - Bench read of ``REVISION`` on the RTL and both netlists, and a mutant in which ``TIEHIx1`` gives 0
-     - open
+     - passing: the sign-off bench check takes both cells from Liberty, and a copy with one bit on its ``TIEHIx1`` read 1 (test plan, Release 1.2); the own four-state simulator gets both models from the patched ``tb/models``
    * - 27
      - Synthesis leaves the buffers of 50 high-fanout nets to the layout, so in the database a leaf register's output can drive a buffer tree. Repair may also insert inverter pairs, which ``[frozen]`` logic allows. A leaf joined to a branch of that tree reads through extra delay, or after one inverter of a pair it reads the complement. A leaf joined at the root adds load to a driver that 14_eco_timing cannot resize, because unchanged cells are ``dont_touch``.
      - low
      - Each leaf is joined at the net of the register's ``QN`` pin, found by the register's instance name (the scan swap keeps names and polarity). Load that it cannot carry is buffered by the repair.
      - Sign-off ``equiv`` on the ECO netlist, and the electrical check on the joined nets
-     - open
+     - passing: leaves join the ``QN`` nets; ``equiv``, ``rtl`` and ``electrical`` pass (run 21)
    * - 28
      - The Interface says that a read of ``REVISION`` returns the same value in every cycle after power-up, reset included. The register side takes no access during either reset, and an access pending across a core reset is answered with ``reg_error`` and read data 0 (Interface, Resets). So a read of ``REVISION`` can return 0, and "reset included" cannot be tested.
      - low
      - The Interface says that ``REVISION`` has no reset and reads the same in every access that does not fail, and that a failed read of it returns 0 as for any failed access.
      - Bench reads of ``REVISION`` in the first access after each reset, and one pending across a core reset
-     - open
+     - fixed in the Interface

@@ -239,7 +239,7 @@ RTL freeze. The RTL is frozen at commit aa71d7d with this outline, which the flo
    * - East
      - none
 
-The macros stand in one row flush with the north core edge over the west 70%. The script RAM is at the west end, next to the register port and the sequencer. The buffer follows as four slot columns, each holding bank 0 and bank 1 of one slot with their pin edges facing a shared channel (MY and R0), and the two flag macros stand as a pair in the middle, between slots 1 and 2. The generator, encoder and replay controller sit below the flag pair, so that the 256-bit new-beat bus runs east and west over at most two slot columns. Each slot's output stage and fault XOR sit under its column, above its pins. The receive checker and capture fill the east 30% from the south edge to the north edge. Channels are kept free of logic by soft blockages at their mouths and are wide enough for about five hold buffers on each macro input.
+The macros stand in one row flush with the north core edge over the west 70%. The script RAM is at the west end, next to the register port and the sequencer. The buffer follows as four slot columns, each holding bank 0 and bank 1 of one slot with their pin edges facing a shared channel (MY and R0), and the two flag macros stand as a pair in the middle, between slots 1 and 2. The generator, encoder and replay controller sit below the flag pair, so that the 256-bit new-beat bus runs east and west over at most two slot columns. Each slot's output stage and fault XOR sit under its column, above its pins. The receive checker and capture fill the east 30% from the south edge to the north edge. Channels are kept free of logic by soft blockages over their length and mouths, and are wide enough for about five hold buffers on each macro input. Soft blockages bind only global placement, so the spare cells of release 1.2 that detailed placement put into the channels sit inside them (Spare cells and revision ties).
 
 Spare cells and revision ties
 -----------------------------
@@ -288,7 +288,11 @@ Each cluster holds 27 cells: the mix above and the ``TIELOx1`` that ties the inp
 
 Every input of a spare is tied to its cluster's ``TIELOx1``, outputs are open, and spares are ``dont_touch`` and outside the scan chains, so that no repair, scan stitch or fill touches them. The clock pins of the spare flip-flops are on the clock tree, each on the leaf net of ``clk`` that lies nearest its cluster and that no clock gate drives. A flip-flop with a tied clock would be an unclocked register, which the sign-off timing refuses, and a flip-flop on a gated leaf would change only when an unrelated gate opens. A fix that needs a spare flip-flop in a gated domain takes its clock from the gate of the register that it follows. The 38 spare flip-flops cost clock power, and they add a sink to 19 leaf nets.
 
-The largest distance from any standard cell to the nearest spare of each kind, between cell centres, is at most 32 um. ``checks/spare_distance.py`` measures it on the final DEF and fails above that.
+The largest distance from any standard cell to the nearest spare of each kind, between cell centres, is at most 32 um. ``checks/spare_distance.py`` measures it on the final DEF and fails above that. ``make spare-map`` draws the spares from the final DEF (``flow/spare_map.py``), as in the picture below of run 21: standard cells light grey, macros mid-grey, spare gates blue, spare inverters and buffers yellow, spare flip-flops green, spare ties magenta, and the revision ties ringed in red.
+
+.. image:: spares.png
+   :alt: Spare cells and revision ties of release 1.2
+
 
 A change in the metal layers alone uses the spares of the nearest cluster: the spare's inputs are cut from the cluster's tie and joined to the signals of the fix, its output is joined to the load, and the wires of the changed nets are drawn again. Signal wires run on M2 to M7 and reach the cells' M1 pins through V1, so such a change touches the masks of V1 to V6 and M2 to M7 that its wires cross, and M1 and every layer below it stay.
 
