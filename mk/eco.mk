@@ -99,6 +99,12 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds_merge.py $$(PLATFORM_DONE)
 	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -n 40 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@grep -E '^gds:' $(ECO_DIR)/logs/gds.log || true
 
+# cells added, removed, moved and resized against the start, and the nets and layers routed again
+.PHONY: eco-compare
+eco-compare: $(ECO_DIR)/reports/compare.txt
+$(ECO_DIR)/reports/compare.txt: $(ECO_START).def $(ECO_DIR)/final.def flow/eco_compare.py
+	$(PYTHON) flow/eco_compare.py --start $(ECO_START).def --final $(ECO_DIR)/final.def | tee $@
+
 eco-picture: $(ECO_DIR)/reports/final.png
 $(ECO_DIR)/reports/final.png: $(ECO_DIR)/final.def flow/picture.tcl
 	@mkdir -p $(@D) $(ECO_DIR)/logs
