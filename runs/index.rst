@@ -198,5 +198,35 @@ One row for each run that decided something. Timing is at the SS corner in mode 
      - 0
      - 11,050 (59%)
      - 49,979 synthesized, 55,452 placed
+   * - 19
+     - 40b28d1 and 829837e, fresh builds
+     - release 1.1 final layout rebuilt as the ECO's start, DEFs equal
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 55,452 placed
+   * - 20
+     - 829837e, routed stage of run 19
+     - extraction correlation on the macro clock paths (flow 6 to 12 ps early, cause found)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 21
+     - a6bab40, fresh clone
+     - release 1.2 ECO, full sign-off, SIGNOFF PASS with the release 1.2 goals
+     - +24.0
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 10,997 (sign-off cell area)
+     - 49,911 synthesized, 56,060 placed (513 spares)
 
-DRC counts markers outside the rules that stock ASAP7 blocks also break (31,081 such markers in run 04, not judged). Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_hold_causes.rst``, ``r06_placer_repair.rst``, ``r07_macro_clock_leaves.rst``, ``r08_closure_signoff.rst``, ``r11_fresh_signoff.rst``, ``r12_release.rst``, ``r13_release_1_0_census.rst``, ``r14_recovery_trials.rst``, ``r15_release_1_1_signoff.rst``, ``r17_release_1_1_signoff.rst``, ``r18_release_1_1.rst``. Figures marked flow come from the flow's own timing of its extraction, the others from the sign-off command.
+DRC counts markers outside the rules that stock ASAP7 blocks also break (31,081 such markers in run 04, not judged). Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_hold_causes.rst``, ``r06_placer_repair.rst``, ``r07_macro_clock_leaves.rst``, ``r08_closure_signoff.rst``, ``r11_fresh_signoff.rst``, ``r12_release.rst``, ``r13_release_1_0_census.rst``, ``r14_recovery_trials.rst``, ``r15_release_1_1_signoff.rst``, ``r17_release_1_1_signoff.rst``, ``r18_release_1_1.rst``, ``r19_release_1_1_start.rst``, ``r20_extraction_correlation.rst``, ``r21_release_1_2_signoff.rst``. Figures marked flow come from the flow's own timing of its extraction, the others from the sign-off command.

@@ -1,33 +1,37 @@
 # rtx_port
 
-rtx_port is one Interlaken retransmit exerciser port of a network-processor test ASIC. It sends bursts from a script toward the device under test over eight 25.78 Gb/s lanes behind an external PCS, keeps the last 512 beats for retransmission, replays from any burst that the device requests, injects faults on an exact lane and burst, and checks and captures the device's stream. It is built flat on ASAP7 with the seven-layer stack (M1 to M7) at 1.0 GHz, with about 55,500 placed cells and 11 SRAM macros.
+rtx_port is one Interlaken retransmit exerciser port of a network-processor test ASIC. It sends bursts from a script toward the device under test over eight 25.78 Gb/s lanes behind an external PCS, keeps the last 512 beats for retransmission, replays from any burst that the device requests, injects faults on an exact lane and burst, and checks and captures the device's stream. It is built flat on ASAP7 with the seven-layer stack (M1 to M7) at 1.0 GHz, with about 56,000 placed cells (513 of them spare cells) and 11 SRAM macros.
 
-![Routed rtx_port, run 17](doc/layout.png)
+![Routed rtx_port, run 21](doc/layout.png)
 
-The picture shows the routed layout of run 17 without the power grid: the macro row along the north edge (script RAM at the west end, four slot columns of buffer macros with the flag pair in the middle), the transmit logic below it, and the receive and capture logic in the east 30%.
+The picture shows the routed layout of run 21 (release 1.2) without the power grid: the macro row along the north edge (script RAM at the west end, four slot columns of buffer macros with the flag pair in the middle), the transmit logic below it, and the receive and capture logic in the east 30%. The second picture, from the same run, marks the 19 clusters of spare cells (gates blue, inverters and buffers yellow, flip-flops green, ties magenta) and the revision ties (red rings).
 
-**Status: signed off.** `make signoff` from a fresh clone with an empty build folder (run 17, commit 663ba4c) gave SIGNOFF PASS (28 checks passed, the rest not applicable) with the release 1.1 goals of at most 56,000 placed cells and 28.3 mW of standard-cell power, and all eight steps of the project's own checks, hand-off included, passed. Release 1.1 recovers area and power from release 1.0 without changing what the block does: the RTL gained 56 clock gates (commit eca8744), and the layout repairs slew and hold at their causes (runs 13 to 17). The die outline of 360.72 x 90.18 um is unchanged. Releases 1.0 and 1.1 are listed under Release.
+![Spare cells and revision ties, run 21](doc/spares.png)
+
+**Status: signed off.** `make signoff` from a fresh clone with an empty build folder (run 21, commit a6bab40) gave SIGNOFF PASS (29 checks passed, the rest not applicable) with the release 1.2 goals, and all twelve steps of the project's own checks, hand-off included, passed. Release 1.2 adds the read-only `REVISION` register (0x006, 0x01020000) and 513 spare cells as an engineering change on the routed release 1.1 layout: `make` rebuilds the release 1.1 layout unchanged in build/pnr (run 19 found its DEF equal to that of the release 1.1 commit), and scripted stages in build/eco copy the changed logic cones into it, lay the spares into free sites with every start cell locked, repair timing on the sign-off extraction and fill again (doc/eco.rst). The sign-off configuration's `[frozen]` table keeps placement, clock tree, pins, outline and ports: 0 start cells moved, 136 dead cells removed and 38 spare flip-flops added to the clock tree, all listed. The die outline of 360.72 x 90.18 um is unchanged. Releases 1.0, 1.1 and 1.2 are listed under Release.
 
 ## Targets
 
-Figures are from run 17 at commit 663ba4c unless another run is named.
+Figures are from run 21 at commit a6bab40 unless another run is named, with release 1.1 (runs 17 and 18) in brackets where they differ.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, uncertainty 30 ps | 1.0 GHz | setup slack +25.9 ps, TNS 0 |
-| Hold at every corner, uncertainty 10 ps | slack >= 0 | +4.9 ps (worst, FF, at the script RAM's data pin) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, uncertainty 30 ps | 1.0 GHz | setup slack +24.0 ps (+25.9), TNS 0 |
+| Hold at every corner, uncertainty 10 ps | slack >= 0 | +4.9 ps (worst, FF, at the script RAM's data pin, as in release 1.1) |
 | Register-port clock, asynchronous | 100 MHz | met, crossings proved by the crossing check |
-| Scan shift mode | 100 MHz | setup +766.0 ps, hold +4.9 ps; 16 chains shift in the own simulation |
-| Full scan and clock gating | every flop but the 4 reset synchronizers | 16,884 scan flops in 16 chains, 364 clock gates over 15,248 of them |
-| PCS, capture and register port budgets | 350 ps, 450 ps, 5 ns | met; port registers within 9.5 ps of the mean arrival |
-| Clock skew and slew (specification, Clock tree) | 50 ps; 80 ps on clock paths, 160 ps on data | skew 29.7 ps (sign-off), 30.9 ps at SS (own clock check); clock-path slew 54.2 ps at SS (own clock check); data slew 138.3 ps at SS |
+| Scan shift mode | 100 MHz | setup +766.6 ps, hold +4.9 ps; 16 chains shift in the own simulation |
+| Full scan and clock gating | every flop but the 4 reset synchronizers and, from release 1.2, the 38 spare flip-flops | 16,884 scan flops in 16 chains, 364 clock gates over 15,248 of them |
+| PCS, capture and register port budgets | 350 ps, 450 ps, 5 ns | met; port registers within 9.6 ps of the mean arrival |
+| Clock skew and slew (specification, Clock tree) | 50 ps; 80 ps on clock paths, 160 ps on data | skew 29.9 ps (29.7) at SS (sign-off and own clock check); clock-path slew 62.7 ps at SS at a spare flip-flop's clock pin (54.2) (own clock check); data slew 159 ps at SS at a pin of the ECO's read-data cone (138.3) |
 | Outline | 4:1, 52% starting utilization, die area 32,500 to 32,560 um2 | die 360.72 x 90.18 um (4.000:1, 32,530 um2), 52.16% (run 02) |
 | Pin sides | as planned | held by checks/floorplan_targets.py in CI |
 | Layers | M1 to M7, no shape on M8, M9, V7, V8 | no net above M7; own GDS layer check passes |
-| Static IR drop, 6 mW per 256x64 and 3 mW per 256x34 | <= 2.5% per rail | VDD 1.57% (11.0 mV), VSS 1.47% (10.3 mV) (sign-off) |
-| SLVT share | <= 32% of cells | 4.7% (2,596 of 55,452) |
-| Placed cells (release 1.1 goal) | at most 56,000 | 55,452 (61,538 in release 1.0) |
-| Standard-cell power on the workload at TT (release 1.1 goal) | at most 28.3 mW | 27.2 mW (31.4 mW in release 1.0); the macros add 91.1 mW |
+| Static IR drop, 6 mW per 256x64 and 3 mW per 256x34 | <= 2.5% per rail | VDD 1.57% (11.0 mV), VSS 1.47% (10.3 mV) (sign-off), as in release 1.1 |
+| SLVT share | <= 32% of cells | 4.6% (2,592 of 56,060) (4.7%) |
+| Placed cells (release 1.2 goal) | at most 56,000 plus the 513 spares, 56,513 | 56,060 (55,452); the ECO added 210 cells of the changed cones, 21 hold cells and 513 spares and removed 136 |
+| Standard-cell power on the workload at TT (release 1.2 goal) | at most 28.3 mW | 27.2 mW (27.2; 31.4 in release 1.0); the macros add 91.1 mW |
+| Frozen layout (release 1.2) | placement, clock tree, pins, outline and ports of release 1.1 | 0 start cells moved or resized; 136 removed and 38 clock sinks added, all listed with their reason; 1,323 nets rerouted |
+| Spare cells (release 1.2) | about 1% of the placed cells, at most 600, within about 30 um of every cell | 513 in 19 clusters, 0.92%; at most 29.0 um from any standard cell to a spare of each kind (own check) |
 | Replay latency without contention | <= 14 cycles | 10 cycles (`bench_replay_cycles`) |
 | Sustained transmit and receive | >= 197 Gb/s | 248.2 and 248.2 Gb/s |
 | CRC24 over a full beat | one cycle | one beat a cycle in `crc24_beat`, met at 1.0 GHz |
@@ -35,24 +39,28 @@ Figures are from run 17 at commit 663ba4c unless another run is named.
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, 99.79% of lines and 99.21% of branches, 96.7% and 95% of mutants), the constraints of both modes, the technology set-up, the flow to GDS with its hold ECO, the hand-off views with their checks, and the sign-off. The testbench is among the locked files and was not changed for release 1.1.
+Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, 99.79% of lines and 99.21% of branches, 96.7% and 95% of mutants), the constraints of both modes, the technology set-up, the flow to GDS with its hold ECO, the release 1.2 ECO with its spare cells, the hand-off views with their checks, and the sign-off. The release 1.1 RTL, testbench and flow scripts are unchanged. The release 1.2 RTL and testbench changes are the patches eco/revision_rtl.patch and eco/revision_tb.patch, which make applies to a copy in build/eco/source (test plan, Release 1.2). The cause of the 6 to 12 ps by which the flow's extraction clocked the macros earlier than sign-off's is found (run 20): the router's extraction engine spreads a long segment's coupling along it. The released SPEF now comes from the sign-off extractor.
 
 Open, and listed where they stand:
 
-- The placed design holds about 55,500 cells against the planned 50,000: 3,206 slew repair buffers, 272 in the `scan_en` tree, 871 hold buffers (552 of them on the port inputs, which the minimum input delay of 0 needs), 1,324 clock tree buffers and 28 port buffers come on top of the synthesized netlist of 49,979, and FAULT_ENTRIES is already at its smallest setting. The specification states the size with its breakdown.
-- The flow's own extraction clocks the macros up to 12 ps earlier than the sign-off extraction, so the hold ECO repairs on the sign-off command's extraction of the routed stage, which `make final` runs for it (about 4 minutes). The cause of the difference is not found.
+- The placed design holds about 56,000 cells against the planned 50,000: 3,202 slew repair buffers, 272 in the `scan_en` tree, 871 hold buffers (552 of them on the port inputs, which the minimum input delay of 0 needs), 1,324 clock tree buffers, 28 port buffers and 513 spare cells come on top of the synthesized logic, and FAULT_ENTRIES is already at its smallest setting. The specification states the size with its breakdown.
+- The worst data slew of release 1.2 is 159 ps, 1 ps inside the 160 ps limit, at a gate of the ECO's new read-data cone that a distant receive-checker flip-flop drives. The ECO's repair buffers only nets over the limit, and a margin on the new cones' nets was not tried (run 21). The worst clock-path slew, 62.7 ps, is at a spare flip-flop's clock pin.
+- The ECO's timing stage repairs once on the sign-off extraction of the patched layout, and the incremental routing after it may move neighbouring wires. Sign-off found hold at +4.9 ps, so one round served; the wires of unchanged nets are not held (design review, finding 24).
+- The release 1.1 flow (build/pnr) keeps the router's own extraction for its reports, since the scripts of the frozen layout stay as they are. Its hold ECO reads the sign-off command's extraction, as before.
 - Every timing figure that touches the SRAM macros is an estimate, since their Liberty is typical only, and the macros are black boxes in the GDS, DRC and LVS, since the kit has only their abstracts. Each macro's Liberty power (2.82 mW) sits on its clock pin, whether the macro is accessed or not, and the sign-off command adds the specification's declared figures on top, so the 91.1 mW of macro power is 31.1 mW from Liberty and 60.0 mW declared.
 - The kit has one set of RC rules, so the slow and fast corners share it, and the two SPEF views are the same extraction.
 - The clock tree's trunk nets are routed with double spacing, but the DEF leaves the rule out, because the sign-off command reads the DEF with the kit's nine-layer technology and refuses a rule without M8 and M9 (ODB-0387). The wires are as routed, and the sign-off routing check judges them by the default rules.
 - The hand-off IR report and the sign-off command solve the grid differently at the macros (the router spreads a macro's current over its supply bars, the sign-off command takes each pin as one node), so their figures differ by up to 10%. The sign-off command's figure is the judged one.
-- Two mutants survive that change nothing the specification defines at the ports (doc/test_plan.rst).
+- Two mutants survive that change nothing the specification defines at the ports (doc/test_plan.rst). No mutant of the draw falls on the new `REVISION` decode, whose checks were seen to fail on changed copies instead.
 - The DRC deck ran on the windows that the sign-off command draws, not on the whole die.
 
 ## Release
 
 Release 1.0 is commit 0e44f5d. From a fresh clone with an empty build folder, `.ci/run` passed (5 of 5 steps, 356 s), `make signoff` gave SIGNOFF PASS with 0 of 8 own steps failed (1,480 s), `make handoff` found every view up to date, and `make release`, which runs `signoff run signoff/rtx_port.toml --release`, gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 8 steps failed` (1,284 s). Its figures are those of run 13 in the before-and-after table of the run 17 record, and run 13 rebuilt it from an empty folder at commit 979faa9, which adds only documents to it. The record of its release run is that of run 12.
 
-Release 1.1 is commit 40b28d1. From a fresh clone with an empty build folder, `.ci/run` passed (5 of 5 steps, 513 s), `make signoff` gave SIGNOFF PASS with the release 1.1 goals and 0 of 8 own steps failed (2,185 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 8 steps failed` (1,535 s). Its figures equal those of run 17 in the table above: 55,452 placed cells against 61,538, and 27.2 mW of standard-cell power against 31.4 mW. Nothing stands in tb/pending. The record is that of run 18.
+Release 1.1 is commit 40b28d1. From a fresh clone with an empty build folder, `.ci/run` passed (5 of 5 steps, 513 s), `make signoff` gave SIGNOFF PASS with the release 1.1 goals and 0 of 8 own steps failed (2,185 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 8 steps failed` (1,535 s). Its figures are those of runs 17 and 18: 55,452 placed cells against 61,538, and 27.2 mW of standard-cell power against 31.4 mW. Nothing stands in tb/pending. The record is that of run 18. Run 19 rebuilt its final layout from 40b28d1 in a fresh clone.
+
+Release 1.2 is the engineering change of run 21 (commit a6bab40 with its records and figures): SIGNOFF PASS with the release 1.2 goals and 0 of 12 own steps failed. Its release run from a fresh clone is run 22.
 
 ## Building and testing
 
@@ -60,7 +68,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the bench, coverage and mutants through `signoff`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan target check, and ends with a passed/failed count. Other targets:
+It runs the bench, coverage and mutants through `signoff`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan target check, and the self-tests of the cell, spare and revision tie checks, and ends with a passed/failed count. The bench runs on the patched copy of the RTL and testbench. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -68,16 +76,16 @@ It runs the bench, coverage and mutants through `signoff`, the flow through plac
 | `make synth` | synthesis into build/synth |
 | `make place` | floorplan, scan swap, macros, pins, taps, grid and placement into build/pnr |
 | `make picture` | layout pictures of the grid and the placement |
-| `make final gds` | clock trees, routing, the sign-off command's extraction of the routed stage and the hold ECO on it, fill and the GDS |
+| `make final gds` | the release 1.1 layout in build/pnr: clock trees, routing, the sign-off command's extraction of the routed stage and the hold ECO on it, fill and the GDS |
 | `make census` | the buffers that the layout added, by the net each serves, and the hold buffers by stage, mode and path kind |
 | `make power-census` | standard-cell power by group and unit, macro power, and the flip-flops behind each clock gate, with the sign-off run's activity |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, flat SDC, scan description and IR report into build/handoff, with their checks |
-| `make signoff` | everything from an empty build to GDS, the sign-off command whole with `--record`, and the project's own checks, hand-off included |
+| `make signoff` | everything from an empty build to the release 1.2 GDS in build/eco, the sign-off command whole with `--record`, and the project's own checks, hand-off included |
 | `make release` | the same with the sign-off command's release bars (`--release`) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 
-The project's own checks, which `make signoff` and `make release` run after the sign-off command: the scan shift simulation through all 16 chains and its self-test, the four-state known-output simulation on the RTL and the synthesized netlist and its self-test, the clock-tree check (skew, and the slew at every clock-tree pin at SS, TT and FF in both modes) and its self-test, the GDS layer check and its self-test, the SLVT and cell check and its self-test, and the hand-off views with their checks (abstract against the DEF, each corner's timing model against the block's flat timing within 2 ps, parasitics annotation, flat constraints against their sources, the scan trace's self-test and the IR limit).
+The project's own checks, which `make signoff` and `make release` run after the sign-off command: the scan shift simulation through all 16 chains and its self-test, the four-state known-output simulation on the RTL and the synthesized netlist and its self-test, the spare distance and revision tie checks on the final DEF and their self-tests, the clock-tree check (skew, and the slew at every clock-tree pin at SS, TT and FF in both modes) and its self-test, the GDS layer check and its self-test, the SLVT and cell check and its self-test, and the hand-off views with their checks (abstract against the DEF, each corner's timing model against the block's flat timing within 2 ps, parasitics annotation, flat constraints against their sources, the scan trace's self-test and the IR limit).
 
 The checks of the hand-off views, with what each leaves out (details in doc/integration.rst, Checks of the views):
 
@@ -90,15 +98,18 @@ The checks of the hand-off views, with what each leaves out (details in doc/inte
 | `scan_description.rpt` | the chain trace on a cut chain and a loop, which it must refuse | the shift itself (the scan shift check) |
 | `ir.rpt`, `ir_limit.rpt` | each rail's drop from the router's solver with the workload's activity against 2.5%, beside the sign-off figure | current density |
 
+Release 1.2 has its own targets: `make eco-source` (the patched copy of the RTL and testbench), `eco-synth`, `eco-patch` (the changed endpoints from the equivalence checker and the patch of their cones), `eco-start` (the start's digest and cell count against release 1.1's), `eco-logic`, `eco-timing`, `eco-final`, `eco-gds`, `eco-compare` (cells and nets against the start), `eco-picture` and `spare-map`. `make signoff` runs them all. The project's own checks also hold the spare distance check and the revision tie check, each with its self-test.
+
 build/ is a link to a folder outside the checkout on the development machine, and an ordinary folder elsewhere.
 
 ## Tools
 
-The project needs `signoff` (the sign-off command, version 1.6d), the team's synthesis, layout, simulation and equivalence tools listed with their versions and steps in [tools/README.rst](tools/README.rst), OpenROAD and KLayout (pictures, GDS, view checks), OpenSTA, Verilator, Python 3 and, for the protocol models, rumur.
+The project needs `signoff` (the sign-off command, version 1.6d), the team's synthesis, layout, simulation and equivalence tools listed with their versions and steps in [tools/README.rst](tools/README.rst), OpenROAD (pictures, view checks and the released extraction) and KLayout (GDS), OpenSTA, Verilator, Python 3, patch and, for the protocol models, rumur.
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): the plan, with units, clocks, clock tree, pipeline, memories, floorplan, power grid and test
+- [doc/specification.rst](doc/specification.rst): the plan, with units, clocks, clock tree, pipeline, memories, floorplan, spare cells and revision ties, power grid and test
+- [doc/eco.rst](doc/eco.rst): the engineering change of release 1.2 on the release 1.1 layout
 - [doc/interface.rst](doc/interface.rst): ports, formats, replay rules, registers and resets
 - [doc/protocol_models.rst](doc/protocol_models.rst): the Murphi models and the rules they settled
 - [doc/test_plan.rst](doc/test_plan.rst): the testbench and its runs
