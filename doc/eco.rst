@@ -60,4 +60,4 @@ Release 1.1 found that the flow's extraction clocks the macros 6 to 12 ps earlie
 Targets
 -------
 
-Placed cells at most 56,000 plus the spare count, standard-cell power (``power_mw`` less ``macro_power_mw``) at most 28.3 mW, and every release 1.1 figure still met. The outline, the macros, ``FAULT_ENTRIES``, the constraints and the 5 ps hold margin are those of release 1.1.
+Placed cells at most 56,000 plus the spare count (56,513), standard-cell power (``power_mw`` less ``macro_power_mw``) at most 28.3 mW, and every release 1.1 figure still met. The outline, the macros, ``FAULT_ENTRIES``, the constraints and the 5 ps hold margin are those of release 1.1. Run 21 met them with 56,060 placed cells and 27.22 mW, setup +24.0 ps at SS and hold +4.9 ps at FF, and its record sets every figure beside release 1.1's.

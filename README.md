@@ -8,7 +8,7 @@ The picture shows the routed layout of run 21 (release 1.2) without the power gr
 
 ![Spare cells and revision ties, run 21](doc/spares.png)
 
-**Status: signed off.** `make signoff` from a fresh clone with an empty build folder (run 21, commit a6bab40) gave SIGNOFF PASS (29 checks passed, the rest not applicable) with the release 1.2 goals, and all twelve steps of the project's own checks, hand-off included, passed. Release 1.2 adds the read-only `REVISION` register (0x006, 0x01020000) and 513 spare cells as an engineering change on the routed release 1.1 layout: `make` rebuilds the release 1.1 layout unchanged in build/pnr (run 19 found its DEF equal to that of the release 1.1 commit), and scripted stages in build/eco copy the changed logic cones into it, lay the spares into free sites with every start cell locked, repair timing on the sign-off extraction and fill again (doc/eco.rst). The sign-off configuration's `[frozen]` table keeps placement, clock tree, pins, outline and ports: 0 start cells moved, 136 dead cells removed and 38 spare flip-flops added to the clock tree, all listed. The die outline of 360.72 x 90.18 um is unchanged. Releases 1.0, 1.1 and 1.2 are listed under Release.
+**Status: signed off.** `make signoff` from a fresh clone with an empty build folder (run 21, commit a6bab40) gave SIGNOFF PASS (29 checks passed, the rest not applicable) with the release 1.2 goals, and all twelve steps of the project's own checks, hand-off included, passed. Release 1.2 adds the read-only `REVISION` register (0x006, 0x01020000) and 513 spare cells as an engineering change on the routed release 1.1 layout: `make` rebuilds the release 1.1 layout unchanged in build/pnr (run 19 found its DEF equal to that of the release 1.1 commit), and scripted stages in build/eco copy the changed logic cones into it, lay the spares into free sites with every start cell locked, repair timing on the sign-off extraction and fill again (Release 1.2 engineering change). The sign-off configuration's `[frozen]` table keeps placement, clock tree, pins, outline and ports: 0 start cells moved, 136 dead cells removed and 38 spare flip-flops added to the clock tree, all listed. The die outline of 360.72 x 90.18 um is unchanged. Releases 1.0, 1.1 and 1.2 are listed under Release.
 
 ## Targets
 
@@ -51,7 +51,7 @@ Open, and listed where they stand:
 - The kit has one set of RC rules, so the slow and fast corners share it, and the two SPEF views are the same extraction.
 - The clock tree's trunk nets are routed with double spacing, but the DEF leaves the rule out, because the sign-off command reads the DEF with the kit's nine-layer technology and refuses a rule without M8 and M9 (ODB-0387). The wires are as routed, and the sign-off routing check judges them by the default rules.
 - The hand-off IR report and the sign-off command solve the grid differently at the macros (the router spreads a macro's current over its supply bars, the sign-off command takes each pin as one node), so their figures differ by up to 10%. The sign-off command's figure is the judged one.
-- Two mutants survive that change nothing the specification defines at the ports (doc/test_plan.rst). No mutant of the draw falls on the new `REVISION` decode, whose checks were seen to fail on changed copies instead.
+- Two mutants survive that change nothing the specification defines at the ports (Test plan, Mutants). No mutant of the draw falls on the new `REVISION` decode, whose checks were seen to fail on changed copies instead.
 - The DRC deck ran on the windows that the sign-off command draws, not on the whole die.
 
 ## Release
@@ -87,7 +87,7 @@ It runs the bench, coverage and mutants through `signoff`, the flow through plac
 
 The project's own checks, which `make signoff` and `make release` run after the sign-off command: the scan shift simulation through all 16 chains and its self-test, the four-state known-output simulation on the RTL and the synthesized netlist and its self-test, the spare distance and revision tie checks on the final DEF and their self-tests, the clock-tree check (skew, and the slew at every clock-tree pin at SS, TT and FF in both modes) and its self-test, the GDS layer check and its self-test, the SLVT and cell check and its self-test, and the hand-off views with their checks (abstract against the DEF, each corner's timing model against the block's flat timing within 2 ps, parasitics annotation, flat constraints against their sources, the scan trace's self-test and the IR limit).
 
-The checks of the hand-off views, with what each leaves out (details in doc/integration.rst, Checks of the views):
+The checks of the hand-off views, with what each leaves out (details in Integration notes, Checks of the views):
 
 | Report | Compares | Leaves out |
 |---|---|---|
