@@ -60,7 +60,7 @@ Release 1.0 is commit 0e44f5d. From a fresh clone with an empty build folder, `.
 
 Release 1.1 is commit 40b28d1. From a fresh clone with an empty build folder, `.ci/run` passed (5 of 5 steps, 513 s), `make signoff` gave SIGNOFF PASS with the release 1.1 goals and 0 of 8 own steps failed (2,185 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 8 steps failed` (1,535 s). Its figures are those of runs 17 and 18: 55,452 placed cells against 61,538, and 27.2 mW of standard-cell power against 31.4 mW. Nothing stands in tb/pending. The record is that of run 18. Run 19 rebuilt its final layout from 40b28d1 in a fresh clone.
 
-Release 1.2 is the engineering change of run 21 (commit a6bab40 with its records and figures): SIGNOFF PASS with the release 1.2 goals and 0 of 12 own steps failed. Its release run from a fresh clone is run 22.
+Release 1.2 is commit 5fc39df, the engineering change of run 21 on the release 1.1 layout. From a fresh clone with an empty build folder, `.ci/run` passed (6 of 6 steps, 473 s), `make signoff` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` with the release 1.2 goals and `signoff: 0 of 12 steps failed` (2,279 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 30 passed; not applicable: antenna, rebuilt, levels, faults` with `release: 0 of 12 steps failed` (1,430 s). The `[frozen]` check passed on placement, clock tree, pins, outline and ports against the release 1.1 layout. Its figures are those of run 21: 56,060 placed cells with 513 spares (goal at most 56,513), 27.22 mW of standard-cell power (at most 28.3), setup +24.0 ps and hold +4.9 ps. Nothing stands in tb/pending. The record is that of run 22.
 
 ## Building and testing
 
