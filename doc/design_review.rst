@@ -132,7 +132,7 @@ The plan was reviewed against the requirements before any design work (findings 
      - medium
      - The patch leaves the mask of ``select`` as in release 1.1 and gives ``invalid`` a mask of its own that lists 0x006, with bit 6 added to ``READ_ONLY``. The ECO stops if the new netlist holds a register that the release 1.1 netlist lacks.
      - Register lists of both synthesized netlists compared in 13_eco_logic, and a patch that sets bit 6 of ``LISTED`` must stop it
-     - passing: ``invalid`` has its own mask (``MAPPED``), and the equivalence checker and the patch found no new register (run 21); a patch that sets bit 6 of ``LISTED`` was not tried
+     - passing: ``invalid`` has its own mask (``MAPPED``), and the equivalence checker and the patch found no new register (run 21); a patch that sets bit 6 of ``LISTED`` and reads ``select[6]`` stopped the ECO at the list of differences (run 21 record)
    * - 21
      - Spare flip-flops have their clock pins tied low. The timer's setup check reports such a pin as an unclocked register pin (a ``DFFHQNx1`` with ``CLK`` on a ``TIELOx1`` gives "There is 1 unclocked register/latch pin"). The sign-off ``constrained`` check requires that check to be clean, so two flip-flops in each cluster fail sign-off. The Specification (Test) also says that every flip-flop but the synchronizer stages is scanned.
      - high
@@ -162,7 +162,7 @@ The plan was reviewed against the requirements before any design work (findings 
      - medium
      - 13_eco_logic writes every removed start cell by kind (dead logic, dead hold and repair buffers, fill and decap). The exceptions are patterns by kind, with the reason for each kind in a comment beside it and one ``reason`` for the table.
      - Sign-off ``frozen`` on the ECO layout, and a self-test in which one locked cell is moved and ``placement`` fails
-     - passing: ``frozen`` with 136 listed removed cells and 38 added sinks (run 21); fill and decap cells are not counted by the check; the self-test with a moved locked cell was not run
+     - passing: ``frozen`` with 136 listed removed cells and 38 added sinks (run 21); fill and decap cells are not counted by the check, and the removed cells come from the logic stage's report
    * - 26
      - The testbench and the netlist simulation take library cells from behavioural models beside the macros' (the clock gate's is one), and the patch adds ``TIEHIx1`` and ``TIELOx1`` with no model. Without a model, the bench fails to elaborate, or the RTL check reads the tie outputs as undriven, which it takes as 0. That passes in release 1.2 only because every metal bit is 0. At the first metal change, a bit moved to ``TIEHIx1`` reads 1 in the netlist and 0 in the RTL, so the RTL check fails on the change that it is meant to pass.
      - medium

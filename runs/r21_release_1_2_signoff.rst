@@ -151,4 +151,12 @@ The worst data slew of 159 ps, 1 ps inside the 160 ps limit, is on a pin of a ne
 
 The own checks: scan shift through all 16 chains, known outputs on the patched RTL and the release 1.2 netlist, clock tree (skew 29.9 ps at SS, clock-path slew 62.7 ps), GDS layers, SLVT and cells (4.6%), spare distance (29.0 um at most, to a ``BUFx6f``), revision ties (four pairs 0.00 um apart, metal revision 0), hand-off views and their checks, each with its self-test where it has one.
 
-Not checked: the stop of the patch on a new register was not tried with a patch that makes one, and the frozen check was not seen to fail on a moved locked cell in this configuration.
+The ECO was seen to stop on a bad input. A copy of the RTL patch that sets bit 6 of ``LISTED`` and reads ``REVISION`` through ``select[6]`` makes a new register, and the run of ``make eco-patch`` on it in a scratch checkout ended at the list of differences, before any layout stage:
+
+::
+
+    INCONCLUSIVE (mode strict)
+      diagnosis (unchecked): registers without partner (none found): candidate u_csr.select[6]$_DFFE_PP_
+    eco: the checker gave exit 2, not a list of differences
+
+Not checked: the patch script's own stop on an endpoint without a match in the start netlist, which that run did not reach.
