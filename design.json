@@ -10,6 +10,7 @@
     "rtl/crc24_beat.sv",
     "rtl/beat_fifo.sv",
     "rtl/reg_port.sv",
+    "rtl/metal_tie.sv",
     "rtl/csr.sv",
     "rtl/script_sequencer.sv",
     "rtl/payload_generator.sv",
