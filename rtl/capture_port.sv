@@ -21,6 +21,7 @@ module capture_port (
   output logic         cap_valid,
   input  logic         cap_ready,
 
+  output logic         capture_full,
   output logic         ev_cap_dropped
 );
 
@@ -53,6 +54,7 @@ module capture_port (
   assign full = (queue_count == 3'(QUEUE_DEPTH)) & (skid_count == 2'd2) & cap_valid;
   assign push = cb_valid & capture_enable & ~full;
   assign drop = cb_valid & capture_enable & full;
+  assign capture_full = full;
 
   always_ff @(posedge clk) begin
     if (rst) begin

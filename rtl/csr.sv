@@ -42,6 +42,7 @@ module csr #(
   input  logic [7:0]                       window_oldest,
   input  logic [7:0]                       window_last,
   input  logic [63:0]                      rx_xon,
+  input  logic                             capture_full,
 
   input  logic [3*rtx_pkg::COUNTERS-1:0]   events
 );
@@ -52,7 +53,7 @@ module csr #(
   localparam logic [31:0] ID_VALUE = 32'h494C4B52;
   localparam logic [7:0]  REVISION_MAJOR = 8'd1;
   localparam logic [7:0]  REVISION_MINOR = 8'd2;
-  localparam logic [3:0]  REVISION_METAL = 4'd0;
+  localparam logic [3:0]  REVISION_METAL = 4'd1;
 
   // register addresses
   localparam int ADDR_ID = 'h000;
@@ -172,8 +173,8 @@ module csr #(
       read_value = read_value | {28'd0, capture_enable, request_enable, replay_enable, tx_enable};
     end
     if (select[ADDR_STATUS]) begin
-      read_value = read_value | {8'd0, window_last, window_oldest, 3'd0, window_empty, request_waiting,
-                                 replay_holding, replay_running, sequencer_busy};
+      read_value = read_value | {8'd0, window_last, window_oldest, 2'd0, capture_full, window_empty,
+                                 request_waiting, replay_holding, replay_running, sequencer_busy};
     end
     if (select[ADDR_SCRIPT_START]) begin
       read_value = read_value | {24'd0, script_start};

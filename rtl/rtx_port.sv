@@ -134,6 +134,7 @@ module rtx_port #(
   logic [15:0]                 hold_limit;
   logic [63:0]                 tx_calendar;
   logic [63:0]                 rx_xon;
+  logic                        capture_full;
 
   logic                        script_host_req;
   logic                        script_host_write;
@@ -200,6 +201,7 @@ module rtx_port #(
     .window_oldest     (window_oldest),
     .window_last       (window_last),
     .rx_xon            (rx_xon),
+    .capture_full      (capture_full),
     .events            (events)
   );
 
@@ -473,6 +475,7 @@ module rtx_port #(
     .cap_status     (cap_status),
     .cap_valid      (cap_valid),
     .cap_ready      (cap_ready),
+    .capture_full   (capture_full),
     .ev_cap_dropped (ev_cap_dropped)
   );
 
