@@ -56,9 +56,9 @@ equiv: $$(EQUIV_DATABASE) $(DESIGN_JSON) $$(DESIGN_FILES) tools/equiv_job.py
 # diagnosis line lists them, and a run that finds none or cannot decide stops the ECO. The checker
 # refuses a path through a link, so it reads the netlists by their real paths.
 ECO_DIFFERENCES = $(ECO_DIR)/differences.txt
-$(ECO_DIFFERENCES): $$(SYNTH_NETLIST) $$(ECO_NETLIST)
+$(ECO_DIFFERENCES): $$(ECO_BASE_NETLIST) $$(ECO_NETLIST)
 	@mkdir -p $(ECO_DIR)/logs
-	rc=0; $(EQ) $(realpath $(SYNTH_NETLIST)) $(realpath $(ECO_NETLIST)) --top $(DESIGN_TOP) --paired \
+	rc=0; $(EQ) $(realpath $(ECO_BASE_NETLIST)) $(realpath $(ECO_NETLIST)) --top $(DESIGN_TOP) --paired \
 	  $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --threads $(EQUIV_THREADS) --wall 900 \
 	  --report $(ECO_DIR)/logs/differences.json --log $(ECO_DIR)/logs/differences.log > $(ECO_DIR)/logs/differences.txt 2>&1 || rc=$$?; \
 	if [ $$rc -ne 1 ]; then tail -n 20 $(ECO_DIR)/logs/differences.txt; echo "eco: the checker gave exit $$rc, not a list of differences"; exit 1; fi
