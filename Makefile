@@ -8,15 +8,13 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 CONFIG := signoff/rtx_port.toml
 
-# release 1.2 is an ECO on the release 1.1 layout, which the flow in build/pnr rebuilds unchanged
+# release 1.2.1 is a metal-only change on the release 1.2 layout, which make rebuilds from its commit;
+# the synthesized netlist of rtl/ is the change's new netlist and the release's files.synth
 ECO_DIR ?= build/eco
-ECO_SOURCE = $(ECO_DIR)/source
-ECO_SOURCE_DONE = $(ECO_SOURCE)/patched
-ECO_SYNTH_DIR = $(ECO_DIR)/synth
-ECO_NETLIST = $(ECO_SYNTH_DIR)/rtx_port.v
+ECO_BASE_NETLIST = $(START_SYNTH_NETLIST)
+ECO_NETLIST = $(SYNTH_NETLIST)
 RELEASE_DIR ?= $(ECO_DIR)
-RELEASE_DESIGN_JSON = eco/design.json
-RELEASE_MODELS = $(ECO_SOURCE)/tb/models
+RELEASE_DESIGN_JSON = design.json
 
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
@@ -26,8 +24,8 @@ include $(sort $(wildcard mk/*.mk))
 help:
 	@echo "targets: model bench mutants synth floorplan place picture equiv early ci signoff"
 
-bench: $(ECO_SOURCE_DONE)
+bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants: $(ECO_SOURCE_DONE)
+mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants

@@ -52,6 +52,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="DEF of the start layout")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
+    parser.add_argument("--changed-nets", help="nets whose pins the ECO changed, one a line")
     args = parser.parse_args()
 
     start_cells, start_wiring = read_def(args.start)
@@ -68,22 +69,27 @@ def main():
 
     # a piece of wiring is a wire on its layer, or a via named after its two metals
     changed = sorted(name for name in final_wiring if start_wiring.get(name) != final_wiring[name])
-    wires = Counter()
-    vias = Counter()
-    for name in changed:
-        net_wires = set()
-        net_vias = set()
-        for piece in re.split(r"\+ ROUTED|\bNEW\b", final_wiring[name])[1:]:
-            words = piece.split()
-            if not words:
-                continue
-            via = re.search(r"\)\s+(\w*VIA\w*|via\w*)", piece)
-            if via:
-                net_vias.add(via.group(1))
-            if piece.count("(") >= 2:
-                net_wires.add(words[0])
-        wires.update(net_wires)
-        vias.update(net_vias)
+
+    def layers(names):
+        wires = Counter()
+        vias = Counter()
+        for name in names:
+            net_wires = set()
+            net_vias = set()
+            for piece in re.split(r"\+ ROUTED|\bNEW\b", final_wiring[name])[1:]:
+                words = piece.split()
+                if not words:
+                    continue
+                via = re.search(r"\)\s+(\w*VIA\w*|via\w*)", piece)
+                if via:
+                    net_vias.add(via.group(1))
+                if piece.count("(") >= 2:
+                    net_wires.add(words[0])
+            wires.update(net_wires)
+            vias.update(net_vias)
+        return wires, vias
+
+    wires, vias = layers(changed)
 
     added_kinds = Counter()
     for name in added:
@@ -105,6 +111,16 @@ def main():
           f"{sum(1 for name in changed if name not in start_wiring)}")
     print("nets with new wires on: " + ", ".join(f"{layer} {wires[layer]}" for layer in sorted(wires)))
     print("nets with new vias: " + ", ".join(f"{via} {count}" for via, count in sorted(vias.items())))
+    if args.changed_nets:
+        patched = {line.strip().replace("\\", "") for line in open(args.changed_nets) if line.strip()}
+        unchanged = [name for name in changed if name.replace("\\", "") not in patched and name in start_wiring]
+        missing = sorted(name for name in patched if name not in {n.replace("\\", "") for n in final_wiring})
+        if missing:
+            raise SystemExit(f"eco_compare: changed nets not in the final DEF: {missing[:5]}")
+        other_wires, other_vias = layers(unchanged)
+        print(f"nets whose pins changed {len(patched)}; unchanged nets routed again {len(unchanged)}")
+        print("unchanged nets with new wires on: " + ", ".join(f"{layer} {other_wires[layer]}" for layer in sorted(other_wires)))
+        print("unchanged nets with new vias: " + ", ".join(f"{via} {count}" for via, count in sorted(other_vias.items())))
     fill_start = sum(1 for cell in start_cells.values() if re.match(r"^(FILLER|DECAP)", cell[0]))
     fill_final = sum(1 for cell in final_cells.values() if re.match(r"^(FILLER|DECAP)", cell[0]))
     print(f"fill and decap cells {fill_start} -> {fill_final}")

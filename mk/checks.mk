@@ -5,12 +5,13 @@ CELL_MODELS = $(CHECK_DIR)/cells/cells.f
 CELL_MODEL_SOURCE ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = tb/models/fakeram_256x64.v tb/models/fakeram7_256x34.v
 CLOCK_GATE_MODEL = tb/models/ICGx1_ASAP7_75t_R.v
-# the released RTL instantiates the kept ties of the revision bits
-TIE_MODELS = $(RELEASE_MODELS)/TIEHIx1_ASAP7_75t_L.v $(RELEASE_MODELS)/TIELOx1_ASAP7_75t_L.v
+# the RTL instantiates the kept ties of the revision bits
+TIE_MODELS = tb/models/TIEHIx1_ASAP7_75t_L.v tb/models/TIELOx1_ASAP7_75t_L.v
 
-# the routed netlist and the chain listing of the clock-tree stage, which stitches the chains again
+# the routed netlist and the chain listing of the start's clock-tree stage, which stitched the chains
+# for the last time
 SCAN_NETLIST ?= $(RELEASE_DIR)/final.v
-SCAN_LISTING ?= $(BACKEND_DIR)/reports/8_cts_scan_chains.txt
+SCAN_LISTING ?= $(START_SOURCE)/$(BACKEND_DIR)/reports/8_cts_scan_chains.txt
 KNOWN_OUTPUTS_NETLIST ?= $(ECO_NETLIST)
 
 .PHONY: checks check-scan-shift check-scan-shift-self-test check-known-outputs check-known-outputs-netlist \
@@ -35,7 +36,7 @@ check-scan-shift-self-test: $(SCAN_NETLIST) $(CELL_MODELS) checks/scan_shift.py 
 known_outputs_rtl = --design $(RELEASE_DESIGN_JSON) $(addprefix --model ,$(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(TIE_MODELS)) \
   --bench tests/known_outputs_tb.sv --simulator '$(SIM_RTL_COMMAND)'
 
-check-known-outputs: $(ECO_SOURCE_DONE) checks/known_outputs.py tests/known_outputs_tb.sv
+check-known-outputs: checks/known_outputs.py tests/known_outputs_tb.sv
 	$(PYTHON) checks/known_outputs.py $(known_outputs_rtl) --work $(CHECK_DIR)/known_outputs/rtl
 
 check-known-outputs-netlist: $(KNOWN_OUTPUTS_NETLIST) $(CELL_MODELS) checks/known_outputs.py tests/known_outputs_tb.sv
@@ -43,7 +44,7 @@ check-known-outputs-netlist: $(KNOWN_OUTPUTS_NETLIST) $(CELL_MODELS) checks/know
 	  --bench tests/known_outputs_tb.sv --simulator '$(SIM_NETLIST_COMMAND)' --work $(CHECK_DIR)/known_outputs/netlist
 
 # pcs_tx_ready left undriven must show as an unknown pcs_tx_valid
-check-known-outputs-self-test: $(ECO_SOURCE_DONE) checks/known_outputs.py tests/known_outputs_tb.sv
+check-known-outputs-self-test: checks/known_outputs.py tests/known_outputs_tb.sv
 	$(PYTHON) checks/known_outputs.py $(known_outputs_rtl) --self-test --work $(CHECK_DIR)/known_outputs/rtl
 
 # keep the including makefile's default goal

@@ -40,7 +40,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
-ci-bench: $(ECO_SOURCE_DONE)
+ci-bench:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci-bench
 
 ci-flow: $(PNR_DIR)/7_place.odb
