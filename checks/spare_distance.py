@@ -147,10 +147,28 @@ def farthest(cells, spares):
     return math.sqrt(worst), worst_cell
 
 
-def judge(def_file, lef_files, limit):
-    """Report lines, verdict and misses of one layout; a layout that cannot be read raises Miss."""
+def read_used(path):
+    """Spares that a change has wired, from the 'used NAME KIND ...' lines of its patch report."""
+    used = set()
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "used":
+            if len(words) < 3 or not SPARE_NAME.match(words[1]):
+                raise Miss(f"cannot parse used spare line '{line[:80]}'")
+            used.add(words[1])
+    if not used:
+        raise Miss(f"no used spare listed in {path}")
+    return used
+
+
+def judge(def_file, lef_files, limit, used=frozenset()):
+    """Report lines, verdict and misses of one layout; a layout that cannot be read raises Miss. Used
+    spares are logic cells like the rest; a limit of None only reports."""
     sizes = read_sizes(lef_files)
     units, entries = read_components(def_file)
+    unknown = sorted(used - {name for name, _, _ in entries})
+    if unknown:
+        raise Miss(f"used spare {unknown[0]} is not in {def_file}")
 
     missing_masters = sorted({master for name, master, location in entries if master not in sizes})
     if missing_masters:
@@ -162,7 +180,7 @@ def judge(def_file, lef_files, limit):
     clusters = set()
     cells = []
     for name, master, location in entries:
-        if name.startswith("spare_"):
+        if name.startswith("spare_") and name not in used:
             if not SPARE_NAME.match(name):
                 raise Miss(f"component {name} is not named spare_cNN_N")
             kind = FLAVOUR.sub("", master)
@@ -198,7 +216,7 @@ def judge(def_file, lef_files, limit):
             continue
         distance, cell = farthest(cells, spares[kind])
         lines.append(f"{kind:<10} {len(spares[kind]):>6} {distance:>10.1f}  {cell[0]:<40} ({cell[1]:.2f}, {cell[2]:.2f})")
-        if distance > limit:
+        if limit is not None and distance > limit:
             misses.append(f"{cell[0]} at ({cell[1]:.2f}, {cell[2]:.2f}) um: nearest {kind} spare is "
                           f"{distance:.1f} um from it, over the limit of {limit:.1f} um")
         if distance > largest[0]:
@@ -208,8 +226,10 @@ def judge(def_file, lef_files, limit):
     placed_cells = len(cells) + spare_count
     lines.append(f"{len(cells)} standard cells measured; {spare_count} spares in {len(clusters)} clusters, "
                  f"{100.0 * spare_count / placed_cells:.2f}% of {placed_cells} placed cells (taps, fillers, decaps and macros besides)")
-    verdict = (f"{kinds} kinds, {spare_count} spares, largest distance {largest[0]:.1f} um ({largest[1]}), "
-               f"limit {limit:.1f} um: {'FAIL' if misses else 'pass'}")
+    free = f" free of {spare_count + len(used)}, {len(used)} used" if used else ""
+    bound = f"limit {limit:.1f} um" if limit is not None else "no limit, reported only"
+    verdict = (f"{kinds} kinds, {spare_count} spares{free}, largest distance {largest[0]:.1f} um ({largest[1]}), "
+               f"{bound}: {'FAIL' if misses else 'pass'}")
     return lines, verdict, misses
 
 
@@ -229,6 +249,13 @@ def self_test(lef_files):
         else:
             print(f"spares: SELF-TEST FAIL, {name} should {'pass' if must_pass else 'fail'} with '{text}' ({outcome})")
             faults += 1
+    # a used list that names a spare the layout lacks
+    try:
+        judge(CASES / "spares_good.def", lefs, DEFAULT_LIMIT, frozenset({"spare_c99_1"}))
+        print("spares: SELF-TEST FAIL, a used spare missing from the layout was not found")
+        faults += 1
+    except Miss as miss:
+        print(f"spares: a used list with a missing spare fails as it should ({miss})")
     print("spares: SELF-TEST FAIL" if faults else "spares: SELF-TEST PASS")
     return 1 if faults else 0
 
@@ -238,6 +265,8 @@ def main():
     parser.add_argument("def_file", nargs="?")
     parser.add_argument("--lef", action="extend", nargs="+", default=[], help="cell and macro LEFs")
     parser.add_argument("--limit", type=float, default=DEFAULT_LIMIT, help="largest distance allowed, um")
+    parser.add_argument("--used", help="patch report whose 'used' lines name the spares that are wired")
+    parser.add_argument("--report-only", action="store_true", help="state the distances and judge no limit")
     parser.add_argument("--self-test", action="store_true",
                         help="judge the cases in tests/cases, on spares_cells.lef unless --lef is given; each bad case must fail for its own reason")
     args = parser.parse_args()
@@ -250,7 +279,8 @@ def main():
 
     start = time.monotonic()
     try:
-        lines, verdict, misses = judge(args.def_file, args.lef, args.limit)
+        used = read_used(args.used) if args.used else frozenset()
+        lines, verdict, misses = judge(args.def_file, args.lef, None if args.report_only else args.limit, used)
     except (Miss, OSError) as error:
         print(f"spares: FAIL, {error}")
         return 1

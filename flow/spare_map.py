@@ -20,6 +20,7 @@ MACRO = (110, 110, 110)
 MACRO_OUTLINE = (210, 210, 210)
 CELL = (175, 175, 175)
 REVISION_TIE = (255, 0, 0)
+USED_SPARE = (255, 255, 255)
 HALO = (0, 0, 0)
 
 # spare groups by master, without drive strength and flavour, and their colours
@@ -176,7 +177,22 @@ class Canvas:
                                        + chunk(b"IEND", b""))
 
 
-def draw(def_file, lef_files, output):
+def read_used(path):
+    """Spares that a change has wired, from the 'used NAME ...' lines of its patch report."""
+    used = set()
+    with open(path) as report:
+        for line in report:
+            words = line.split()
+            if words and words[0] == "used":
+                if len(words) < 2 or not SPARE_NAME.match(words[1]):
+                    raise Miss(f"cannot parse used spare line '{line.strip()[:80]}'")
+                used.add(words[1])
+    if not used:
+        raise Miss(f"no used spare listed in {path}")
+    return used
+
+
+def draw(def_file, lef_files, output, used=frozenset()):
     masters, sites = read_lefs(lef_files)
     units, die, rows, components = read_def(def_file)
 
@@ -210,7 +226,7 @@ def draw(def_file, lef_files, output):
             group = group_of(master)
             if group is None:
                 raise Miss(f"spare {name} has master {master}, which is in no spare group")
-            spares.append((box, group))
+            spares.append((box, group, name in used))
             clusters.add(spare.group(1))
             continue
         if REVISION_NAME.search(name):
@@ -218,6 +234,9 @@ def draw(def_file, lef_files, output):
         cells.append(box)
     if not spares:
         raise Miss(f"no spare cells (spare_cNN_N) among {len(components)} components")
+    missing_used = sorted(used - {name for name, _, _, _, _ in components})
+    if missing_used:
+        raise Miss(f"used spare {missing_used[0]} is not in {def_file}")
 
     width = math.ceil((die[2] - die[0]) * SCALE / units)
     height = math.ceil((die[3] - die[1]) * SCALE / units)
@@ -252,7 +271,7 @@ def draw(def_file, lef_files, output):
 
     # spares grown about their centre so that each one shows, on a dark halo that parts them from the cells
     spare_boxes = []
-    for box, group in spares:
+    for box, group, wired in spares:
         left, bottom, right, top = scaled(box)
         if right - left + 1 < SPARE_PIXELS:
             left = (left + right) // 2 - SPARE_PIXELS // 2
@@ -260,13 +279,13 @@ def draw(def_file, lef_files, output):
         if top - bottom + 1 < SPARE_PIXELS:
             bottom = (bottom + top) // 2 - SPARE_PIXELS // 2
             top = bottom + SPARE_PIXELS - 1
-        spare_boxes.append((group, left, bottom, right, top))
-    for _, left, bottom, right, top in spare_boxes:
+        spare_boxes.append((wired, group, left, bottom, right, top))
+    for _, _, left, bottom, right, top in spare_boxes:
         canvas.box(left - 1, bottom - 1, right + 1, top + 1, HALO)
 
-    # grown spares overlap, so the groups with fewer cells go on top
-    for group, left, bottom, right, top in sorted(spare_boxes):
-        canvas.box(left, bottom, right, top, GROUPS[group][2])
+    # grown spares overlap, so the groups with fewer cells go on top, and the used spares over all
+    for wired, group, left, bottom, right, top in sorted(spare_boxes):
+        canvas.box(left, bottom, right, top, USED_SPARE if wired else GROUPS[group][2])
 
     # the ties of one revision bit lie side by side, so their rings overlap
     centres = []
@@ -278,8 +297,8 @@ def draw(def_file, lef_files, output):
     for centre_x, centre_y in centres:
         canvas.ring(centre_x, centre_y, TIE_RADIUS, REVISION_TIE)
 
-    # legend swatches: standard cell, macro, the spare groups, revision tie
-    swatches = [CELL, MACRO] + [colour for _, _, colour in GROUPS]
+    # legend swatches: standard cell, macro, the spare groups, a used spare, revision tie
+    swatches = [CELL, MACRO] + [colour for _, _, colour in GROUPS] + ([USED_SPARE] if used else [])
     left = LEGEND_GAP
     for colour in swatches:
         canvas.box(left, LEGEND_GAP, left + SWATCH - 1, LEGEND_GAP + SWATCH - 1, colour)
@@ -287,7 +306,8 @@ def draw(def_file, lef_files, output):
     canvas.ring(left + SWATCH // 2, LEGEND_GAP + SWATCH // 2, TIE_RADIUS, REVISION_TIE)
 
     canvas.write_png(output)
-    return len(spares), len(clusters), len(ties), len(cells), canvas.width, canvas.height
+    return len(spares), sum(1 for spare in spares if spare[2]), len(clusters), len(ties), len(cells), canvas.width, \
+        canvas.height
 
 
 def main():
@@ -295,15 +315,17 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="extend", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--output", required=True, type=pathlib.Path)
+    parser.add_argument("--used", help="patch report whose 'used' lines name the spares that a change wired")
     arguments = parser.parse_args()
 
     start = time.monotonic()
     try:
-        spares, clusters, ties, cells, width, height = draw(arguments.def_file, arguments.lef, arguments.output)
+        used = read_used(arguments.used) if arguments.used else frozenset()
+        spares, wired, clusters, ties, cells, width, height = draw(arguments.def_file, arguments.lef, arguments.output, used)
     except (Miss, OSError) as error:
         print(f"spare map: FAIL, {error}")
         return 1
-    print(f"spare map: {spares} spares in {clusters} clusters, {ties} revision ties, {cells:,} standard cells, "
+    print(f"spare map: {spares} spares in {clusters} clusters, {wired} used, {ties} revision ties, {cells:,} standard cells, "
           f"{arguments.output} ({width} x {height} px, {time.monotonic() - start:.1f} s)")
     return 0
 

@@ -27,6 +27,8 @@ ECO_ENV = $(call environment,$(filter-out REPORTS_DIR,$(FLOW_VARIABLES)) FAST_LI
 # the release 1.2 layout from its commit, in a clone of this repository with its own build folder
 start: $(START_DONE)
 $(START_DONE): $(START_RECORD)
+	@git -C $(ROOT) cat-file -e $(call start_field,commit)^{commit} 2>/dev/null || { echo "eco: this checkout" \
+	  "lacks the release 1.2 commit $(call start_field,commit); a clone with its history is needed"; exit 1; }
 	rm -rf $(START_SOURCE)
 	mkdir -p $(START_DIR)
 	git clone -q --no-checkout $(ROOT) $(START_SOURCE)

@@ -3,8 +3,8 @@ pictures_saved_goal := $(.DEFAULT_GOAL)
 .PHONY: spare-map
 
 spare-map: $(RELEASE_DIR)/reports/spares.png
-$(RELEASE_DIR)/reports/spares.png: $(RELEASE_DIR)/final.def flow/spare_map.py
+$(RELEASE_DIR)/reports/spares.png: $(RELEASE_DIR)/final.def flow/spare_map.py $(ECO_DIR)/reports/patch.txt
 	@mkdir -p $(@D)
-	$(PYTHON) flow/spare_map.py $< --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --output $@
+	$(PYTHON) flow/spare_map.py $< --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --used $(ECO_DIR)/reports/patch.txt --output $@
 
 .DEFAULT_GOAL := $(pictures_saved_goal)
