@@ -141,7 +141,7 @@ The figures below come from scratch runs of the sign-off bench, coverage and mut
 
    * - Figure
      - Release 1.1 (run 17)
-     - Release 1.2 (scratch run)
+     - Release 1.2
    * - Bench runs passed
      - 11 of 11
      - 11 of 11
@@ -182,3 +182,92 @@ The uncovered lines and branches are those of release 1.1, and the two survivors
      - ``a reset asserted before REVISION was read after the last one``, five times
 
 The ``registers`` and ``resets`` runs also pass in the four-state simulator with the two tie models. The gate-level runs on the release 1.2 netlists, and the other nine runs in the four-state simulator, were not part of these scratch runs.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 adds bit 5 of ``STATUS`` (``capture_full``) and sets the metal revision to 1 (Interface, Register map and Capture port). The testbench in ``tb/`` is the release 1.2.1 testbench. Every run and check of release 1.2 stays, and two expectations change. ``REVISION`` must read 0x01020001 after every reset, among the reset values of ``registers`` and after the failed write. Bit 5 of every ``STATUS`` read in every run is compared with the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Change
+   * - Reference model
+     - ``REVISION_VALUE`` is 0x01020001. The class ``capture_path`` follows the number of beats in the capture path cycle by cycle. A capture beat is admitted to the path, or dropped, ``CAPTURE_ADMIT_CYCLES`` (4) cycles after its beat is on ``pcs_rx_data``. It is dropped where the path holds 8 beats in that cycle, and a beat taken in a cycle leaves at the end of that cycle. The capture port must fit this latency: a run fails on a beat offered while the model holds none, on 8 beats held without one offered, on a beat admitted to an empty path that is not offered exactly ``CAPTURE_OFFER_CYCLES`` (7) cycles after ``pcs_rx_data``, and on a beat whose fate at the port (taken, or skipped ahead of a beat flagged in ``cap_status[6]``) differs from the model's decision.
+   * - ``STATUS`` reads
+     - The sampled cycle of a read is the ``clk`` cycle that ends at rising edge ``CAPTURE_FULL_CLK_EDGES`` (the sixth) after the launch, one cycle before the core's answer. The answer time monitor gives the launch, and the edge is taken from the same history of ``clk`` edges. Bit 5 must equal the model's full condition in the sampled cycle. Each run prints the reads checked, how many of them read 1, and the beats that the model admitted and dropped.
+   * - ``capture``
+     - The steps below follow the release 1.2 steps of the run. Bursts sent from slot 0 give a known number of capture beats (a 26-word burst gives 7, a 6-word burst 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Check
+   * - ``capture_full empty``
+     - Capture enabled and nothing received. Bit 5 reads 0.
+   * - ``capture_full seven beats``
+     - ``cap_ready`` held at 0 and 7 capture beats received. Bit 5 reads 0.
+   * - ``capture_full full``
+     - Two more beats: the eighth fills the path and the ninth is dropped. Bit 5 reads 1. Four more beats are dropped, bit 5 still reads 1, a beat is still offered, and ``CAP_DROPPED`` has risen by 5 while ``cap_ready`` is still 0.
+   * - ``capture_full drained``
+     - ``cap_ready`` at 1 until the path is empty. Bit 5 reads 0, the next beat carries ``cap_status[6]`` after the 5 dropped beats, and every counter matches.
+   * - ``capture_full ready in the sampled cycle``
+     - A full path with ``cap_ready`` at 1 in one cycle only, placed from the launch of the read. With the pulse in the sampled cycle bit 5 reads 1, because the beat leaves only at the end of that cycle, and a plain read that follows reads 0 with 7 beats. After a refill, the pulse in the cycle before the sampled cycle gives 0, and after another refill the pulse in the cycle after it, in which the core answers, gives 1. Each pulse must take one beat, and the bench checks that the read sampled the cycle that the pulse was placed against.
+   * - ``capture admission latency``
+     - A full path, back-to-back 32-word bursts received in every cycle, and ``cap_ready`` at 1 for one cycle. The take leaves room in the next cycle only, so the path must give exactly 9 beats after the pulse, and the last of them must be the beat received 4 cycles before the cycle after the take.
+   * - ``capture_full eighth beat around the sampled cycle``
+     - Seven beats held, and the eighth placed from the rise of ``reg_req``, 1.5 ``reg_clk`` periods ahead of the launch, so that it is admitted from 5 cycles before to 3 cycles after the sampled cycle, one cycle later in each of nine trials. Bit 5 must read 1 where the eighth beat was admitted before the sampled cycle and 0 otherwise. The trials must include an admission in the cycle before the sampled cycle and one in it, and the run prints the offsets reached.
+   * - ``capture_full random cap_ready``
+     - 40 reads while 4-word bursts arrive at the lane rate and ``cap_ready`` is 1 in 80% and in 50% of cycles, five reads at a time, each checked against the model. Both values of bit 5 must occur at least four times, and the dropped beats and counters must match at the end.
+
+A read whose sampled cycle falls in a core reset, or in the first cycle after one, cannot be launched, because the register side launches no access until the core reset has left its synchronizer and then its copy in the ``reg_clk`` domain. The value of bit 5 there is not checked. The reads that follow core resets in ``replay``, ``rewind`` and ``resets`` check bit 5 at 0, among them the read after both resets with ``cap_ready`` held at 0 before them.
+
+The figures below come from the sign-off bench check (``signoff run signoff/rtx_port.toml --only lock,design,bench``) and its coverage and mutants checks (``--only lock,design,bench,coverage,mutants``), both on the release 1.2.1 RTL and this testbench in the development checkout of run 23. Run 24 repeats them in the release sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.2.1
+   * - Bench runs passed
+     - 11 of 11
+     - 11 of 11
+   * - ``tx_gbps``, ``rx_gbps``
+     - 248.2, 248.2
+     - 248.2, 248.2
+   * - ``replay_cycles``
+     - 10
+     - 10
+   * - Lines covered
+     - 99.79% (1405 of 1408)
+     - 99.79% (1405 of 1408)
+   * - Branches covered
+     - 99.21% (505 of 509)
+     - 99.22% (506 of 510)
+   * - Mutants caught, all modules
+     - 29 of 30
+     - 29 of 30
+   * - Mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+
+The uncovered lines and branches, and the two survivors, are those of release 1.2. Bit 5 is compared with the model in 136 reads over the 11 runs, 58 of them in ``capture``, of which 17 read 1. In ``capture`` the model admits 10,264 beats and drops 664, and the eighth beat is admitted at every offset from 5 cycles before to 3 cycles after the sampled cycle. No mutant of the draw falls on the new logic, so the new checks were seen to fail on changed copies of the RTL, each run with the sign-off bench check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Failure
+   * - Bit 5 sampled one cycle late: for a read of ``STATUS``, the answer takes ``capture_full`` as it stands in the answer cycle in place of the bit registered at the sixth edge
+     - 13 failures in ``capture``, the first ``STATUS capture_full 0 in a read that samples cycle 19049 (capture_full ready in the sampled cycle), the path was full then``. The pulse in the sampled cycle reads 0, the eighth beat admitted in the sampled cycle reads 1, and 9 of the 40 random reads differ. The other 10 runs pass.
+   * - Bit 5 of ``STATUS`` tied to 0
+     - 27 failures in ``capture``, the first ``STATUS capture_full 0 in a read that samples cycle 17204 (capture_full full), the path was full then``, and ``random cap_ready gave 0 full and 40 other STATUS reads``. The other 10 runs pass, because none of their reads finds a full path.
+
+The division of the 8 beats between queue, skid and output register cannot be seen at the ports. A full condition that counts a different division is therefore seen only where the path holds 7 beats in another division, as after a take, which the pulse reads and the random reads reach. The placement of the eighth beat rests on the phase of ``reg_clk`` against ``clk``, so the offsets reached are checked in each run rather than set. All 11 runs of this testbench also pass in the four-state simulator on the release 1.2.1 RTL. The gate-level runs on the release 1.2.1 netlists were not part of these runs.
