@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, a reading of the closed design gave finding 15, a reading of the changes of release 1.1 (clock gates, ports without buffers, hold repair) gave findings 16 to 18, and a reading of the plan of release 1.2 (the revision register and spare cells as an ECO) gave findings 19 to 28. Each finding is a failing case worked through the plan step by step. The fixes of findings 1 to 15 are in the Specification and the Interface documents, each with a directed test in the top-level testbench (Test plan), and the later findings name the run or check that shows their fix. The status column gives the result of the release sign-off run (run 12), and for findings 16 to 18 and 19 to 28 that of runs 17 and 21.
+The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, a reading of the closed design gave finding 15, a reading of the changes of release 1.1 (clock gates, ports without buffers, hold repair) gave findings 16 to 18, a reading of the plan of release 1.2 (the revision register and spare cells as an ECO) gave findings 19 to 28, and a reading of the plan of release 1.2.1 (a metal-only change on spare cells) gave findings 29 to 31. Each finding is a failing case worked through the plan step by step. The fixes of findings 1 to 15 are in the Specification and the Interface documents, each with a directed test in the top-level testbench (Test plan), and the later findings name the run or check that shows their fix. The status column gives the result of the release sign-off run (run 12), and for findings 16 to 18, 19 to 28 and 29 to 31 that of runs 17, 21 and 23.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +181,21 @@ The plan was reviewed against the requirements before any design work (findings 
      - The Interface says that ``REVISION`` has no reset and reads the same in every access that does not fail, and that a failed read of it returns 0 as for any failed access.
      - Bench reads of ``REVISION`` in the first access after each reset, and one pending across a core reset
      - fixed in the Interface
+   * - 29
+     - The plan edits ``rtl/`` and ``tb/`` in place and builds the start from the release 1.2 commit, where the requirements ask that the frozen design's RTL and scripts stay as they are, with the change as a patch in ``eco/`` on a copy. In a clone without history (``git clone --depth 1``, or an exported tree) ``make start`` cannot check out the commit, so no layout is built.
+     - high
+     - The change request asks for plain source in ``rtl/`` and a start rebuilt from the release 1.2 commit or archived, and archived routed views are kept out of the repository, so the source stays folded. The frozen design's RTL and scripts stay as they are at its commit. ``make start`` checks that the commit is present and stops with a message naming it, and the README says that a clone with history is needed.
+     - ``make start`` in a clone without the commit, and a full build of the start in run 23 with the release 1.2 DEF's sha256
+     - fixed in the flow: ``make start`` names the missing commit; not run on a shallow clone
+   * - 30
+     - The slew buffer for ``eco_056871/C2`` moves only that pin. The net of ``u_receive_checker.g_page[2].xon[0]`` also drives a ``BUFx4`` and the scan input of the next chain flip-flop, so the x1 flip-flop still drives them and a new branch to the buffer, and the rerouted net changes the hold of that chain link in shift mode, which no hold cell can mend.
+     - medium
+     - The buffer sits at the cluster nearest the driver (4.5 um), so the flip-flop's wires stay short, and the timing stage reports the slews at every pin of every net that the patch made or joined, in both modes.
+     - 14_metal_timing slews of both nets at SS, and shift hold at FF
+     - passing: 48.2 ps at ``eco_056871/C2`` and 74.2 ps on the flip-flop's net at SS, no slew violation, shift hold +5.2 ps at FF (run 23)
+   * - 31
+     - The hold argument covers only the replaced inverter. ``select[2]`` was never in bit 5's cone, and its new path (``QN``, NOR2, NAND2, NAND2, D) is shorter than its earlier paths into ``host_rdata``, launched from an ungated leaf and captured on the answer gate, which costs hold.
+     - low
+     - The timing stage reports the worst hold through the patch at FF in both modes. The far ``select[2]`` tap also comes over two spare buffers.
+     - 14_metal_timing hold through the patch at FF
+     - passing: +96.0 ps at FF in both modes (run 23)

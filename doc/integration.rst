@@ -3,6 +3,17 @@ Integration notes
 
 ``rtx_port`` is delivered as a hardened block for the test ASIC, which places four copies. These notes give what the chip level needs to place, connect, time and test it.
 
+Changes in release 1.2.1
+------------------------
+
+Release 1.2.1 is a change in the metal layers alone on the release 1.2 layout. Every cell, fill and decap cell of release 1.2 keeps its place and master, and the outline, pins, macros, power grid, clock tree and scan chains are those of release 1.2. For the chip it changes these things:
+
+- ``STATUS`` bit 5 (``capture_full``) reads 1 while the capture path is full, so that a capture beat would be dropped (Interface, Capture port).
+- ``REVISION`` reads 0x01020001: the metal revision is 1.
+- The masks of V1 to V6 and M2 to M7 change, and M1, the cells and every layer below are unchanged, as ``checks/mask_diff.py`` finds by XOR of the two GDS files (run 23). A fab that holds the release 1.2 masks needs new masks for those twelve layers only.
+- Ten spares are used (three gates and seven buffers, in clusters 4, 5, 6, 13, 15 and 16), and 503 are left for a further change. Every kind is left in every cluster but ``BUFx6f`` in clusters 5, 13 and 15, so that a cell can now lie up to 57.0 um from the nearest free ``BUFx6f`` (check ``check-spares-free``, run 23), and up to 28.4 um from a free spare of any other kind.
+- The timing views, netlist, parasitics and GDS are those of the changed layout and must replace the release 1.2 views together.
+
 Changes in release 1.2
 ----------------------
 
@@ -17,7 +28,7 @@ A fix found after tape-out can be made in the metal layers alone. It is drawn on
 Views
 -----
 
-``make handoff`` builds the views below into ``build/handoff/`` from the final database of the released layout (``RELEASE_DIR``, by default ``build/eco``, the engineering change of release 1.2 on the release 1.1 layout in ``build/pnr``), after the whole flow from a clean checkout.
+``make handoff`` builds the views below into ``build/handoff/`` from the final database of the released layout (``RELEASE_DIR``, by default ``build/eco``, the metal-only change of release 1.2.1 on the release 1.2 layout in ``build/start``), after the whole flow from a clean checkout.
 
 .. list-table::
    :header-rows: 1

@@ -333,7 +333,9 @@ While ``CONTROL.capture_enable`` is 1, each received beat that holds a payload w
    * - ``cap_status[7]``
      - 0
 
-A beat is offered with ``cap_valid`` and taken in a cycle in which ``cap_valid`` and ``cap_ready`` are both 1. An offered beat and its fields stay unchanged until it is taken. The block can offer a beat in every cycle. Capture beats keep the order of reception. The capture path holds 8 beats in all (queue, skid and output register), which absorb gaps in ``cap_ready``. A capture beat is first offered 7 cycles after its beat is on ``pcs_rx_data``. When it is full, a new capture beat is dropped, counted in ``CAP_DROPPED``, and flagged in ``cap_status[6]`` of the next beat that is queued.
+A beat is offered with ``cap_valid`` and taken in a cycle in which ``cap_valid`` and ``cap_ready`` are both 1. An offered beat and its fields stay unchanged until it is taken. The block can offer a beat in every cycle. Capture beats keep the order of reception. The capture path holds 8 beats in all (queue, skid and output register), which absorb gaps in ``cap_ready``. A capture beat is admitted to the path, or dropped, 4 cycles after its beat is on ``pcs_rx_data``, and is first offered 7 cycles after it. When it is full, a new capture beat is dropped, counted in ``CAP_DROPPED``, and flagged in ``cap_status[6]`` of the next beat that is queued.
+
+The path is full in a cycle in which it holds 8 beats: 5 in the queue, 2 in the skid and one offered with ``cap_valid`` at 1. A capture beat that arrives in such a cycle is dropped, whatever ``cap_ready`` is in that cycle, because the beat taken in that cycle leaves its place only at the cycle's end. ``STATUS.capture_full`` shows this condition as it stands in the ``clk`` cycle that ends at the sixth rising edge of ``clk`` after the launch of a read of ``STATUS``, one cycle before the core's answer (Register port), because the read data is registered at that edge. It is 0 while the core is in reset and in the first cycle after, since the path is then empty. With ``cap_ready`` held at 0, the path is full once 8 capture beats have arrived, and it stays full until a beat is taken.
 
 Register port
 -------------
@@ -368,7 +370,7 @@ Addresses are in 32-bit words. Counters are 32 bits, wrap, start at 0 after a co
    * - 0x002
      - ``STATUS``
      - RO
-     - Bit 0 sequencer busy, bit 1 replay running, bit 2 replay holding, bit 3 request toward the device waiting, bit 4 window empty, bits 15:8 ``oldest``, bits 23:16 ``last``
+     - Bit 0 sequencer busy, bit 1 replay running, bit 2 replay holding, bit 3 request toward the device waiting, bit 4 window empty, bit 5 capture path full (``capture_full``), bits 15:8 ``oldest``, bits 23:16 ``last``
    * - 0x003
      - ``SCRIPT_START``
      - RW
@@ -384,7 +386,7 @@ Addresses are in 32-bit words. Counters are 32 bits, wrap, start at 0 after a co
    * - 0x006
      - ``REVISION``
      - RO
-     - Bits 31:24 major revision (1), bits 23:16 minor revision (2), bits 3:0 metal revision (0). Bits 15:4 are 0
+     - Bits 31:24 major revision (1), bits 23:16 minor revision (2), bits 3:0 metal revision (1). Bits 15:4 are 0, so the register reads 0x01020001
    * - 0x008
      - ``SCRIPT_ADDR``
      - RW

@@ -67,7 +67,7 @@ The PCS interface moves one beat of four 64-bit words each way in each cycle, 25
 
 ``FAULT_ENTRIES`` sets the number of fault entries, from 8 to 32. It is the one parameter that moves area much, and it is set once from the first synthesis so that the placed design comes nearest to 50,000 cells.
 
-The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8, the smallest setting. The planned size of 50,000 placed cells is exceeded by about 12%, because slew repair, the clock tree, hold repair and the enable tree add about 5,500 cells to the synthesized netlist, and release 1.2 adds 513 spare cells. The figures below are those of run 21 (release 1.2, the ECO on the release 1.1 layout of run 17, whose figures are in brackets where they differ). A smaller placed count would still leave 8 entries the nearest setting.
+The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8, the smallest setting. The planned size of 50,000 placed cells is exceeded by about 12%, because slew repair, the clock tree, hold repair and the enable tree add about 5,500 cells to the synthesized netlist, and release 1.2 adds 513 spare cells. The figures below are those of run 21 (release 1.2, the ECO on the release 1.1 layout of run 17, whose figures are in brackets where they differ). The metal-only change of release 1.2.1 keeps every count (run 23) and wires 10 of the spare cells. A smaller placed count would still leave 8 entries the nearest setting.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +97,7 @@ The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8
    * - ECO of release 1.2: slew buffers and hold cells of its timing stage
      - 21
    * - Spare cells, 19 clusters of 27
-     - 513
+     - 513, of which release 1.2.1 wires 10
    * - Placed cells
      - 56,060 (55,452)
    * - Taps, besides
@@ -294,11 +294,13 @@ Each cluster holds 27 cells: the mix above and the ``TIELOx1`` that ties the inp
 
 Every input of a spare is tied to its cluster's ``TIELOx1``, outputs are open, and spares are ``dont_touch`` and outside the scan chains, so that no repair, scan stitch or fill touches them. The clock pins of the spare flip-flops are on the clock tree, each on the leaf net of ``clk`` that lies nearest its cluster and that no clock gate drives. A flip-flop with a tied clock would be an unclocked register, which the sign-off timing refuses, and a flip-flop on a gated leaf would change only when an unrelated gate opens. A fix that needs a spare flip-flop in a gated domain takes its clock from the gate of the register that it follows. The 38 spare flip-flops cost clock power, and they add a sink to 19 leaf nets.
 
-The largest distance from any standard cell to the nearest spare of each kind, between cell centres, is at most 32 um. In run 21 it is 29.0 um at most (to a ``BUFx6f``), and 27.7 to 29.0 um for each kind. With the spares and the rest of the ECO, the standard cells' power on the workload is 27.22 mW in run 21 against 27.20 mW in run 17. Every spare input but the flip-flops' clock pins is tied, so the spares add leakage and that clock load, and the split of the 0.02 mW between them and the new cones was not measured. ``checks/spare_distance.py`` measures it on the final DEF and fails above that. ``make spare-map`` draws the spares from the final DEF (``flow/spare_map.py``), as in the picture below of run 21: standard cells light grey, macros mid-grey, spare gates blue, spare inverters and buffers yellow, spare flip-flops green, spare ties magenta, and the revision ties ringed in red.
+The largest distance from any standard cell to the nearest spare of each kind, between cell centres, is at most 32 um. In run 21 it is 29.0 um at most (to a ``BUFx6f``), and 27.7 to 29.0 um for each kind. With the spares and the rest of the ECO, the standard cells' power on the workload is 27.22 mW in run 21 against 27.20 mW in run 17. Every spare input but the flip-flops' clock pins is tied, so the spares add leakage and that clock load, and the split of the 0.02 mW between them and the new cones was not measured. ``checks/spare_distance.py`` measures it on the final DEF and fails above that. ``make spare-map`` draws the spares from the final DEF (``flow/spare_map.py``), as in the picture below of run 23: standard cells light grey, macros mid-grey, spare gates blue, spare inverters and buffers yellow, spare flip-flops green, spare ties magenta, spares used by release 1.2.1 white, and the revision ties ringed in red.
 
 .. image:: spares.png
-   :alt: Spare cells and revision ties of release 1.2
+   :alt: Spare cells and revision ties of release 1.2.1
 
+
+Release 1.2.1 wires 10 spares (Engineering changes, Release 1.2.1 metal-only change): a ``NOR2x1`` and two ``NAND2x1`` of cluster 4, four ``BUFx2`` and three ``BUFx6f`` of clusters 5, 6, 13, 15 and 16. The 503 left hold every kind in every cluster but ``BUFx6f`` in clusters 5, 13 and 15. The largest distance from a standard cell to the nearest free spare is 57.0 um for ``BUFx6f`` and at most 28.4 um for every other kind (run 23, ``make check-spares-free``, which states the figures and judges no limit). The picture above marks the used spares in white.
 
 A change in the metal layers alone uses the spares of the nearest cluster: the spare's inputs are cut from the cluster's tie and joined to the signals of the fix, its output is joined to the load, and the wires of the changed nets are drawn again. Signal wires run on M2 to M7 and reach the cells' M1 pins through V1, so such a change touches the masks of V1 to V6 and M2 to M7 that its wires cross, and M1 and every layer below it stay.
 
