@@ -61,7 +61,8 @@ $(METAL_PATCH_TCL): $(START_LAYOUT).v $(START_LAYOUT).def $$(SYNTH_NETLIST) $(EC
 eco_stage_sources = flow/setup.tcl flow/corners.tcl $$(SDC_SOURCES) $(SHIFT_SDC_FILE) $$(PLATFORM_DONE)
 $(ECO_DIR)/13_metal.stamp: flow/metal_logic.tcl $(METAL_PATCH_TCL) $(START_LAYOUT).odb $(eco_stage_sources) FORCE
 	$(call write_stamp,$(call settings,$(FLOW_VARIABLES)))
-$(ECO_DIR)/final.stamp: flow/eco_final.tcl flow/extract.tcl $(ECO_DIR)/13_metal.odb $(eco_stage_sources) FORCE
+$(ECO_DIR)/final.stamp: flow/eco_final.tcl flow/extract.tcl $(ECO_DIR)/13_metal.odb $(ECO_DIR)/reports/14_metal_timing.txt \
+    $(eco_stage_sources) FORCE
 	$(call write_stamp,$(call settings,$(FLOW_VARIABLES)))
 
 $(ECO_DIR)/13_metal.odb: $(ECO_DIR)/13_metal.stamp
@@ -76,7 +77,8 @@ $(METAL_PARASITICS)/SS.spef $(METAL_PARASITICS)/FF.spef &: $(ECO_DIR)/13_metal.o
 	  || { tail -n 20 $(ECO_DIR)/logs/metal_parasitics.log; exit 1; }
 	@grep -E '^(PASS|FAIL|ERROR) ' $(ECO_DIR)/logs/metal_parasitics.log
 
-# setup, hold and slew of the patched layout at every corner in both modes; no repair adds a cell
+# setup, hold and slew of the patched layout at every corner in both modes, ahead of the final stage;
+# no repair adds a cell
 eco-timing: $(ECO_DIR)/reports/14_metal_timing.txt
 $(ECO_DIR)/reports/14_metal_timing.txt: flow/metal_timing.tcl $(ECO_DIR)/13_metal.odb $(METAL_PARASITICS)/SS.spef \
     $(METAL_PARASITICS)/FF.spef
