@@ -1,14 +1,14 @@
 # rtx_port
 
-rtx_port is one Interlaken retransmit exerciser port of a network-processor test ASIC. It sends bursts from a script toward the device under test over eight 25.78 Gb/s lanes behind an external PCS, keeps the last 512 beats for retransmission, replays from any burst that the device requests, injects faults on an exact lane and burst, and checks and captures the device's stream. It is built flat on ASAP7 with the seven-layer stack (M1 to M7) at 1.0 GHz, with about 56,000 placed cells (513 of them spare cells) and 11 SRAM macros.
+rtx_port is one Interlaken retransmit exerciser port of a network-processor test ASIC. It sends bursts from a script toward the device under test over eight 25.78 Gb/s lanes behind an external PCS, keeps the last 512 beats for retransmission, replays from any burst that the device requests, injects faults on an exact lane and burst, and checks and captures the device's stream. It is built flat on ASAP7 with the seven-layer stack (M1 to M7) at 1.0 GHz, with about 56,000 placed cells (513 of them spare cells, 10 of which release 1.2.1 wires) and 11 SRAM macros.
 
-![Routed rtx_port, run 21](doc/layout.png)
+![Routed rtx_port, run 23](doc/layout.png)
 
-The picture shows the routed layout of run 21 (release 1.2) without the power grid: the macro row along the north edge (script RAM at the west end, four slot columns of buffer macros with the flag pair in the middle), the transmit logic below it, and the receive and capture logic in the east 30%. The second picture, from the same run, marks the 19 clusters of spare cells (gates blue, inverters and buffers yellow, flip-flops green, ties magenta) and the revision ties (red rings).
+The picture shows the routed layout of run 23 (release 1.2.1) without the power grid: the macro row along the north edge (script RAM at the west end, four slot columns of buffer macros with the flag pair in the middle), the transmit logic below it, and the receive and capture logic in the east 30%. The second picture, from the same run, marks the 19 clusters of spare cells (gates blue, inverters and buffers yellow, flip-flops green, ties magenta, the 10 that release 1.2.1 wires white) and the revision ties (red rings).
 
-![Spare cells and revision ties, run 21](doc/spares.png)
+![Spare cells and revision ties, run 23](doc/spares.png)
 
-**Status: signed off.** `make signoff` from a fresh clone with an empty build folder (run 21, commit a6bab40) gave SIGNOFF PASS (29 checks passed, the rest not applicable) with the release 1.2 goals, and all twelve steps of the project's own checks, hand-off included, passed. Release 1.2 adds the read-only `REVISION` register (0x006, 0x01020000) and 513 spare cells as an engineering change on the routed release 1.1 layout: `make` rebuilds the release 1.1 layout unchanged in build/pnr (run 19 found its DEF equal to that of the release 1.1 commit), and scripted stages in build/eco copy the changed logic cones into it, lay the spares into free sites with every start cell locked, repair timing on the sign-off extraction and fill again (Release 1.2 engineering change). The sign-off configuration's `[frozen]` table keeps placement, clock tree, pins, outline and ports: 0 start cells moved, 136 dead cells removed and 38 spare flip-flops added to the clock tree, all listed. The die outline of 360.72 x 90.18 um is unchanged. Releases 1.0, 1.1 and 1.2 are listed under Release.
+**Status: release 1.2.1 is not signed off; every check but one item passes.** Release 1.2.1 is a change in the metal layers alone on the routed release 1.2 layout: `STATUS` bit 5 (`capture_full`) reports a full capture path, and `REVISION` reads 0x01020001. `make start` rebuilds the release 1.2 layout from its commit (5fc39df) in build/start and checks its final DEF against eco/start.txt; the change wires 10 spare cells and moves one revision tie's net, with no cell added, removed, moved or resized, and changes the masks of V1 to V6 and M2 to M7 only (Engineering changes, Release 1.2.1 metal-only change). The sign-off command gives SIGNOFF OPEN: the one item left is the `M1` item of the `[frozen]` check, which counts each new V1 via on a spare's M1 pin as an M1 change, so that no change that wires a spare can pass it. It stands in tb/pending as a tool row, and the project's mask comparison (checks/mask_diff.py, an XOR of the release 1.2 and 1.2.1 GDS) stands in for it and finds M1 and every layer below unchanged. Releases 1.0, 1.1 and 1.2 were signed off and are listed under Release.
 
 ## Targets
 
@@ -39,19 +39,21 @@ Figures are from run 21 at commit a6bab40 unless another run is named, with rele
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, 99.79% of lines and 99.21% of branches, 96.7% and 95% of mutants), the constraints of both modes, the technology set-up, the flow to GDS with its hold ECO, the release 1.2 ECO with its spare cells, the hand-off views with their checks, and the sign-off. The release 1.1 RTL, testbench and flow scripts are unchanged. The release 1.2 RTL and testbench changes are the patches eco/revision_rtl.patch and eco/revision_tb.patch, which make applies to a copy in build/eco/source (test plan, Release 1.2). The cause of the 6 to 12 ps by which the flow's extraction clocked the macros earlier than sign-off's is found (run 20): the router's extraction engine spreads a long segment's coupling along it. The released SPEF now comes from the sign-off extractor.
+Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, 99.79% of lines and 99.22% of branches, 96.7% and 95% of mutants), the constraints of both modes, the technology set-up, the flow to GDS with its hold ECO, the release 1.2 ECO with its spare cells, the release 1.2.1 metal-only change, the hand-off views with their checks, and the sign-off of releases 1.0 to 1.2. rtl/ and tb/ hold the release 1.2.1 source as plain files, the release 1.2 patches folded in. The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
 
 Open, and listed where they stand:
 
+- The `[frozen]` check's `M1` item fails on release 1.2.1 (34 nets in run 23), because it counts each VIA12 on a changed net as an M1 change; tb/pending holds it as a tool row, and checks/mask_diff.py stands in (M1 mask unchanged). The router cannot hold the wires of other nets, so 77 unchanged nets were routed again beside the 23 changed ones, on M2 to M7.
+- The worst data slew is 158.2 ps, 1.8 ps inside the 160 ps limit, at a gate that the `QN` net of `csr`'s `select[12]` drives. Release 1.2.1 gave release 1.2's worst pin (159 ps) a spare buffer (now 48.2 ps), but 37 pins between 150 and 160 ps on the `select` nets of `csr` got no margin. The worst clock-path slew, 62.7 ps, is at a spare flip-flop's clock pin.
+- After release 1.2.1 a cell can lie up to 57.0 um from the nearest free `BUFx6f` spare (clusters 5, 13 and 15 have none left), against 28.4 um or less for every other kind.
+- The logic difference of release 1.2.1 handles an added or a removed term at each endpoint and a revision tie move; another kind of change stops the patch script. Its literals are chosen on simulated patterns, and the proof is the sign-off equivalence on the final netlist.
 - The placed design holds about 56,000 cells against the planned 50,000: 3,202 slew repair buffers, 272 in the `scan_en` tree, 871 hold buffers (552 of them on the port inputs, which the minimum input delay of 0 needs), 1,324 clock tree buffers, 28 port buffers and 513 spare cells come on top of the synthesized logic, and FAULT_ENTRIES is already at its smallest setting. The specification states the size with its breakdown.
-- The worst data slew of release 1.2 is 159 ps, 1 ps inside the 160 ps limit, at a gate of the ECO's new read-data cone that a distant receive-checker flip-flop drives. The ECO's repair buffers only nets over the limit, and a margin on the new cones' nets was not tried (run 21). The worst clock-path slew, 62.7 ps, is at a spare flip-flop's clock pin.
-- The ECO's timing stage repairs once on the sign-off extraction of the patched layout, and the incremental routing after it may move neighbouring wires. Sign-off found hold at +4.9 ps, so one round served; the wires of unchanged nets are not held (design review, finding 24).
-- The release 1.1 flow (build/pnr) keeps the router's own extraction for its reports, since the scripts of the frozen layout stay as they are. Its hold ECO reads the sign-off command's extraction, as before.
+- The release 1.1 flow keeps the router's own extraction for its reports, since the scripts of the frozen layout stay as they are. Its hold ECO reads the sign-off command's extraction, as before.
 - Every timing figure that touches the SRAM macros is an estimate, since their Liberty is typical only, and the macros are black boxes in the GDS, DRC and LVS, since the kit has only their abstracts. Each macro's Liberty power (2.82 mW) sits on its clock pin, whether the macro is accessed or not, and the sign-off command adds the specification's declared figures on top, so the 91.1 mW of macro power is 31.1 mW from Liberty and 60.0 mW declared.
 - The kit has one set of RC rules, so the slow and fast corners share it, and the two SPEF views are the same extraction.
 - The clock tree's trunk nets are routed with double spacing, but the DEF leaves the rule out, because the sign-off command reads the DEF with the kit's nine-layer technology and refuses a rule without M8 and M9 (ODB-0387). The wires are as routed, and the sign-off routing check judges them by the default rules.
-- The hand-off IR report and the sign-off command solve the grid differently at the macros (the router spreads a macro's current over its supply bars, the sign-off command takes each pin as one node), so their figures differ by up to 10%. The sign-off command's figure is the judged one.
-- Two mutants survive that change nothing the specification defines at the ports (Test plan, Mutants). No mutant of the draw falls on the new `REVISION` decode, whose checks were seen to fail on changed copies instead.
+- The hand-off IR report and the sign-off command solve the grid differently at the macros, so their figures differ by up to 10%. The sign-off command's figure is the judged one.
+- Two mutants survive that change nothing the specification defines at the ports (Test plan, Mutants). No mutant of the draw falls on the new `capture_full` logic, whose checks were seen to fail on changed copies instead. How the 8 beats of a full capture path divide between queue, skid and output register cannot be seen at the ports.
 - The DRC deck ran on the windows that the sign-off command draws, not on the whole die.
 
 ## Release
@@ -68,7 +70,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the bench, coverage and mutants through `signoff`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan target check, and the self-tests of the cell, spare and revision tie checks, and ends with a passed/failed count. The bench runs on the patched copy of the RTL and testbench. Other targets:
+It runs the bench, coverage and mutants through `signoff`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan target check, and the self-tests of the cell, spare, revision tie and mask checks, and ends with a passed/failed count. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -80,12 +82,12 @@ It runs the bench, coverage and mutants through `signoff`, the flow through plac
 | `make census` | the buffers that the layout added, by the net each serves, and the hold buffers by stage, mode and path kind |
 | `make power-census` | standard-cell power by group and unit, macro power, and the flip-flops behind each clock gate, with the sign-off run's activity |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, flat SDC, scan description and IR report into build/handoff, with their checks |
-| `make signoff` | everything from an empty build to the release 1.2 GDS in build/eco, the sign-off command whole with `--record`, and the project's own checks, hand-off included |
+| `make signoff` | everything from an empty build to the release 1.2.1 GDS in build/eco, the release 1.2 start included, the sign-off command whole with `--record`, and the project's own checks, hand-off included |
 | `make release` | the same with the sign-off command's release bars (`--release`) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 
-The project's own checks, which `make signoff` and `make release` run after the sign-off command: the scan shift simulation through all 16 chains and its self-test, the four-state known-output simulation on the RTL and the synthesized netlist and its self-test, the spare distance and revision tie checks on the final DEF and their self-tests, the clock-tree check (skew, and the slew at every clock-tree pin at SS, TT and FF in both modes) and its self-test, the GDS layer check and its self-test, the SLVT and cell check and its self-test, and the hand-off views with their checks (abstract against the DEF, each corner's timing model against the block's flat timing within 2 ps, parasitics annotation, flat constraints against their sources, the scan trace's self-test and the IR limit).
+The project's own checks, which `make signoff` and `make release` run after the sign-off command: the scan shift simulation through all 16 chains and its self-test, the four-state known-output simulation on the RTL and the synthesized netlist and its self-test, the spare distance (all spares, then the free ones) and revision tie checks on the final DEF and their self-tests, the mask comparison with the release 1.2 GDS and its self-test, the clock-tree check (skew, and the slew at every clock-tree pin at SS, TT and FF in both modes) and its self-test, the GDS layer check and its self-test, the SLVT and cell check and its self-test, and the hand-off views with their checks (abstract against the DEF, each corner's timing model against the block's flat timing within 2 ps, parasitics annotation, flat constraints against their sources, the scan trace's self-test and the IR limit).
 
 The checks of the hand-off views, with what each leaves out (details in Integration notes, Checks of the views):
 
@@ -98,18 +100,18 @@ The checks of the hand-off views, with what each leaves out (details in Integrat
 | `scan_description.rpt` | the chain trace on a cut chain and a loop, which it must refuse | the shift itself (the scan shift check) |
 | `ir.rpt`, `ir_limit.rpt` | each rail's drop from the router's solver with the workload's activity against 2.5%, beside the sign-off figure | current density |
 
-Release 1.2 has its own targets: `make eco-source` (the patched copy of the RTL and testbench), `eco-synth`, `eco-patch` (the changed endpoints from the equivalence checker and the patch of their cones), `eco-start` (the start's digest and cell count against release 1.1's), `eco-logic`, `eco-timing`, `eco-final`, `eco-gds`, `eco-compare` (cells and nets against the start), `eco-picture` and `spare-map`. `make signoff` runs them all. The project's own checks also hold the spare distance check and the revision tie check, each with its self-test.
+Release 1.2.1 has its own targets: `make start` (the release 1.2 layout rebuilt from its commit in build/start, against eco/start.txt; it needs a clone with history), `eco-patch` (the changed endpoints from the equivalence checker and the patch in spare cells), `eco-metal`, `eco-timing` (the report of 14_metal_timing), `eco-final`, `eco-gds`, `eco-compare` (cells and nets against the start), `check-masks` (the XOR of the two GDS files) and its self-test, `check-spares-free` (distances to the spares left), `eco-picture` and `spare-map`. `make signoff` runs all of them but the two pictures. Releases 1.0, 1.1 and 1.2 are rebuilt from their commits: `git worktree add ../rtx_port-1.2 5fc39df` (or 40b28d1, 0e44f5d) and `make signoff` there.
 
 build/ is a link to a folder outside the checkout on the development machine, and an ordinary folder elsewhere.
 
 ## Tools
 
-The project needs `signoff` (the sign-off command, version 1.6d), the team's synthesis, layout, simulation and equivalence tools listed with their versions and steps in [tools/README.rst](tools/README.rst), OpenROAD (pictures, view checks and the released extraction) and KLayout (GDS), OpenSTA, Verilator, Python 3, patch and, for the protocol models, rumur.
+The project needs `signoff` (the sign-off command, version 1.6d), the team's synthesis, layout, simulation and equivalence tools listed with their versions and steps in [tools/README.rst](tools/README.rst), OpenROAD (pictures, view checks and the released extraction) and KLayout (GDS), OpenSTA, Verilator, Python 3, git (to rebuild the release 1.2 start from its commit) and, for the protocol models, rumur.
 
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the plan, with units, clocks, clock tree, pipeline, memories, floorplan, spare cells and revision ties, power grid and test
-- [doc/eco.rst](doc/eco.rst): the engineering change of release 1.2 on the release 1.1 layout
+- [doc/eco.rst](doc/eco.rst): the engineering changes, release 1.2.1 on the release 1.2 layout and release 1.2 on the release 1.1 layout
 - [doc/interface.rst](doc/interface.rst): ports, formats, replay rules, registers and resets
 - [doc/protocol_models.rst](doc/protocol_models.rst): the Murphi models and the rules they settled
 - [doc/test_plan.rst](doc/test_plan.rst): the testbench and its runs
