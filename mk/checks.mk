@@ -12,6 +12,7 @@ TIE_MODELS = tb/models/TIEHIx1_ASAP7_75t_L.v tb/models/TIELOx1_ASAP7_75t_L.v
 # for the last time
 SCAN_NETLIST ?= $(RELEASE_DIR)/final.v
 SCAN_LISTING ?= $(START_SOURCE)/$(BACKEND_DIR)/reports/8_cts_scan_chains.txt
+# the synthesized netlist is named in mk/flow.mk, read after this file, so the rule expands it late
 KNOWN_OUTPUTS_NETLIST ?= $(ECO_NETLIST)
 
 .PHONY: checks check-scan-shift check-scan-shift-self-test check-known-outputs check-known-outputs-netlist \
@@ -39,7 +40,7 @@ known_outputs_rtl = --design $(RELEASE_DESIGN_JSON) $(addprefix --model ,$(MACRO
 check-known-outputs: checks/known_outputs.py tests/known_outputs_tb.sv
 	$(PYTHON) checks/known_outputs.py $(known_outputs_rtl) --work $(CHECK_DIR)/known_outputs/rtl
 
-check-known-outputs-netlist: $(KNOWN_OUTPUTS_NETLIST) $(CELL_MODELS) checks/known_outputs.py tests/known_outputs_tb.sv
+check-known-outputs-netlist: $$(KNOWN_OUTPUTS_NETLIST) $(CELL_MODELS) checks/known_outputs.py tests/known_outputs_tb.sv
 	$(PYTHON) checks/known_outputs.py --netlist $< --cells-listing $(CELL_MODELS) $(addprefix --model ,$(MACRO_MODELS)) \
 	  --bench tests/known_outputs_tb.sv --simulator '$(SIM_NETLIST_COMMAND)' --work $(CHECK_DIR)/known_outputs/netlist
 
