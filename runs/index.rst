@@ -238,5 +238,25 @@ One row for each run that decided something. Timing is at the SS corner in mode 
      - 0
      - 10,997 (sign-off cell area)
      - 49,911 synthesized, 56,060 placed (513 spares)
+   * - 23
+     - development checkout (layout of 15f5b0c)
+     - release 1.2.1 metal-only change on the rebuilt release 1.2 layout; sign-off without the bench, frozen M1 item open
+     - +24.0
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 10,997 (sign-off cell area)
+     - 49,753 synthesized, 56,060 placed (513 spares, 10 used)
+   * - 24
+     - 33fc3c7, fresh clone
+     - release 1.2.1: ci, make signoff (SIGNOFF OPEN, frozen M1 item a tool row), handoff, and make release (SIGNOFF FAIL on that item alone)
+     - +24.0
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 10,997 (sign-off cell area)
+     - 49,753 synthesized, 56,060 placed (513 spares, 10 used)
 
-DRC counts markers outside the rules that stock ASAP7 blocks also break (31,081 such markers in run 04, not judged). Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_hold_causes.rst``, ``r06_placer_repair.rst``, ``r07_macro_clock_leaves.rst``, ``r08_closure_signoff.rst``, ``r11_fresh_signoff.rst``, ``r12_release.rst``, ``r13_release_1_0_census.rst``, ``r14_recovery_trials.rst``, ``r15_release_1_1_signoff.rst``, ``r17_release_1_1_signoff.rst``, ``r18_release_1_1.rst``, ``r19_release_1_1_start.rst``, ``r20_extraction_correlation.rst``, ``r21_release_1_2_signoff.rst``, ``r22_release_1_2.rst``. Figures marked flow come from the flow's own timing of its extraction, the others from the sign-off command.
+DRC counts markers outside the rules that stock ASAP7 blocks also break (31,081 such markers in run 04, not judged). Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_hold_causes.rst``, ``r06_placer_repair.rst``, ``r07_macro_clock_leaves.rst``, ``r08_closure_signoff.rst``, ``r11_fresh_signoff.rst``, ``r12_release.rst``, ``r13_release_1_0_census.rst``, ``r14_recovery_trials.rst``, ``r15_release_1_1_signoff.rst``, ``r17_release_1_1_signoff.rst``, ``r18_release_1_1.rst``, ``r19_release_1_1_start.rst``, ``r20_extraction_correlation.rst``, ``r21_release_1_2_signoff.rst``, ``r22_release_1_2.rst``, ``r23_release_1_2_1_change.rst``, ``r24_release_1_2_1.rst``. Figures marked flow come from the flow's own timing of its extraction, the others from the sign-off command.

@@ -19,7 +19,7 @@ Change
 
 The three literals are ``select[2]``, NOT (``access_write`` OR ``invalid``) and ``full``, and the patch is NAND2(NOT old, NAND2(NOR2(``access_write`` OR ``invalid``, NOT ``select[2]``), ``full``)) in cluster 4. Its first version took another read-data bit's D net as a literal, because on purely random states that net covered the 47 justified patterns of the added term. The check on patterns of other seeds stopped it (``host_rdata[5] D still differs after the patch (seed 20)``). Two rules followed: justified patterns with equal old and new values are added, which expose a term that is too wide, and a net whose cone reaches registers outside the endpoint's cones is no candidate.
 
-The first layout took NOT (``access_write`` OR ``invalid``) from an ``INVx1`` 50 um away and broke the slew limit at the new NAND2 (``spare_c04_1/A 160.0 161.3 -1.3 (VIOLATED)``). Taps are now judged by their driver's reach (25 um for each unit of drive, shared among every four loads of the net), which takes the ``OR2x6`` output 12 um away instead, and brings the ``QN`` of ``select[2]``, whose ``SDFHx4`` drives about 20 loads, over two spare buffers. The worst pin of the patch is then 74.2 ps. The slew buffer of ``eco_056871/C2`` first went to cluster 17, 33 um on the far side of its driver, because the ``full`` chain had taken cluster 15's ``BUFx6f``, so slew pins are now served before the logic.
+The first layout took NOT (``access_write`` OR ``invalid``) from an ``INVx1`` 50 um away and broke the slew limit at the new NAND2 (``spare_c04_1/A 160.0 161.3 -1.3 (VIOLATED)``). Taps are now judged by their driver's reach (25 um for each unit of drive, shared among every four loads of the net), which takes the ``OR2x6`` output 12 um away instead, and brings the ``QN`` of ``select[2]``, whose ``SDFHx4`` drives about 20 loads, over two spare buffers. The worst pin on the nets that the patch made or joined is then 97.6 ps at SS. The slew buffer of ``eco_056871/C2`` first went to cluster 17, 33 um on the far side of its driver, because the ``full`` chain had taken cluster 15's ``BUFx6f``, so slew pins are now served before the logic.
 
 =====================  ========  =====  ========  =====  ======  =====
 Spare kind             Cluster 4  5      6         13     15      16

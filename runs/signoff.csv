@@ -10,9 +10,9 @@ rtx_port,exceptions,12
 rtx_port,hold_slack_ns,0.004874
 rtx_port,max_delays_ns,1
 rtx_port,period_ns,1
-rtx_port,power_mw,118.277
-rtx_port,setup_slack_ns,0.023991
-rtx_port,standard_cell_power_mw,27.2201
-rtx_port,synth_cells,49911
+rtx_port,power_mw,118.278
+rtx_port,setup_slack_ns,0.023985
+rtx_port,standard_cell_power_mw,27.2207
+rtx_port,synth_cells,49753
 rtx_port,timed_endpoints,70948
-rtx_port,wire_length_um,547068
+rtx_port,wire_length_um,547429

@@ -12,26 +12,26 @@ The picture shows the routed layout of run 23 (release 1.2.1) without the power 
 
 ## Targets
 
-Figures are from run 21 at commit a6bab40 unless another run is named, with release 1.1 (runs 17 and 18) in brackets where they differ.
+Figures are from run 24 (release 1.2.1, the metal-only change on the rebuilt release 1.2 layout) unless another run is named, with release 1.2 (runs 21 and 22) in brackets where they differ.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, uncertainty 30 ps | 1.0 GHz | setup slack +24.0 ps (+25.9), TNS 0 |
-| Hold at every corner, uncertainty 10 ps | slack >= 0 | +4.9 ps (worst, FF, at the script RAM's data pin, as in release 1.1) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, uncertainty 30 ps | 1.0 GHz | setup slack +24.0 ps, TNS 0; +216.6 ps through the change (flow, run 23) |
+| Hold at every corner, uncertainty 10 ps | slack >= 0 | +4.9 ps (worst, FF, at the script RAM's data pin, as in release 1.1); +96.0 ps through the change (flow, run 23) |
 | Register-port clock, asynchronous | 100 MHz | met, crossings proved by the crossing check |
 | Scan shift mode | 100 MHz | setup +766.6 ps, hold +4.9 ps; 16 chains shift in the own simulation |
-| Full scan and clock gating | every flop but the 4 reset synchronizers and, from release 1.2, the 38 spare flip-flops | 16,884 scan flops in 16 chains, 364 clock gates over 15,248 of them |
+| Full scan and clock gating | every flop but the 4 reset synchronizers and the 38 spare flip-flops | 16,884 scan flops in 16 chains, 364 clock gates over 15,248 of them |
 | PCS, capture and register port budgets | 350 ps, 450 ps, 5 ns | met; port registers within 9.6 ps of the mean arrival |
-| Clock skew and slew (specification, Clock tree) | 50 ps; 80 ps on clock paths, 160 ps on data | skew 29.9 ps (29.7) at SS (sign-off and own clock check); clock-path slew 62.7 ps at SS at a spare flip-flop's clock pin (54.2) (own clock check); data slew 159 ps at SS at a pin of the ECO's read-data cone (138.3) |
+| Clock skew and slew (specification, Clock tree) | 50 ps; 80 ps on clock paths, 160 ps on data | skew 29.9 ps at SS; clock-path slew 62.7 ps at SS at a spare flip-flop's clock pin (own clock check); data slew 158.2 ps at SS on a `select` net of `csr` (159 ps at the pin that release 1.2.1 buffers, now 48.2 ps) |
 | Outline | 4:1, 52% starting utilization, die area 32,500 to 32,560 um2 | die 360.72 x 90.18 um (4.000:1, 32,530 um2), 52.16% (run 02) |
 | Pin sides | as planned | held by checks/floorplan_targets.py in CI |
 | Layers | M1 to M7, no shape on M8, M9, V7, V8 | no net above M7; own GDS layer check passes |
-| Static IR drop, 6 mW per 256x64 and 3 mW per 256x34 | <= 2.5% per rail | VDD 1.57% (11.0 mV), VSS 1.47% (10.3 mV) (sign-off), as in release 1.1 |
-| SLVT share | <= 32% of cells | 4.6% (2,592 of 56,060) (4.7%) |
-| Placed cells (release 1.2 goal) | at most 56,000 plus the 513 spares, 56,513 | 56,060 (55,452); the ECO added 210 cells of the changed cones, 21 hold cells and 513 spares and removed 136 |
-| Standard-cell power on the workload at TT (release 1.2 goal) | at most 28.3 mW | 27.2 mW (27.2; 31.4 in release 1.0); the macros add 91.1 mW |
-| Frozen layout (release 1.2) | placement, clock tree, pins, outline and ports of release 1.1 | 0 start cells moved or resized; 136 removed and 38 clock sinks added, all listed with their reason; 1,323 nets rerouted |
-| Spare cells (release 1.2) | about 1% of the placed cells, at most 600, within about 30 um of every cell | 513 in 19 clusters, 0.92%; at most 29.0 um from any standard cell to a spare of each kind (own check) |
+| Static IR drop, 6 mW per 256x64 and 3 mW per 256x34 | <= 2.5% per rail | VDD 1.57% (11.0 mV), VSS 1.47% (10.3 mV) (sign-off) |
+| SLVT share | <= 32% of cells | 4.6% (2,592 of 56,060) |
+| Placed cells (release 1.2.1 goal) | equal to release 1.2's 56,060 | 56,060; 0 cells added, removed, moved or resized, fill and decap included |
+| Standard-cell power on the workload at TT (release 1.2.1 goal) | at most 28.3 mW | 27.2 mW (27.22); the macros add 91.1 mW |
+| Frozen layout (release 1.2.1) | base layers, placement, clock tree, pins, pin order, outline and ports of release 1.2, M1 unchanged | every kept item passes; the M1 item is open (tool row, see above); masks changed V1 to V6 and M2 to M7 only (own XOR); 100 nets with new wires, 77 of them unchanged nets |
+| Spare cells | about 1% of the placed cells, within about 30 um of every cell | 513 in 19 clusters, 10 used and 503 free; at most 29.0 um from any standard cell to a spare of each kind, and 57.0 um to a free `BUFx6f` (own check) |
 | Replay latency without contention | <= 14 cycles | 10 cycles (`bench_replay_cycles`) |
 | Sustained transmit and receive | >= 197 Gb/s | 248.2 and 248.2 Gb/s |
 | CRC24 over a full beat | one cycle | one beat a cycle in `crc24_beat`, met at 1.0 GHz |
@@ -63,6 +63,10 @@ Release 1.0 is commit 0e44f5d. From a fresh clone with an empty build folder, `.
 Release 1.1 is commit 40b28d1. From a fresh clone with an empty build folder, `.ci/run` passed (5 of 5 steps, 513 s), `make signoff` gave SIGNOFF PASS with the release 1.1 goals and 0 of 8 own steps failed (2,185 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 8 steps failed` (1,535 s). Its figures are those of runs 17 and 18: 55,452 placed cells against 61,538, and 27.2 mW of standard-cell power against 31.4 mW. Nothing stands in tb/pending. The record is that of run 18. Run 19 rebuilt its final layout from 40b28d1 in a fresh clone.
 
 Release 1.2 is commit 5fc39df, the engineering change of run 21 on the release 1.1 layout. From a fresh clone with an empty build folder, `.ci/run` passed (6 of 6 steps, 473 s), `make signoff` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` with the release 1.2 goals and `signoff: 0 of 12 steps failed` (2,279 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 30 passed; not applicable: antenna, rebuilt, levels, faults` with `release: 0 of 12 steps failed` (1,430 s). The `[frozen]` check passed on placement, clock tree, pins, outline and ports against the release 1.1 layout. Its figures are those of run 21: 56,060 placed cells with 513 spares (goal at most 56,513), 27.22 mW of standard-cell power (at most 28.3), setup +24.0 ps and hold +4.9 ps. Nothing stands in tb/pending. The record is that of run 22.
+
+Release 1.2.1 is commit 7212aa5, the metal-only change of runs 23 and 24 on the release 1.2 layout. From a fresh clone of 33fc3c7 with an empty build folder, `.ci/run` passed (6 of 6 steps, 461 s), and `make signoff` rebuilt the release 1.2 layout from its commit with the release 1.2 final DEF's sha256 and gave `SIGNOFF OPEN rtx_port (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record` with `signoff: 1 of 16 steps failed` (2,858 s). The failed step was the known-output simulation of the synthesized netlist, whose netlist a makefile line expanded empty; 7212aa5 mends that line alone, and in the same clone moved to it the step passed, `make handoff` found every view up to date, and `make release` gave `SIGNOFF FAIL rtx_port (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults` with `release: 1 of 16 steps failed` (1,647 s). The release bars leave nothing open, so the `M1` tool row fails there, and the one failed step is the sign-off run; every own step passed. It is not signed off: the `M1` item of the `[frozen]` check stands open as a tool row in tb/pending, with the mask comparison in its place. Its figures are those of run 24: 56,060 placed cells, none added, removed, moved or resized, 10 spares wired, 27.22 mW of standard-cell power, setup +24.0 ps and hold +4.9 ps, masks V1 to V6 and M2 to M7. The record is that of run 24.
+
+Each release is rebuilt from its commit in a clone with history beside this one, for example `git worktree add ../rtx_port-1.2 5fc39df` and `make signoff` in it; release 1.2.1's own `make start` does that for release 1.2.
 
 ## Building and testing
 
