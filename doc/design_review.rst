@@ -199,3 +199,9 @@ The plan was reviewed against the requirements before any design work (findings 
      - The timing stage reports the worst hold through the patch at FF in both modes. The far ``select[2]`` tap also comes over two spare buffers.
      - 14_metal_timing hold through the patch at FF
      - passing: +96.0 ps at FF in both modes (run 23)
+   * - 32
+     - The release bars fail on an item that the configuration can state. Release 1.2.1 held the ``M1`` item of ``[frozen]`` as a tool row, while the sign-off command reports each V1 via's M1 shape as a change on M1, as its definition of a listed layer (wires, vias and fill) says, and gives the ``except`` list for a change that is meant to be there. ``make release`` at 7212aa5 gave SIGNOFF FAIL on that row alone (run 24).
+     - high
+     - ``except`` names the 34 nets that the ``M1`` item reports, in four groups with their reason; ``make eco-compare`` fails unless each of them differs on M1 only by vias whose M1 shape lies inside an M1 pin shape of the start, no M1 wire changed, and the list names exactly the nets whose M1-layer shapes differ. The row is removed from ``tb/pending``.
+     - ``frozen`` alone on the run 24 layout (9 of 9 items), ``make eco-compare`` and its self-test, and the release run from a fresh clone
+     - fixed in the configuration; the release run is run 25

@@ -63,7 +63,18 @@ The router has no way to hold the wires of other nets. It rerouted 77 unchanged 
 Frozen check
 ~~~~~~~~~~~~
 
-The sign-off configuration's ``[frozen]`` table names the release 1.2 final DEF as its start, keeps ``base_layers``, ``placement``, ``clock_tree``, ``pins``, ``pin_order``, ``outline`` and ``ports``, lists ``M1`` under ``layers``, and has no exceptions. Every kept item passes. The ``M1`` item fails: it counts each ``VIA12`` of a changed net as a change on M1 (34 nets in run 23), and a change that wires a spare must drop a V1 via onto each M1 pin that it joins, the spare's output pin at least. The item stands in ``tb/pending`` as a tool row. Its stand-in is the mask comparison below, which finds the M1 mask unchanged, since every new via's M1 enclosure lies inside its cell pin, and finds no M1 wire in the router's output.
+The sign-off configuration's ``[frozen]`` table names the release 1.2 final DEF as its start, keeps ``base_layers``, ``placement``, ``clock_tree``, ``pins``, ``pin_order``, ``outline`` and ``ports``, and lists ``M1`` under ``layers``: wires, vias and fill on M1. A ``VIA12`` has an M1 shape, so each V1 via that the change adds, removes or moves is a change on M1 by that definition. The ``except`` list names the 34 nets whose M1-layer shapes differ, as the ``M1`` item reports them, in four groups with the reason beside them:
+
+- the nets whose pins the patch changes (14: the 4 start nets that gain or lose a pin and the 10 new nets of the spares);
+- the spare inputs cut from their cluster ties (6 cluster tie nets);
+- the revision tie's net of bit 0 (1);
+- the neighbours that the incremental route moved, with their pins unchanged (13).
+
+``make eco-compare`` judges each of them from the two DEFs: it reads every net's M1 wires and its vias with an M1 shape (the technology LEF's ``VIA12`` and every ``via1`` via), and fails where an M1 wire differs, where a via added, removed or moved has an M1 shape outside the M1 pin shapes of the start's cells on that net (from the cell LEFs and the start's places and orientations), or where the ``except`` list does not name exactly the nets whose M1-layer shapes differ. In run 24's layout it finds 93 new and 86 removed ``VIA12`` on 36 nets, every M1 shape inside a pin and no M1 wire at all. Two of the 36 nets, ``_023671_`` and ``_051850_``, only take over a spare's input via that stays in place (it was on the cluster tie), which is no change of the M1 shapes, and the ``M1`` item does not report them either. Its self-test sees a via moved 0.3 um off its pin and an added M1 wire fail, and the change itself pass (``make eco-compare-self-test``). The ``M1`` item then judges M1 on every other net, and the mask comparison below judges the M1 mask as a whole.
+
+Up to run 24 the table had no exceptions, the ``M1`` item failed, and ``tb/pending`` held it as a tool row. That row did not describe a fault of the sign-off command, which reports a via's M1 shape as it says it will and gives the ``except`` list for a change that is meant to be there, and it failed the release bars (Design review, finding 32).
+
+The check's figures ``cells_added 1`` and ``cells_removed 1`` are the revision tie pair of bit 0. The instance listings that the check writes for the start and the final layout (name, master, place, orientation) are equal, and so are the instances of its two netlists. The connections differ for that pair alone: in the start the ``TIEHIx1`` of bit 0 (``u_csr.g_metal[0].u_tie.u_high``) has no connection and the ``TIELOx1`` drives the bit's net; in the final layout the ``TIEHIx1`` drives it and the ``TIELOx1`` has no connection. ``make eco-compare`` lists it so: of the 56,048 cells with a connection, one is connected only in the final layout and one only in the start, these two. An idle tie is the design of the revision bits (both ties of each pair are kept, and the other eleven idle ties of the start stay idle), so nothing is undone. The ``placement`` item, which judges removed cells, passes, and an ``except`` entry that matches no failure fails the check, so the pair is named here and not in the list.
 
 Masks
 ~~~~~

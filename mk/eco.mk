@@ -21,7 +21,7 @@ ECO_ENV = $(call environment,$(filter-out REPORTS_DIR,$(FLOW_VARIABLES)) FAST_LI
   SHIFT_SDC_FILE OPENROAD OPENROAD_THREADS METAL_PATCH_TCL) REPORTS_DIR='$(ECO_DIR)/reports' \
   METAL_PARASITICS='$(METAL_PARASITICS)'
 
-.PHONY: start eco-patch eco-metal eco-timing eco-final eco-gds eco-picture eco-compare check-masks check-masks-self-test
+.PHONY: start eco-patch eco-metal eco-timing eco-final eco-gds eco-picture eco-compare eco-compare-self-test check-masks check-masks-self-test
 .PRECIOUS: $(ECO_DIR)/%.stamp $(ECO_DIR)/%.odb
 
 # the release 1.2 layout from its commit, in a clone of this repository with its own build folder
@@ -101,11 +101,20 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds_merge.py $$(PLATFORM_DONE)
 	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -n 40 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@grep -E '^gds:' $(ECO_DIR)/logs/gds.log || true
 
-# cells added, removed, moved and resized against the start, and the nets and layers routed again
+# cells added, removed, moved and resized against the start, the nets and layers routed again, and
+# each M1-layer difference judged against the start's pin shapes and the frozen except list
+ECO_COMPARE_ARGUMENTS = --start $(START_LAYOUT).def --final $(ECO_DIR)/final.def --tech-lef $(TECH_LEF) \
+  $(addprefix --lef ,$(CELL_LEFS))
 eco-compare: $(ECO_DIR)/reports/compare.txt
-$(ECO_DIR)/reports/compare.txt: $(START_LAYOUT).def $(ECO_DIR)/final.def flow/eco_compare.py
-	$(PYTHON) flow/eco_compare.py --start $(START_LAYOUT).def --final $(ECO_DIR)/final.def \
-	  --changed-nets $(ECO_DIR)/reports/13_metal_nets.txt | tee $@
+$(ECO_DIR)/reports/compare.txt: $(START_LAYOUT).def $(ECO_DIR)/final.def flow/eco_compare.py $(CONFIG)
+	$(PYTHON) flow/eco_compare.py $(ECO_COMPARE_ARGUMENTS) --changed-nets $(ECO_DIR)/reports/13_metal_nets.txt \
+	  --m1-nets $(ECO_DIR)/reports/m1_nets.txt --except-from $(CONFIG) > $@.part || { cat $@.part; rm -f $@.part; exit 1; }
+	mv $@.part $@
+	cat $@
+
+# a via moved off its pin and an added M1 wire must fail the M1 judgement, and the change itself pass
+eco-compare-self-test: $(START_LAYOUT).def $(ECO_DIR)/final.def flow/eco_compare.py
+	$(PYTHON) flow/eco_compare.py $(ECO_COMPARE_ARGUMENTS) --self-test
 
 # the masks that the change needs: the layers of the two GDS files that differ
 MASK_ALLOWED = V1 V2 V3 V4 V5 V6 M2 M3 M4 M5 M6 M7
