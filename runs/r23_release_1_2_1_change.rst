@@ -77,7 +77,7 @@ Sign-off
     PASS  drc          3 of 3 items passed, 714 s
     SIGNOFF FAIL rtx_port (not signed off): 21 passed; failed: bench, coverage, mutants, gatesim, power, ir, goals, record; open: frozen
 
-Every kept item of ``frozen`` passes: base layers, placement, clock tree, pins, pin order, outline and ports. The ``M1`` item counts each ``VIA12`` of a changed net as an M1 change. A change that wires a spare must drop a V1 via onto every M1 pin that it joins, its output pin at least, so no such change can pass the item, and the 77 rerouted neighbours add their own moved vias. The XOR of the two GDS files finds the M1 mask unchanged, since each via's M1 enclosure lies inside its pin, and the router drew no M1 wire. The item stands in ``tb/pending`` as a tool row. The check's figures are ``cells_added 1``, ``cells_removed 1``, ``cells_moved 0``, ``cells_resized 0`` and ``nets_rerouted 100``. Both netlists hold the same 144,993 instances, so the added and removed cell most likely stand for the revision tie that drives bit 0 (``u_high`` now, ``u_low`` before); the check's rule for them was not traced.
+Every kept item of ``frozen`` passes: base layers, placement, clock tree, pins, pin order, outline and ports. The ``M1`` item counts each ``VIA12`` of a changed net as an M1 change. A change that wires a spare must drop a V1 via onto every M1 pin that it joins, its output pin at least, so no such change can pass the item, and the 77 rerouted neighbours add their own moved vias. The XOR of the two GDS files finds the M1 mask unchanged, since each via's M1 enclosure lies inside its pin, and the router drew no M1 wire. The item stands in ``tb/pending`` as a tool row. The check's figures are ``cells_added 1``, ``cells_removed 1``, ``cells_moved 0``, ``cells_resized 0`` and ``nets_rerouted 100``. Both netlists hold the same 144,993 instances. The added and removed cell are the revision tie pair of bit 0: its ``TIEHIx1`` (``u_high``) has a connection only in the final layout and its ``TIELOx1`` (``u_low``) only in the start, and no other instance changes from connected to unconnected or back (traced for run 25, Engineering changes, Frozen check).
 
 The bench failed its ``capture`` run in this run: the bench then checked ``capture_full`` one cycle later than the RTL registers it. The Interface gave the read's last cycle, while the read data is registered at the sixth rising edge of ``clk`` after the launch, one cycle before the core's answer. The Interface now states that edge, and the bench follows it (Test plan, Release 1.2.1).
 

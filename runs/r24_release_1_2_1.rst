@@ -46,7 +46,7 @@ Sign-off
     PASS  mutants      2 of 2 items passed, 1139 s
     PASS  goals        8 of 8 items passed, 0 s
 
-``frozen`` passes base layers, placement, clock tree, pins, pin order, outline and ports against the release 1.2 final DEF, with no exception. Its figures are ``cells_added 1``, ``cells_removed 1``, ``cells_moved 0``, ``cells_resized 0`` and ``nets_rerouted 100``. The two netlists hold the same instances, and the added and removed cell most likely stand for the revision tie that drives bit 0. The ``M1`` item is open as in run 23 (tool row in ``tb/pending``). The goals are the placed cells, exactly 56,060, and the standard cells' power, at most 28.3 mW.
+``frozen`` passes base layers, placement, clock tree, pins, pin order, outline and ports against the release 1.2 final DEF, with no exception. Its figures are ``cells_added 1``, ``cells_removed 1``, ``cells_moved 0``, ``cells_resized 0`` and ``nets_rerouted 100``. The two netlists hold the same instances, and the added and removed cell are the revision tie pair of bit 0, whose ``TIEHIx1`` is connected only in the final layout and whose ``TIELOx1`` only in the start (traced for run 25). The ``M1`` item is open as in run 23 (tool row in ``tb/pending``). The goals are the placed cells, exactly 56,060, and the standard cells' power, at most 28.3 mW.
 
 Spares
 ------

@@ -8,11 +8,11 @@ The picture shows the routed layout of run 23 (release 1.2.1) without the power 
 
 ![Spare cells and revision ties, run 23](doc/spares.png)
 
-**Status: release 1.2.1 is not signed off; every check but one item passes.** Release 1.2.1 is a change in the metal layers alone on the routed release 1.2 layout: `STATUS` bit 5 (`capture_full`) reports a full capture path, and `REVISION` reads 0x01020001. `make start` rebuilds the release 1.2 layout from its commit (5fc39df) in build/start and checks its final DEF against eco/start.txt; the change wires 10 spare cells and moves one revision tie's net, with no cell added, removed, moved or resized, and changes the masks of V1 to V6 and M2 to M7 only (Engineering changes, Release 1.2.1 metal-only change). The sign-off command gives SIGNOFF OPEN: the one item left is the `M1` item of the `[frozen]` check, which counts each new V1 via on a spare's M1 pin as an M1 change, so that no change that wires a spare can pass it. It stands in tb/pending as a tool row, and the project's mask comparison (checks/mask_diff.py, an XOR of the release 1.2 and 1.2.1 GDS) stands in for it and finds M1 and every layer below unchanged. Releases 1.0, 1.1 and 1.2 were signed off and are listed under Release.
+**Status: release 1.2.1 is signed off at commit b26a4b1 by run 25.** Release 1.2.1 is a change in the metal layers alone on the routed release 1.2 layout: `STATUS` bit 5 (`capture_full`) reports a full capture path, and `REVISION` reads 0x01020001. `make start` rebuilds the release 1.2 layout from its commit (5fc39df) in build/start and checks its final DEF against eco/start.txt; the change wires 10 spare cells and moves one revision tie's net, with no cell added, removed, moved or resized, and changes the masks of V1 to V6 and M2 to M7 only (Engineering changes, Release 1.2.1 metal-only change). From a fresh clone of b26a4b1 with an empty build folder, `make signoff` and `make release` give SIGNOFF PASS. The `[frozen]` check keeps base layers, placement, clock tree, pins, pin order, outline, ports and M1, and its `except` list names the 34 nets whose V1 vias on cell pins the change adds, removes or moves, each judged by `make eco-compare`; the project's mask comparison finds the M1 mask and every layer below unchanged. Releases 1.0, 1.1 and 1.2 were signed off too and are listed under Release.
 
 ## Targets
 
-Figures are from run 24 (release 1.2.1, the metal-only change on the rebuilt release 1.2 layout) unless another run is named, with release 1.2 (runs 21 and 22) in brackets where they differ.
+Figures are from runs 24 and 25 (release 1.2.1, the metal-only change on the rebuilt release 1.2 layout, with one final DEF) unless another run is named, with release 1.2 (runs 21 and 22) in brackets where they differ.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -30,7 +30,7 @@ Figures are from run 24 (release 1.2.1, the metal-only change on the rebuilt rel
 | SLVT share | <= 32% of cells | 4.6% (2,592 of 56,060) |
 | Placed cells (release 1.2.1 goal) | equal to release 1.2's 56,060 | 56,060; 0 cells added, removed, moved or resized, fill and decap included |
 | Standard-cell power on the workload at TT (release 1.2.1 goal) | at most 28.3 mW | 27.2 mW (27.22); the macros add 91.1 mW |
-| Frozen layout (release 1.2.1) | base layers, placement, clock tree, pins, pin order, outline and ports of release 1.2, M1 unchanged | every kept item passes; the M1 item is open (tool row, see above); masks changed V1 to V6 and M2 to M7 only (own XOR); 100 nets with new wires, 77 of them unchanged nets |
+| Frozen layout (release 1.2.1) | base layers, placement, clock tree, pins, pin order, outline and ports of release 1.2, M1 unchanged | 9 of 9 items pass (run 25), M1 with the 34 nets of the change's V1 vias excepted, each via's M1 shape inside a cell pin (own DEF comparison); masks changed V1 to V6 and M2 to M7 only (own XOR); 100 nets with new wires, 77 of them unchanged nets |
 | Spare cells | about 1% of the placed cells, within about 30 um of every cell | 513 in 19 clusters, 10 used and 503 free; at most 29.0 um from any standard cell to a spare of each kind, and 57.0 um to a free `BUFx6f` (own check) |
 | Replay latency without contention | <= 14 cycles | 10 cycles (`bench_replay_cycles`) |
 | Sustained transmit and receive | >= 197 Gb/s | 248.2 and 248.2 Gb/s |
@@ -39,11 +39,11 @@ Figures are from run 24 (release 1.2.1, the metal-only change on the rebuilt rel
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, 99.79% of lines and 99.22% of branches, 96.7% and 95% of mutants), the constraints of both modes, the technology set-up, the flow to GDS with its hold ECO, the release 1.2 ECO with its spare cells, the release 1.2.1 metal-only change, the hand-off views with their checks, and the sign-off of releases 1.0 to 1.2. rtl/ and tb/ hold the release 1.2.1 source as plain files, the release 1.2 patches folded in. The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
+Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, 99.79% of lines and 99.22% of branches, 96.7% and 95% of mutants), the constraints of both modes, the technology set-up, the flow to GDS with its hold ECO, the release 1.2 ECO with its spare cells, the release 1.2.1 metal-only change, the hand-off views with their checks, and the sign-off of releases 1.0 to 1.2.1. rtl/ and tb/ hold the release 1.2.1 source as plain files, the release 1.2 patches folded in. The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
 
 Open, and listed where they stand:
 
-- The `[frozen]` check's `M1` item fails on release 1.2.1 (34 nets in run 23), because it counts each VIA12 on a changed net as an M1 change; tb/pending holds it as a tool row, and checks/mask_diff.py stands in (M1 mask unchanged). The router cannot hold the wires of other nets, so 77 unchanged nets were routed again beside the 23 changed ones, on M2 to M7.
+- The router cannot hold the wires of other nets, so the release 1.2.1 change routed 77 unchanged nets again beside the 23 changed ones, on M2 to M7. Their V1 vias on cell pins stand in the `[frozen]` table's `except` list with the change's own nets.
 - The worst data slew is 158.2 ps, 1.8 ps inside the 160 ps limit, at a gate that the `QN` net of `csr`'s `select[12]` drives. Release 1.2.1 gave release 1.2's worst pin (159 ps) a spare buffer (now 48.2 ps), but 37 pins between 150 and 160 ps on the `select` nets of `csr` got no margin. The worst clock-path slew, 62.7 ps, is at a spare flip-flop's clock pin.
 - After release 1.2.1 a cell can lie up to 57.0 um from the nearest free `BUFx6f` spare (clusters 5, 13 and 15 have none left), against 28.4 um or less for every other kind.
 - The logic difference of release 1.2.1 handles an added or a removed term at each endpoint and a revision tie move; another kind of change stops the patch script. Its literals are chosen on simulated patterns, and the proof is the sign-off equivalence on the final netlist.
@@ -64,7 +64,9 @@ Release 1.1 is commit 40b28d1. From a fresh clone with an empty build folder, `.
 
 Release 1.2 is commit 5fc39df, the engineering change of run 21 on the release 1.1 layout. From a fresh clone with an empty build folder, `.ci/run` passed (6 of 6 steps, 473 s), `make signoff` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` with the release 1.2 goals and `signoff: 0 of 12 steps failed` (2,279 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 30 passed; not applicable: antenna, rebuilt, levels, faults` with `release: 0 of 12 steps failed` (1,430 s). The `[frozen]` check passed on placement, clock tree, pins, outline and ports against the release 1.1 layout. Its figures are those of run 21: 56,060 placed cells with 513 spares (goal at most 56,513), 27.22 mW of standard-cell power (at most 28.3), setup +24.0 ps and hold +4.9 ps. Nothing stands in tb/pending. The record is that of run 22.
 
-Release 1.2.1 is commit 7212aa5, the metal-only change of runs 23 and 24 on the release 1.2 layout. From a fresh clone of 33fc3c7 with an empty build folder, `.ci/run` passed (6 of 6 steps, 461 s), and `make signoff` rebuilt the release 1.2 layout from its commit with the release 1.2 final DEF's sha256 and gave `SIGNOFF OPEN rtx_port (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record` with `signoff: 1 of 16 steps failed` (2,858 s). The failed step was the known-output simulation of the synthesized netlist, whose netlist a makefile line expanded empty; 7212aa5 mends that line alone, and in the same clone moved to it the step passed, `make handoff` found every view up to date, and `make release` gave `SIGNOFF FAIL rtx_port (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults` with `release: 1 of 16 steps failed` (1,647 s). The release bars leave nothing open, so the `M1` tool row fails there, and the one failed step is the sign-off run; every own step passed. It is not signed off: the `M1` item of the `[frozen]` check stands open as a tool row in tb/pending, with the mask comparison in its place. Its figures are those of run 24: 56,060 placed cells, none added, removed, moved or resized, 10 spares wired, 27.22 mW of standard-cell power, setup +24.0 ps and hold +4.9 ps, masks V1 to V6 and M2 to M7. The record is that of run 24.
+Release 1.2.1 is commit 7212aa5, the metal-only change of runs 23 and 24 on the release 1.2 layout. From a fresh clone of 33fc3c7 with an empty build folder, `.ci/run` passed (6 of 6 steps, 461 s), and `make signoff` rebuilt the release 1.2 layout from its commit with the release 1.2 final DEF's sha256 and gave `SIGNOFF OPEN rtx_port (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record` with `signoff: 1 of 16 steps failed` (2,858 s). The failed step was the known-output simulation of the synthesized netlist, whose netlist a makefile line expanded empty; 7212aa5 mends that line alone, and in the same clone moved to it the step passed, `make handoff` found every view up to date, and `make release` gave `SIGNOFF FAIL rtx_port (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults` with `release: 1 of 16 steps failed` (1,647 s). The release bars leave nothing open, so the `M1` tool row fails there, and the one failed step is the sign-off run; every own step passed. That commit is not signed off: the `M1` item of the `[frozen]` check stands open as a tool row in tb/pending, with the mask comparison in its place. Its figures are those of run 24: 56,060 placed cells, none added, removed, moved or resized, 10 spares wired, 27.22 mW of standard-cell power, setup +24.0 ps and hold +4.9 ps, masks V1 to V6 and M2 to M7. The record is that of run 24.
+
+Release 1.2.1 is signed off at commit b26a4b1, which changes only the sign-off configuration, the DEF comparison and documents against 7212aa5. From a fresh clone of b26a4b1 with an empty build folder, in one pass at that commit (run 25), `.ci/run` passed (6 of 6 steps, 467 s), `make signoff` rebuilt the release 1.2 layout with its final DEF's sha256 and gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` with `signoff: 0 of 17 steps failed` (2,956 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 30 passed; not applicable: antenna, rebuilt, levels, faults` with `release: 0 of 17 steps failed` (1,775 s). The final DEF's sha256 (c36fb1e8...) is that of run 24, and `runs/signoff.csv` is unchanged. The `[frozen]` check passed 9 of 9 items with the 34 nets of the change's V1 vias in `except`; its figures `cells_added 1` and `cells_removed 1` are the revision tie pair of bit 0, whose `TIEHIx1` is connected only in the final layout and whose `TIELOx1` only in the start. Nothing stands in tb/pending. The record is that of run 25.
 
 Each release is rebuilt from its commit in a clone with history beside this one, for example `git worktree add ../rtx_port-1.2 5fc39df` and `make signoff` in it; release 1.2.1's own `make start` does that for release 1.2.
 
@@ -104,7 +106,7 @@ The checks of the hand-off views, with what each leaves out (details in Integrat
 | `scan_description.rpt` | the chain trace on a cut chain and a loop, which it must refuse | the shift itself (the scan shift check) |
 | `ir.rpt`, `ir_limit.rpt` | each rail's drop from the router's solver with the workload's activity against 2.5%, beside the sign-off figure | current density |
 
-Release 1.2.1 has its own targets: `make start` (the release 1.2 layout rebuilt from its commit in build/start, against eco/start.txt; it needs a clone with history), `eco-patch` (the changed endpoints from the equivalence checker and the patch in spare cells), `eco-metal`, `eco-timing` (the report of 14_metal_timing), `eco-final`, `eco-gds`, `eco-compare` (cells and nets against the start), `check-masks` (the XOR of the two GDS files) and its self-test, `check-spares-free` (distances to the spares left), `eco-picture` and `spare-map`. `make signoff` runs all of them but the two pictures. Releases 1.0, 1.1 and 1.2 are rebuilt from their commits: `git worktree add ../rtx_port-1.2 5fc39df` (or 40b28d1, 0e44f5d) and `make signoff` there.
+Release 1.2.1 has its own targets: `make start` (the release 1.2 layout rebuilt from its commit in build/start, against eco/start.txt; it needs a clone with history), `eco-patch` (the changed endpoints from the equivalence checker and the patch in spare cells), `eco-metal`, `eco-timing` (the report of 14_metal_timing), `eco-final`, `eco-gds`, `eco-compare` (cells, connections, nets and each M1-layer difference against the start, and the `[frozen]` except list) and its self-test, `check-masks` (the XOR of the two GDS files) and its self-test, `check-spares-free` (distances to the spares left), `eco-picture` and `spare-map`. `make signoff` runs all of them but the two pictures. Releases 1.0, 1.1 and 1.2 are rebuilt from their commits: `git worktree add ../rtx_port-1.2 5fc39df` (or 40b28d1, 0e44f5d) and `make signoff` there.
 
 build/ is a link to a folder outside the checkout on the development machine, and an ordinary folder elsewhere.
 
