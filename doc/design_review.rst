@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, a reading of the closed design gave finding 15, a reading of the changes of release 1.1 (clock gates, ports without buffers, hold repair) gave findings 16 to 18, a reading of the plan of release 1.2 (the revision register and spare cells as an ECO) gave findings 19 to 28, and a reading of the plan of release 1.2.1 (a metal-only change on spare cells) gave findings 29 to 31. Each finding is a failing case worked through the plan step by step. The fixes of findings 1 to 15 are in the Specification and the Interface documents, each with a directed test in the top-level testbench (Test plan), and the later findings name the run or check that shows their fix. The status column gives the result of the release sign-off run (run 12), and for findings 16 to 18, 19 to 28 and 29 to 31 that of runs 17, 21 and 23.
+The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, a reading of the closed design gave finding 15, a reading of the changes of release 1.1 (clock gates, ports without buffers, hold repair) gave findings 16 to 18, a reading of the plan of release 1.2 (the revision register and spare cells as an ECO) gave findings 19 to 28, a reading of the plan of release 1.2.1 (a metal-only change on spare cells) gave findings 29 to 31, and the release run of release 1.2.1 gave finding 32. Each finding is a failing case worked through the plan step by step. The fixes of findings 1 to 15 are in the Specification and the Interface documents, each with a directed test in the top-level testbench (Test plan), and the later findings name the run or check that shows their fix. The status column gives the result of the release sign-off run (run 12), and for findings 16 to 18, 19 to 28, 29 to 31 and 32 that of runs 17, 21, 23 and 25.
 
 .. list-table::
    :header-rows: 1
@@ -203,5 +203,5 @@ The plan was reviewed against the requirements before any design work (findings 
      - The release bars fail on an item that the configuration can state. Release 1.2.1 held the ``M1`` item of ``[frozen]`` as a tool row, while the sign-off command reports each V1 via's M1 shape as a change on M1, as its definition of a listed layer (wires, vias and fill) says, and gives the ``except`` list for a change that is meant to be there. ``make release`` at 7212aa5 gave SIGNOFF FAIL on that row alone (run 24).
      - high
      - ``except`` names the 34 nets that the ``M1`` item reports, in four groups with their reason; ``make eco-compare`` fails unless each of them differs on M1 only by vias whose M1 shape lies inside an M1 pin shape of the start, no M1 wire changed, and the list names exactly the nets whose M1-layer shapes differ. The row is removed from ``tb/pending``.
-     - ``frozen`` alone on the run 24 layout (9 of 9 items), ``make eco-compare`` and its self-test, and the release run from a fresh clone
-     - fixed in the configuration; the release run is run 25
+     - ``frozen`` alone on the run 24 layout (9 of 9 items), ``make eco-compare`` and its self-test, and the release run from a fresh clone (run 25)
+     - fixed in the configuration: frozen 9 of 9 items and SIGNOFF PASS at the release bars (run 25)
