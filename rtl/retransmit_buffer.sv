@@ -64,22 +64,24 @@ module retransmit_buffer (
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar slot = 0; slot < 4; slot++) begin : g_slot
       sram_256x64 u_buffer_data (
-        .clk        (clk),
-        .enable     (macro_enable[bank]),
-        .write      (write_enable),
-        .address    (row),
-        .write_data (written_data[64*slot +: 64]),
-        .read_data  (bank_data[bank][64*slot +: 64])
+        .clk         (clk),
+        .test_enable (test_enable),
+        .enable      (macro_enable[bank]),
+        .write       (write_enable),
+        .address     (row),
+        .write_data  (written_data[64*slot +: 64]),
+        .read_data   (bank_data[bank][64*slot +: 64])
       );
     end
 
     sram_256x34 u_buffer_flags (
-      .clk        (clk),
-      .enable     (macro_enable[bank]),
-      .write      (write_enable),
-      .address    (row),
-      .write_data (written_flags),
-      .read_data  (bank_flags[bank])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .enable      (macro_enable[bank]),
+      .write       (write_enable),
+      .address     (row),
+      .write_data  (written_flags),
+      .read_data   (bank_flags[bank])
     );
   end
 

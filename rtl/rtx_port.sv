@@ -213,12 +213,13 @@ module rtx_port #(
   logic [63:0] script_ram_rdata;
 
   sram_256x64 u_script_ram (
-    .clk        (clk),
-    .enable     (script_ram_enable),
-    .write      (script_ram_write),
-    .address    (script_ram_address),
-    .write_data (script_ram_wdata),
-    .read_data  (script_ram_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (script_ram_enable),
+    .write       (script_ram_write),
+    .address     (script_ram_address),
+    .write_data  (script_ram_wdata),
+    .read_data   (script_ram_rdata)
   );
 
   // new traffic
