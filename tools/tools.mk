@@ -52,22 +52,6 @@ equiv: $$(EQUIV_DATABASE) $(DESIGN_JSON) $$(DESIGN_FILES) tools/equiv_job.py
 	cd $$(realpath $(EQUIV_DIR)) && { $(EQ) --config job.yaml > check.log 2>&1 || { tail -n 40 check.log; exit 1; }; }
 	@grep -m 1 'Verdict' $(EQUIV_DIR)/check.log | sed 's/.*Verdict/Verdict/'
 
-# Endpoints that the changed RTL computes differently, registers paired by name: the checker's
-# diagnosis line lists them, and a run that finds none or cannot decide stops the ECO. The checker
-# refuses a path through a link, so it reads the netlists by their real paths.
-ECO_DIFFERENCES = $(ECO_DIR)/differences.txt
-$(ECO_DIFFERENCES): $$(ECO_BASE_NETLIST) $$(ECO_NETLIST)
-	@mkdir -p $(ECO_DIR)/logs
-	rc=0; $(EQ) $(realpath $(ECO_BASE_NETLIST)) $(realpath $(ECO_NETLIST)) --top $(DESIGN_TOP) --paired \
-	  $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --threads $(EQUIV_THREADS) --wall 900 \
-	  --report $(ECO_DIR)/logs/differences.json --log $(ECO_DIR)/logs/differences.log > $(ECO_DIR)/logs/differences.txt 2>&1 || rc=$$?; \
-	if [ $$rc -ne 1 ]; then tail -n 20 $(ECO_DIR)/logs/differences.txt; echo "eco: the checker gave exit $$rc, not a list of differences"; exit 1; fi
-	sed -n 's/.*points that differ[^:]*([0-9]*): //p' $(ECO_DIR)/logs/differences.txt | tr ',' '\n' | sed 's/^ *//' \
-	  | sed -e 's/:data$$/ D/' > $@.new
-	@if [ ! -s $@.new ] || grep -v -E '^[^ ]+ D$$' $@.new; then echo "eco: unread differences"; rm -f $@.new; exit 1; fi
-	@mv $@.new $@
-	@cat $@
-
 # a layout stage after placement: $(1) is the stage, read from $(BACKEND_DIR) and written there
 define backend_stage
 @mkdir -p $(BACKEND_DIR)/logs $(BACKEND_DIR)/reports
@@ -77,17 +61,6 @@ $(BACKEND_ENV) STAGE_INPUT=$(BACKEND_DIR)/$(previous_$(1)).odb STAGE_OUTPUT=$(BA
   || { tail -n 40 $(BACKEND_DIR)/logs/$(1).log; rm -f $(BACKEND_DIR)/$(1).odb; exit 1; }
 @grep -E '^$(call stage_name,$(1)):' $(BACKEND_DIR)/logs/$(1).log || true
 @cat $(BACKEND_DIR)/logs/$(1).time
-endef
-
-# an ECO stage: $(1) is the stage, $(2) its script and $(3) the database that it starts from
-define eco_stage
-@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-$(ECO_ENV) STAGE_INPUT=$(3) STAGE_OUTPUT=$(ECO_DIR)/$(1) \
-  $(STAGE_TIMER) -f '$(1): %e s wall, %M kB peak' -o $(ECO_DIR)/logs/$(1).time \
-  $(PNR) -threads $(BACKEND_THREADS) -no_init -exit $(2) > $(ECO_DIR)/logs/$(1).log 2>&1 \
-  || { tail -n 40 $(ECO_DIR)/logs/$(1).log; rm -f $(ECO_DIR)/$(1).odb; exit 1; }
-@grep -E '^(eco|fill|final):' $(ECO_DIR)/logs/$(1).log || true
-@cat $(ECO_DIR)/logs/$(1).time
 endef
 
 # simulation commands of the check scripts, which fill in {files}, {top} and {plusargs};
