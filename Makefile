@@ -8,12 +8,8 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 CONFIG := signoff/rtx_port.toml
 
-# release 1.2.1 is a metal-only change on the release 1.2 layout, which make rebuilds from its commit;
-# the synthesized netlist of rtl/ is the change's new netlist and the release's files.synth
-ECO_DIR ?= build/eco
-ECO_BASE_NETLIST = $(START_SYNTH_NETLIST)
-ECO_NETLIST = $(SYNTH_NETLIST)
-RELEASE_DIR ?= $(ECO_DIR)
+# release 1.3 is a layout of rtl/ on every layer, by the flow's stages
+RELEASE_DIR ?= $(BACKEND_DIR)
 RELEASE_DESIGN_JSON = design.json
 
 include tools/tools.mk

@@ -8,12 +8,12 @@ CLOCK_GATE_MODEL = tb/models/ICGx1_ASAP7_75t_R.v
 # the RTL instantiates the kept ties of the revision bits
 TIE_MODELS = tb/models/TIEHIx1_ASAP7_75t_L.v tb/models/TIELOx1_ASAP7_75t_L.v
 
-# the routed netlist and the chain listing of the start's clock-tree stage, which stitched the chains
-# for the last time
+# the routed netlist and the chain listing of the clock-tree stage, which stitches the chains for the
+# last time
 SCAN_NETLIST ?= $(RELEASE_DIR)/final.v
-SCAN_LISTING ?= $(START_SOURCE)/$(BACKEND_DIR)/reports/8_cts_scan_chains.txt
+SCAN_LISTING ?= $(BACKEND_DIR)/reports/8_cts_scan_chains.txt
 # the synthesized netlist is named in mk/flow.mk, read after this file, so the rule expands it late
-KNOWN_OUTPUTS_NETLIST ?= $(ECO_NETLIST)
+KNOWN_OUTPUTS_NETLIST ?= $(SYNTH_NETLIST)
 
 .PHONY: checks check-scan-shift check-scan-shift-self-test check-known-outputs check-known-outputs-netlist \
   check-known-outputs-self-test
