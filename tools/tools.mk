@@ -10,6 +10,9 @@ SIM_THREADS ?= 4
 
 # laypnr pads hold ends that already meet the margin unless told to leave them
 HOLD_REPAIR_OPTIONS = -hold_missed_only
+# laypnr's setup repair after the tree rebuilt 368 cones and added 495 net buffers for one end
+# 1.9 ps short (release 1.3, first tree); with -few_cells it changes the cells of failing paths alone
+SETUP_REPAIR_OPTIONS = -few_cells
 # laypnr's set_net_routing keeps the long nets on the upper layers
 NET_LAYERS_SCRIPT = tools/net_layers.tcl
 
