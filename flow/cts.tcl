@@ -11,17 +11,48 @@ set root_buffer BUFx12$flavour
 set tree_buffers [lmap cell {BUFx4 BUFx6f BUFx8 BUFx12} { string cat $cell $flavour }]
 set max_skew 30
 
-# macro clock pins leave their nets, so that the tree builder puts no macro tree beside the register tree
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each macro is clocked through its own gate. An ICGx1 gives about 380 ps of slew into a macro clock
+# pin at SS, so the gate takes the x8 cell of its flavour and stands just outside the macro's pin
+# edge, beside the clock pin. The gates' clock pins leave their nets, so that the tree builder puts no
+# macro tree beside the register tree.
 set macro_clocks {}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
-  if {![[[$iterm getInst] getMaster] isBlock]} {
+  set macro [$iterm getInst]
+  if {![[$macro getMaster] isBlock]} {
     continue
   }
-  lappend macro_clocks [list $iterm [$iterm getNet]]
-  $iterm disconnect
+  set gate ""
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver getIoType] eq "OUTPUT"} {
+      set gate [$driver getInst]
+    }
+  }
+  if {$gate eq "" || ![regexp {^ICGx\d+_(ASAP7_75t_\w+)$} [[$gate getMaster] getName] -> gate_flavour]} {
+    error "the clock pin of [$macro getName] is not driven by a clock gate"
+  }
+  $gate swapMaster [[ord::get_db] findMaster ICGx8DC_$gate_flavour]
+
+  set macro_box [$macro getBBox]
+  lassign [box_center [$iterm getBBox]] x y
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set gate_x [expr {[$macro_box xMin] - [dbu $macro_halo_x] - [[$gate getMaster] getWidth]}]
+  } else {
+    set gate_x [expr {[$macro_box xMax] + [dbu $macro_halo_x]}]
+  }
+  $gate setLocation $gate_x [expr {$y - [[$gate getMaster] getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+
+  set gate_clock [$gate findITerm CLK]
+  lappend macro_clocks [list $gate_clock [$gate_clock getNet] $iterm]
+  $gate_clock disconnect
 }
-puts "cts: [llength $macro_clocks] macro clock pins taken off their clock nets"
+puts "cts: [llength $macro_clocks] macro clock gates sized up, placed at their macros and taken off their clock nets"
+detailed_placement
 
 # the tree builder's own rule is left off, and the trunk rule below is given once the macro feeds are in
 estimate_parasitics -placement
@@ -49,10 +80,6 @@ proc tree_nets {net buffers} {
     lappend found [list $net $registers]
   }
   return $found
-}
-
-proc box_center {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc clock_driver {net} {
@@ -109,17 +136,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# A leaf wire that runs out to a macro clocks it up to 100 ps after the registers. Each macro clock pin
+# A leaf wire that runs out to a macro clocks it up to 100 ps after the registers. Each macro's gate
 # gets a leaf buffer of its own beside it instead, and that buffer is tried on each tree net that passes
-# near and is early enough, and kept on the one that brings the macro nearest the registers' mean arrival.
-# A BUFx4 leaf gave 83 ps of slew into a macro clock pin at SS (run 04), over the clock-path limit,
-# so the macro leaves are BUFx8.
+# near and is early enough, and kept on the one that brings the macro clock pin, behind the gate, nearest
+# the registers' mean arrival. A BUFx4 leaf gave 83 ps of slew into a macro clock pin at SS (run 04), so
+# the macro leaves are BUFx8.
 set macro_buffer [[ord::get_db] findMaster BUFx8$flavour]
 set reach [dbu 40]
 set feeds {}
 set count 0
 foreach entry $macro_clocks {
-  lassign $entry iterm net
+  lassign $entry iterm net macro_pin
   set target [mean_clock_arrival [clock_of_net $net] SS]
   set place [box_center [$iterm getBBox]]
 
@@ -145,13 +172,14 @@ foreach entry $macro_clocks {
     error "clock [$net getName] has no register leaf for [[$iterm getInst] getName]"
   }
 
-  # just outside the macro's pin edge, first on the nearest register leaf
-  set macro_box [[$iterm getInst] getBBox]
+  # beside the gate, away from the macro, first on the nearest register leaf
+  set gate_box [[$iterm getInst] getBBox]
+  set macro_box [[$macro_pin getInst] getBBox]
   lassign $place x y
-  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
-    set buffer_x [expr {[$macro_box xMin] - [dbu $macro_halo_x] - [$macro_buffer getWidth]}]
+  if {[$gate_box xMax] <= [$macro_box xMin]} {
+    set buffer_x [expr {[$gate_box xMin] - [$macro_buffer getWidth]}]
   } else {
-    set buffer_x [expr {[$macro_box xMax] + [dbu $macro_halo_x]}]
+    set buffer_x [$gate_box xMax]
   }
   $iterm connect $nearest
   insert_buffer -buffer_cell [$macro_buffer getName] -load_pins [sta::db_to_sta_pin $iterm] \
@@ -159,30 +187,32 @@ foreach entry $macro_clocks {
   incr count
   set input [[[clock_driver [$iterm getNet]] getInst] findITerm A]
 
+  # a feed must lead the mean by about the buffer's and the gate's delay, and one far earlier only
+  # slows the search
   set best ""
   foreach {candidate away} $distances {
     if {$away > $closest + $reach} {
       continue
     }
-    # a feed must lead the mean by about a buffer's delay, and one far earlier only slows the search
     set lead [expr {$target - [clock_arrival [clock_driver $candidate]]}]
-    if {$lead < 20 || $lead > 150} {
+    if {$lead < 40 || $lead > 250} {
       continue
     }
     $input disconnect
     $input connect $candidate
     estimate_parasitics -placement
-    set miss [expr {abs([clock_arrival $iterm] - $target)}]
+    set miss [expr {abs([clock_arrival $macro_pin] - $target)}]
     if {$best eq "" || $miss < $best_miss} {
       set best $candidate
       set best_miss $miss
     }
   }
-  if {$best ne ""} {
-    $input disconnect
-    $input connect $best
+  if {$best eq ""} {
+    error "no tree net near [[$iterm getInst] getName] leads the registers' mean by a leaf buffer and a gate"
   }
-  lappend feeds [list $iterm $target]
+  $input disconnect
+  $input connect $best
+  lappend feeds [list $macro_pin $target]
 }
 
 estimate_parasitics -placement
@@ -213,7 +243,7 @@ repair_held_nets {scan_en scan_mode}
 # 1,140 sat on nets that global routing padded again.
 estimate_parasitics -placement
 if {[worst_slack -max] < 0} {
-  repair_timing -setup
+  repair_timing -setup {*}$::env(SETUP_REPAIR_OPTIONS)
 }
 detailed_placement
 check_placement -verbose

@@ -22,13 +22,14 @@ LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CLOCK_SKEW_LIMIT ?= 50
 
 SHIFT_SDC_FILE = constraints/shift.sdc
-# options of the hold repair that only some routers take, set with the tools
+# options of the hold and setup repairs that only some routers take, set with the tools
 HOLD_REPAIR_OPTIONS ?=
+SETUP_REPAIR_OPTIONS ?=
 
 # the sign-off command's extraction of the routed stage, on which the hold ECO repairs
 ECO_PARASITICS = $(BACKEND_DIR)/eco_parasitics/parasitics
 
-BACKEND_VARIABLES = FAST_LIBS CLOCK_WIRE_LAYER RCX_RULES SHIFT_SDC_FILE HOLD_REPAIR_OPTIONS ECO_PARASITICS
+BACKEND_VARIABLES = FAST_LIBS CLOCK_WIRE_LAYER RCX_RULES SHIFT_SDC_FILE HOLD_REPAIR_OPTIONS SETUP_REPAIR_OPTIONS ECO_PARASITICS
 BACKEND_ENV = $(call environment,$(filter-out REPORTS_DIR,$(FLOW_VARIABLES)) $(BACKEND_VARIABLES)) \
   REPORTS_DIR='$(BACKEND_DIR)/reports'
 
