@@ -2,6 +2,27 @@ source flow/setup.tcl
 load_design
 
 set block [ord::get_db_block]
+
+# The revision ties and their nets are dont_touch from here on, so that no repair removes, clones or
+# merges the pair that a change in the metal layers alone rewires.
+set revision_ties 0
+foreach inst [$block getInsts] {
+  if {![string match {u_csr.g_metal*.u_tie.u_*} [$inst getName]]} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  incr revision_ties
+}
+if {$revision_ties != 8} {
+  error "found $revision_ties revision ties, expected 8"
+}
+puts "floorplan: $revision_ties revision ties and their nets kept by dont_touch"
+
 set site_name asap7sc7p5t
 set site ""
 foreach library [[ord::get_db] getLibs] {

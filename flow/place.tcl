@@ -48,6 +48,35 @@ dict for {chain flops} $chains {
   stitch_chain $chain $flops
 }
 chain_listing $reports/${stage}_scan_chains.txt $chains
+
+# A revision tie that drives no load starts on its partner, so that detailed placement puts the two
+# side by side. Global placement leaves the unloaded one wherever its spreading ends.
+set pairs 0
+foreach low [$block getInsts] {
+  set name [$low getName]
+  if {![string match {u_csr.g_metal*.u_tie.u_low} $name]} {
+    continue
+  }
+  set high [$block findInst [regsub {\.u_low$} $name .u_high]]
+  if {$high eq "NULL"} {
+    error "$name has no TIEHIx1 beside it"
+  }
+  set loads [dict create]
+  foreach {tie pin} [list $low L $high H] {
+    set net [[$tie findITerm $pin] getNet]
+    dict set loads $tie [expr {$net eq "NULL" ? 0 : [$net getITermCount] + [$net getBTermCount] - 1}]
+  }
+  if {[dict get $loads $low] == 0 && [dict get $loads $high] > 0} {
+    $low setLocation {*}[$high getLocation]
+  } else {
+    $high setLocation {*}[$low getLocation]
+  }
+  incr pairs
+}
+if {$pairs != 4} {
+  error "found $pairs revision tie pairs, expected 4"
+}
+
 connect_supplies
 
 # the next drive strength of a cell's own function and flavour, or nothing at the largest
@@ -166,6 +195,11 @@ set_dont_use $small_buffers
 repair_design
 unset_dont_use $small_buffers
 repair_timing -setup
+
+# The spares join after the repairs, which have no work on them, and before the cells take legal
+# places. Ahead of the repairs they changed the repairs' choices, though no timed path reaches them.
+source flow/spares.tcl
+puts "place: [llength $spare_cells] spare cells in [llength $spare_clusters] clusters"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

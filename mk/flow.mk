@@ -96,7 +96,7 @@ stage_name = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
 stage_script = flow/$(call stage_name,$(1)).tcl
 stage_input = $(if $(previous_$(1)),$(PNR_DIR)/$(previous_$(1)).odb,$(SYNTH_NETLIST))
 stage_sources = $(call stage_script,$(1)) flow/setup.tcl $(if $(filter 2_scan_swap 7_place,$(1)),flow/scan.tcl) \
-  $(if $(filter 7_place,$(1)),$(NET_LAYERS_SCRIPT))
+  $(if $(filter 7_place,$(1)),flow/spares.tcl $(NET_LAYERS_SCRIPT))
 
 $(PNR_DIR)/%.stamp: $$(call stage_sources,$$*) $$(call stage_input,$$*) $(SDC_SOURCES) $(PLATFORM_DONE) FORCE
 	$(call write_stamp,$(call settings,$(FLOW_VARIABLES)))
