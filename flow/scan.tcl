@@ -519,6 +519,7 @@ proc chain_listing {file chains} {
 # the net that feeds a chain's first SI pin, behind the buffers of its scan_in port
 proc chain_head {chain} {
   set net [port_net "scan_in\[$chain\]"]
+  set inverted 0
   while 1 {
     set next ""
     foreach iterm [$net getITerms] {
@@ -528,15 +529,24 @@ proc chain_head {chain} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $master]} {
+        if {$inverted} {
+          error "scan_in\[$chain\] reaches its first SI pin inverted"
+        }
         return $net
       }
+      # the setup repair may put an inverter pair on a scan input, which keeps its polarity
       if {[regexp {^(BUF|HB)} $master]} {
         set next [pin_net $inst Y]
+        set next_inverts 0
+      } elseif {[regexp {^INV} $master]} {
+        set next [pin_net $inst Y]
+        set next_inverts 1
       }
     }
     if {$next eq ""} {
-      error "scan_in\[$chain\] reaches no SI pin through buffers"
+      error "scan_in\[$chain\] reaches no SI pin through buffers and inverter pairs"
     }
+    set inverted [expr {$inverted ^ $next_inverts}]
     set net $next
   }
 }
