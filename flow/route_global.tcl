@@ -26,7 +26,10 @@ estimate_parasitics -global_routing
 timing_reports $reports/${stage}_timing_before_repair.rpt
 slack_summary route_global
 
-repair_design
+# Nets repaired to the 160 ps limit on these wires ended up to 161 ps on the extracted layout
+# (release 1.3 trial), and 37 pins of release 1.2.1 lay between 150 and 160 ps, so the repair keeps
+# a tenth of the limit in hand.
+repair_design -slew_margin 10
 repair_held_nets {scan_en scan_mode}
 repair_timing -setup
 
