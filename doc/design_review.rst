@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, a reading of the closed design gave finding 15, a reading of the changes of release 1.1 (clock gates, ports without buffers, hold repair) gave findings 16 to 18, a reading of the plan of release 1.2 (the revision register and spare cells as an ECO) gave findings 19 to 28, a reading of the plan of release 1.2.1 (a metal-only change on spare cells) gave findings 29 to 31, and the release run of release 1.2.1 gave finding 32. Each finding is a failing case worked through the plan step by step. The fixes of findings 1 to 15 are in the Specification and the Interface documents, each with a directed test in the top-level testbench (Test plan), and the later findings name the run or check that shows their fix. The status column gives the result of the release sign-off run (run 12), and for findings 16 to 18, 19 to 28, 29 to 31 and 32 that of runs 17, 21, 23 and 25.
+The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, a reading of the closed design gave finding 15, a reading of the changes of release 1.1 (clock gates, ports without buffers, hold repair) gave findings 16 to 18, a reading of the plan of release 1.2 (the revision register and spare cells as an ECO) gave findings 19 to 28, a reading of the plan of release 1.2.1 (a metal-only change on spare cells) gave findings 29 to 31, the release run of release 1.2.1 gave finding 32, and a reading of the plan of release 1.3 (macro clocks stopped by clock gates) gave findings 33 to 39. Each finding is a failing case worked through the plan step by step. The fixes of findings 1 to 15 are in the Specification and the Interface documents, each with a directed test in the top-level testbench (Test plan), and the later findings name the run or check that shows their fix. The status column gives the result of the release sign-off run (run 12), and for findings 16 to 18, 19 to 28, 29 to 31 and 32 that of runs 17, 21, 23 and 25.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +205,45 @@ The plan was reviewed against the requirements before any design work (findings 
      - ``except`` names the 34 nets that the ``M1`` item reports, in four groups with their reason; ``make eco-compare`` fails unless each of them differs on M1 only by vias whose M1 shape lies inside an M1 pin shape of the start, no M1 wire changed, and the list names exactly the nets whose M1-layer shapes differ. The row is removed from ``tb/pending``.
      - ``frozen`` alone on the run 24 layout (9 of 9 items), ``make eco-compare`` and its self-test, and the release run from a fresh clone (run 25)
      - fixed in the configuration: frozen 9 of 9 items and SIGNOFF PASS at the release bars (run 25)
+   * - 33
+     - The plan drives each macro clock pin (25 fF, about 27 fF with its wire) from the gate of the clock-gate wrapper, an ``ICGx1``. At SS its Liberty gives about 385 ps of rising slew there, over the 80 ps clock-path limit and the macro's own 227 ps, and about 195 ps from ``CLK`` to ``GCLK``. The tree script accepts a macro feed only with a lead of 20 to 150 ps, so with a ``BUFx8`` leaf and that gate every candidate is refused, and the leaf stays silently on the nearest register leaf, about 200 ps late.
+     - high
+     - The clock-tree stage gives each macro's gate the x8 cell of its flavour (``ICGx8DC``), places it just outside the macro's pin edge beside the clock pin, hangs it with its ``BUFx8`` leaf on the tree net that brings the macro pin behind the gate nearest the registers' mean, with a lead of 40 to 250 ps, and stops where no tree net qualifies.
+     - ``cts:`` lines of each macro's arrival, the project's clock-tree check at every corner and mode, and the sign-off clocks and electrical checks
+     - fixed in the flow; see the release 1.3 record
+   * - 34
+     - The enable's setup budget shrinks and the plan gives no figure. ``ENA`` is checked at the gate's ``CLK``, which the clock reaches one gate delay before the macro pin that stands at the registers' mean, so the path from ``tx_advance`` through the AND to the five gates of a bank loses that delay (about 70 ps with an x8 gate) against the former ``ce_in`` path, in a block whose worst setup slack was 45 to 52 ps.
+     - medium
+     - The Specification (Clock tree) states the budget, and the placed and routed timing at the gates' ``ENA`` pins and the macros' inputs is read in the release record.
+     - timing at ``*u_clock_gate*/ENA`` at SS after the tree and on the sign-off extraction
+     - see the release 1.3 record
+   * - 35
+     - The release 1.2.1 model holds ``REVISION_VALUE`` 0x01020001, and the bench compares ``REVISION`` after every reset, so every run fails on the new value 0x01030000.
+     - medium
+     - ``REVISION_VALUE`` of the model, the one model line outside the locked bench, is 0x01030000, and the Interface gives the new value.
+     - the bench on the RTL (15 of 15 items)
+     - fixed
+   * - 36
+     - The sign-off configuration is still release 1.2.1's: the layout under sign-off is the metal-only change's, ``[frozen]`` keeps the release 1.2 placement and clock tree, and ``placed_cells`` is held at exactly 56,060, all of which a new layout with 11 more gates fails.
+     - medium
+     - The configuration reads the flow's own final layout, has no ``[frozen]`` table, and holds the release 1.3 goals.
+     - ``signoff validate`` and the release run
+     - fixed in the configuration
+   * - 37
+     - An assertion bound into the macro models that every macro clock edge has ``ce_in`` at 1 is false by design in shift, where the test enable opens every gate, and the bench may not look inside the design, so the locked bench cannot carry it.
+     - low
+     - The project's own check (``make check-macro-clocks``) runs the locked bench's workload, reset and replay runs with a monitor on every macro and fails on an edge without an access or an access without an edge while ``scan_en`` is 0. Its self-test sees a copy with one gate enabled a cycle late fail.
+     - ``make check-macro-clocks`` and its self-test on the RTL and on the final netlist
+     - see the release 1.3 record
+   * - 38
+     - Gating further registers where an enable already exists changes the RTL beyond ``REVISION``, with no list of the registers for review, coverage and mutants.
+     - low
+     - The power census lists every register without a clock gate with its share of held cycles, and the release record names each one that gets a gate and the reason for each that does not. No port or programmer-visible register changes.
+     - power census of the release 1.3 layout
+     - see the release 1.3 record
+   * - 39
+     - The power check reads the whole workload run, script load and drain included, while the prediction assumes steady traffic, so the two can differ by the idle share of the run.
+     - low
+     - The prediction takes each macro's access rate over the same whole run, as the project's macro clock check counts it.
+     - the rate table of ``make check-macro-clocks`` against the per-macro power of the sign-off run
+     - see the release 1.3 record

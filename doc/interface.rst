@@ -386,7 +386,7 @@ Addresses are in 32-bit words. Counters are 32 bits, wrap, start at 0 after a co
    * - 0x006
      - ``REVISION``
      - RO
-     - Bits 31:24 major revision (1), bits 23:16 minor revision (2), bits 3:0 metal revision (1). Bits 15:4 are 0, so the register reads 0x01020001
+     - Bits 31:24 major revision (1), bits 23:16 minor revision (3), bits 3:0 metal revision (0). Bits 15:4 are 0, so the register reads 0x01030000
    * - 0x008
      - ``SCRIPT_ADDR``
      - RW

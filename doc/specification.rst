@@ -133,15 +133,39 @@ The minimum reset length of 8 ``reg_clk`` cycles (80 ns) is set by the slowest c
 Clock tree
 ~~~~~~~~~~
 
-Each clock has its own tree of ``BUFx4`` to ``BUFx12`` buffers on M4 to M7, built after placement. Clock skew, the spread of the register clock arrivals of one clock at one corner, is at most 50 ps, which is 5% of the core period. The tree builder is given 30 ps, so that routing and the macro leaves keep inside the limit. The macros' clock pins get a leaf buffer of their own, fed from the tree net that brings them nearest the registers' mean arrival, because a leaf wire that runs out to a macro clocks it up to 100 ps late.
+Each clock has its own tree of ``BUFx4`` to ``BUFx12`` buffers on M4 to M7, built after placement. Clock skew, the spread of the register clock arrivals of one clock at one corner, is at most 50 ps, which is 5% of the core period. The tree builder is given 30 ps, so that routing and the macro leaves keep inside the limit.
+
+From release 1.3 each macro is clocked through a clock gate of its own, in its SRAM wrapper (Macro clock gates). The gates' clock pins are taken off the clock net before the tree is built, so that the tree builder makes no separate macro tree. Each gate then gets a ``BUFx8`` leaf buffer beside it, fed from the tree net that brings the macro's clock pin, behind the gate, nearest the registers' mean arrival at SS, because a leaf wire that runs out to a macro clocks it up to 100 ps late. The gate is the ``ICGx8DC`` cell of its flavour and stands just outside the macro's pin edge beside the clock pin, since an ``ICGx1`` would give about 385 ps of slew into the 25 fF clock pin at SS. Up to release 1.2.1 the macros' clock pins had the ``BUFx8`` leaf buffer alone.
 
 The cell tables are characterized at input slews of 5, 10, 20, 40, 80, 160 and 320 ps. Up to 80 ps the steps are 40 ps or less, and a delay read there stays within the densely characterized part, so 80 ps is the slew limit on every pin of a clock path (buffers, clock gates and register and macro clock pins), at every corner. Data pins may reach 160 ps, the last point below the end of the tables, so that no delay rests on the widest step or on extrapolation. Both limits are set in the constraints of both modes, and the tree is built to meet the clock limit at SS.
 
-From release 1.2 the 38 spare flip-flops are sinks of the ``clk`` tree too, two on each of 19 leaf nets that no clock gate drives (Spare cells and revision ties). They were added by the ECO after the tree was built, so they were not balanced by it.
+The 38 spare flip-flops are sinks of the ``clk`` tree too (Spare cells and revision ties). From release 1.3 they join ``clk`` before the tree is built, so the tree builder puts them on leaves that no clock gate drives and balances them with the other registers. In release 1.2 the ECO hung them on existing leaf nets after the tree was built.
 
 The scan chains are stitched again once the tree is built, so that the flip-flops on one leaf net are neighbours in a chain. A link between flip-flops on two leaf nets carries the skew between those leaves into its hold check. The chains are still balanced, and chain 0 stays on ``reg_clk``.
 
 A register that holds its value on most cycles is clocked through a clock gate whose enable covers every cycle in which the register can change, reset included, and the register takes a new value on every edge that the gate passes. The 364 gates cover 15,248 of the 16,884 scan flip-flops. The registers that stay ungated change on most cycles of the workload, or are a few bits wide with no load condition of their own.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+A macro takes its inputs at the rising edge of its clock only while ``ce_in`` is high, and its read data holds until the next such edge. Each SRAM wrapper therefore gates its macro's clock with the macro's own chip enable, so the macro gets an edge in exactly the cycles in which it is read or written and sees every edge that it used before. The gate's latch takes the enable during the low phase before the edge, the same value that the macro samples at that edge, so the macros behave as with a free clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Macros
+     - Clocked in the cycles in which
+   * - ``u_script_ram``
+     - ``ram_enable`` of the sequencer is set: a host access to script memory or a descriptor fetch. ``ram_enable`` is a flip-flop.
+   * - Bank b of the buffer: four ``u_buffer_data`` and ``u_buffer_flags``
+     - the access stage advances (``tx_advance``) with an access registered for bank b (``bank_enable[b]``), a write of the new beat or a replay read. Both are flip-flops, joined by one AND gate.
+
+The buffer makes one access in each advancing cycle, so one bank is clocked and the other stopped, and neither is clocked in a stalled cycle. The data and flag macros of one bank have one enable and are clocked together. A read that stalls keeps its data at the macro output, which the stopped clock holds, and the first stalled cycle copies it aside as before (Pipeline). A write followed by a read of the same row in the next cycle gives two clocked edges, and back-to-back reads of one bank give one edge each, as with a free clock. During a reset ``bank_enable`` and ``ram_enable`` are 0, so the macros are stopped, and the first access after the reset ends is clocked at the first advancing edge after the enable is loaded.
+
+The gates' test enable is ``scan_en``, as for every other gate of the block. In shift mode every macro is clocked on every shift edge with the enables that the chains shift through, so the macros' contents are lost after a shift, as before release 1.3. The timer passes no clock through a gate whose test enable is held at 1 by case analysis, so in ``shift`` the macro clock pins are untimed, like the registers behind the other gates. Capture runs with ``scan_en`` at 0 and gates the macros as in the functional mode.
+
+The enable is checked for setup at the gate's clock pin. The tree clocks that pin about one gate delay before the macro pin, which stands at the registers' mean, so the enable's budget is one period less that delay, the 30 ps of uncertainty and the gate's setup time: about 840 ps at SS from the two flip-flops through the AND gate. The enable's hold is checked at the same early pin and is easier than the hold of ``ce_in`` at the macro.
 
 Hold is repaired once, after global routing, whose clock estimate follows the routes. The repair uses the delay cells (``HB1xp67`` to ``HB4xp67``) and pads only the ends under a margin of 5 ps, the largest drop from that estimate to the extracted figure seen in run 05. The routed design is then extracted by the sign-off command, and the ends that routing took under the same margin on that extraction are repaired and routed again (the hold ECO). The flow's own extraction clocks the macros up to 12 ps earlier than the sign-off extraction, so the ECO reads the latter. A port input needs 40 to 55 ps of delay against the minimum input delay of 0, which two delay cells give.
 
@@ -216,6 +240,40 @@ Memories
      - Control flags, start and end masks, sequence, channel and parity of each beat
 
 The macros have typical-only Liberty (clock to output 218 ps) and abstract views. Their pins all lie on M4 on one edge. For IR drop each 256x64 macro is taken as 6 mW and each 256x34 macro as 3 mW.
+
+Power
+-----
+
+The block's power on the workload is dominated by the macros. Each macro's Liberty model takes 1.345 pJ at each clock edge, rising and falling, and 0.129 mW of leakage, so a macro clocked on every cycle at 1 GHz takes 2.69 mW at its clock pin and about 2.82 mW in all (run 13). The specification's declared powers for the IR analysis, 6 mW for each 256x64 and 3 mW for each 256x34 macro (60.0 mW for the eleven), come on top in the sign-off figure. Up to release 1.2.1 every macro was clocked on every cycle, which gave 91.1 mW of macro power.
+
+From release 1.3 a macro takes clock power only in the cycles in which it is accessed (Macro clock gates), so its power is 0.13 mW + 2.69 mW x r, where r is its share of clocked cycles. The project's macro clock check counts each macro's edges over the whole workload run, the same window that the sign-off power figure reads:
+
+.. list-table:: Macro access rates and expected power on the workload
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Macros
+     - Count
+     - Rate
+     - Liberty power each (mW)
+     - Declared each (mW)
+   * - ``g_bank[0]`` data and flags
+     - 4 + 1
+     - 0.427
+     - 1.28
+     - 6 and 3
+   * - ``g_bank[1]`` data and flags
+     - 4 + 1
+     - 0.423
+     - 1.27
+     - 6 and 3
+   * - ``u_script_ram``
+     - 1
+     - 0.033
+     - 0.22
+     - 6
+
+The workload writes one beat in each advancing cycle and holds no replay, so the banks' rates add up to the share of advancing cycles (85%), and the script RAM is read only to fetch descriptors. The expected macro power is 60.0 + 12.9 = 73.0 mW, against the goal of at most 78.0 mW. A replay read takes the place of a write in the same cycle, so replays do not change the sum. The eleven gates are ``ICGx8DC`` cells clocked on every cycle, whose own power is counted with the standard cells' clock power.
 
 Floorplan
 ---------
@@ -292,7 +350,7 @@ Spare cells let a fix found after tape-out be made in the metal layers alone. Th
 
 Each cluster holds 27 cells: the mix above and the ``TIELOx1`` that ties the inputs of the cluster. The clusters are laid by the floorplan's geometry, found by query: one row of clusters at mid-height of the strip under the macro row, 35.5 um apart, one cluster at mid-height of each channel of the macro row that is at least 5 um wide and of the gap at its west end, and two rows of three over the east 30%. This gives 19 clusters and 513 spare cells, 0.9% of the placed cells. A cell of the strip is then at most about 28 um from its cluster's point, and a cell at the top of a channel about 21 um.
 
-Every input of a spare is tied to its cluster's ``TIELOx1``, outputs are open, and spares are ``dont_touch`` and outside the scan chains, so that no repair, scan stitch or fill touches them. The clock pins of the spare flip-flops are on the clock tree, each on the leaf net of ``clk`` that lies nearest its cluster and that no clock gate drives. A flip-flop with a tied clock would be an unclocked register, which the sign-off timing refuses, and a flip-flop on a gated leaf would change only when an unrelated gate opens. A fix that needs a spare flip-flop in a gated domain takes its clock from the gate of the register that it follows. The 38 spare flip-flops cost clock power, and they add a sink to 19 leaf nets.
+The spares are laid in the placement stage, after global placement and the repairs and before detailed placement, which puts them into legal places around their cluster's point. Laid ahead of the repairs, they changed the repairs' choices (424 fewer other cells and 21 ps less setup slack at placement in a trial), though no timed path reaches them. Every input of a spare is tied to its cluster's ``TIELOx1``, outputs are open, and spares are outside the scan chains. Every spare but the flip-flops is ``dont_touch``, and so are the cluster tie nets, so that no repair, scan stitch or fill touches them. The clock pins of the spare flip-flops are on the clock tree, on leaves of ``clk`` that no clock gate drives. They are not ``dont_touch``, because the tree builder moves each clock pin onto its leaf and refuses a ``dont_touch`` cell, and with D tied and ``QN`` open no repair has a path through them. A flip-flop with a tied clock would be an unclocked register, which the sign-off timing refuses, and a flip-flop on a gated leaf would change only when an unrelated gate opens. A fix that needs a spare flip-flop in a gated domain takes its clock from the gate of the register that it follows. The 38 spare flip-flops cost clock power, and they add a sink to 19 leaf nets.
 
 The largest distance from any standard cell to the nearest spare of each kind, between cell centres, is at most 32 um. In run 21 it is 29.0 um at most (to a ``BUFx6f``), and 27.7 to 29.0 um for each kind. With the spares and the rest of the ECO, the standard cells' power on the workload is 27.22 mW in run 21 against 27.20 mW in run 17. Every spare input but the flip-flops' clock pins is tied, so the spares add leakage and that clock load, and the split of the 0.02 mW between them and the new cones was not measured. ``checks/spare_distance.py`` measures it on the final DEF and fails above that. ``make spare-map`` draws the spares from the final DEF (``flow/spare_map.py``), as in the picture below of run 23: standard cells light grey, macros mid-grey, spare gates blue, spare inverters and buffers yellow, spare flip-flops green, spare ties magenta, spares used by release 1.2.1 white, and the revision ties ringed in red.
 
@@ -304,7 +362,7 @@ Release 1.2.1 wires 10 spares (Engineering changes, Release 1.2.1 metal-only cha
 
 A change in the metal layers alone uses the spares of the nearest cluster: the spare's inputs are cut from the cluster's tie and joined to the signals of the fix, its output is joined to the load, and the wires of the changed nets are drawn again. Signal wires run on M2 to M7 and reach the cells' M1 pins through V1, so such a change touches the masks of V1 to V6 and M2 to M7 that its wires cross, and M1 and every layer below it stay.
 
-Each of the four metal revision bits of ``REVISION`` comes from a ``metal_tie`` pair: one ``TIEHIx1`` and one ``TIELOx1``, kept by synthesis (``keep``) and by every later step (``dont_touch``), and placed side by side. The bit's net joins the ``TIELOx1`` output in release 1.2, so the metal revision is 0. A metal change raises the revision by moving the net of each bit that changes from one tie output to the other, which is a wire of about 1 um on M2 with its V1 vias beside the pair. ``checks/revision_ties.py`` reads the pairs, their distance and the tie that drives each bit from the final DEF, and compares the value with the one that the RTL states.
+Each of the four metal revision bits of ``REVISION`` comes from a ``metal_tie`` pair: one ``TIEHIx1`` and one ``TIELOx1``, kept by synthesis (``keep``) and by every later step (``dont_touch`` from the floorplan stage on, with their nets), and placed side by side: after global placement the tie that drives no load starts on its partner, and detailed placement puts the two next to each other. The bit's net joins the ``TIELOx1`` output in a new release (1.2 and 1.3), so the metal revision is 0. A metal change raises the revision by moving the net of each bit that changes from one tie output to the other, which is a wire of about 1 um on M2 with its V1 vias beside the pair. ``checks/revision_ties.py`` reads the pairs, their distance and the tie that drives each bit from the final DEF, and compares the value with the one that the RTL states.
 
 Power grid
 ----------

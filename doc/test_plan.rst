@@ -271,3 +271,15 @@ The uncovered lines and branches, and the two survivors, are those of release 1.
      - 27 failures in ``capture``, the first ``STATUS capture_full 0 in a read that samples cycle 17204 (capture_full full), the path was full then``, and ``random cap_ready gave 0 full and 40 other STATUS reads``. The other 10 runs pass, because none of their reads finds a full path.
 
 The division of the 8 beats between queue, skid and output register cannot be seen at the ports. A full condition that counts a different division is therefore seen only where the path holds 7 beats in another division, as after a take, which the pulse reads and the random reads reach. The placement of the eighth beat rests on the phase of ``reg_clk`` against ``clk``, so the offsets reached are checked in each run rather than set. All 11 runs of this testbench also pass in the four-state simulator on the release 1.2.1 RTL. The gate-level runs on the release 1.2.1 netlists were not part of these runs.
+
+Release 1.3
+-----------
+
+Release 1.3 clocks each macro through its own clock gate (Specification, Macro clock gates) and reads ``REVISION`` 0x01030000. The testbench of release 1.2.1 is locked and runs unchanged. The one line of the reference model that changes is ``REVISION_VALUE``:
+
+.. code-block:: diff
+
+   -  localparam logic [31:0] REVISION_VALUE = {8'd1, 8'd2, 12'd0, 4'd1};
+   +  localparam logic [31:0] REVISION_VALUE = {8'd1, 8'd3, 12'd0, 4'd0};
+
+The bench cannot see the macro clocks, because it may not look inside the design, and a late gate does not always reach the ports: a copy of the RTL with the flag macros' enables registered once before their gates passes the workload run and fails only ``resets`` and ``replay``. The project's own check ``checks/macro_clocks.py`` (``make check-macro-clocks``) therefore runs the bench's ``workload``, ``resets`` (seed 3) and ``replay`` runs with ``tests/macro_clock_monitor.sv`` bound to every fakeram model, on the RTL and on the released netlist. With ``scan_en`` at 0 and after the first reset, it fails on a macro clock edge while ``ce_in`` is 0 (a wasted edge), on a ``clk`` edge with ``ce_in`` at 1 that the macro clock does not follow (a lost access), on a second macro edge in one cycle, on an edge away from a ``clk`` edge, on an unknown enable or clock, and on a run that does not end in ``BENCH PASS``. It counts each macro's edges, reads and writes over the workload run, which give the access rates of the Specification (Power). Its self-test copies the RTL with the script RAM's enable registered once before its gate, and the check must fail on it: 5 wasted edges and 6 lost accesses in the workload run, 54 and 72 in ``resets``, 13 and 19 in ``replay``. The bench fails all three runs of that copy as well.
