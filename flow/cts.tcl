@@ -142,7 +142,10 @@ estimate_parasitics -placement
 # the registers' mean arrival. A BUFx4 leaf gave 83 ps of slew into a macro clock pin at SS (run 04), so
 # the macro leaves are BUFx8.
 set macro_buffer [[ord::get_db] findMaster BUFx8$flavour]
-set reach [dbu 40]
+# With the gates of release 1.3 the tree is about 100 ps deeper, and within 40 um of a gate no net
+# led its macro by the leaf buffer's and the gate's delay: one macro stood 65 ps after the mean.
+# Within 80 um every macro came within 8 ps of it.
+set reach [dbu 80]
 set feeds {}
 set count 0
 foreach entry $macro_clocks {
