@@ -361,20 +361,10 @@ module script_sequencer (
     if (issue) begin
       issued_predicted <= target_known & (known_jump == issue_address);
     end
-  end
-
-  logic arrival_clk;
-
-  clock_gate u_arrival_gate (
-    .clk         (clk),
-    .enable      (fetch_issued),
-    .test_enable (test_enable),
-    .gated_clk   (arrival_clk)
-  );
-
-  always_ff @(posedge arrival_clk) begin
-    arrived_address <= ram_address;
-    arrived_predicted <= issued_predicted;
+    if (fetch_issued) begin
+      arrived_address <= ram_address;
+      arrived_predicted <= issued_predicted;
+    end
   end
 
   // script memory port, host window while idle
