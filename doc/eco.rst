@@ -1,6 +1,8 @@
 Engineering changes
 ===================
 
+Releases 1.2 and 1.2.1 were made as changes on routed layouts. Release 1.3 lays ``rtl/`` out anew on every layer, with the spare cells and revision ties laid by the flow, so the scripts of these changes are no longer in the tree. Each builds from its release commit (5fc39df and b26a4b1).
+
 Release 1.2.1 metal-only change
 -------------------------------
 

@@ -3,6 +3,17 @@ Integration notes
 
 ``rtx_port`` is delivered as a hardened block for the test ASIC, which places four copies. These notes give what the chip level needs to place, connect, time and test it.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a new layout of every layer, on the outline, pins, macro row and power grid plan of release 1.2. The block's ports, timing budgets and programmer-visible registers are those of release 1.2.1 but ``REVISION``. For the chip it changes these things:
+
+- Each macro's clock stops in the cycles in which it is not accessed (Specification, Macro clock gates). On the workload the macros take 72.9 mW in place of 91.1 mW, and the block 100.1 mW in place of 118.3 mW, so the four ports of the test ASIC take 72.7 mW less. Of the macro figure, 60.0 mW are the specification's declared powers for the IR analysis, which do not change with the activity.
+- ``REVISION`` reads 0x01030000 (major 1, minor 3, metal revision 0). Every revision bit is on its ``TIELOx1`` again.
+- The 513 spare cells lie in the 19 clusters of release 1.2, all of them free: a metal-only change of release 1.3 starts from the full set. Every standard cell is at most 28.5 um from a spare of each kind (run 28).
+- Every view is new and must replace the release 1.2.1 views together. The timing models, netlist, parasitics and GDS are those of the new layout.
+- The timing models give ``cap_ready`` 5.6 ps (SS), 4.2 ps (TT) and 3.7 ps (FF) less hold slack than the block has in the sign-off timer, beyond the 2 ps that the project's check of the models allows (run 28), because the router that writes them times one gate of that path faster. Every other port is within 0.7 ps. The chip level reads that port's hold pessimistically.
+
 Changes in release 1.2.1
 ------------------------
 
@@ -145,7 +156,7 @@ Clocks and resets
      - 88.2 / 89.7 / 91.7
      - 3.5
 
-The macros are clocked within 6.3 ps of the registers' mean arrival of ``clk``. The skew limit is 50 ps. Both constraint files limit the slew on every clock-path pin to 80 ps and on every data pin to 160 ps, and the worst clock-path slew of run 17 is 54.2 ps at SS. Of the 16,884 scan flip-flops, 15,248 are clocked through the block's 364 clock gates. The tree's trunk nets are routed with double spacing on M4 to M7. The DEF leaves that rule out, because a reader that loads the kit's nine-layer technology refuses a rule without M8 and M9, so the wires in the DEF and the GDS are as routed and the database alone holds the rule.
+From release 1.3 each macro is clocked through its own clock gate, an ``ICGx8DC`` beside the macro's clock pin, and the macros are clocked within 9.2 ps of the registers' mean arrival of ``clk`` at SS (run 28). The skew limit is 50 ps, and the registers of ``clk`` spread over 32.0 ps at SS. Both constraint files limit the slew on every clock-path pin to 80 ps and on every data pin to 160 ps, and the worst clock-path slew of run 28 is 64.6 ps at SS, the worst data slew 141.9 ps. Of the 16,884 scan flip-flops, most are clocked through the block's 375 clock gates, 11 of which clock the macros. The tree's trunk nets are routed with double spacing on M4 to M7. The DEF leaves that rule out, because a reader that loads the kit's nine-layer technology refuses a rule without M8 and M9, so the wires in the DEF and the GDS are as routed and the database alone holds the rule.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -183,7 +194,7 @@ The macros are clocked within 6.3 ps of the registers' mean arrival of ``clk``. 
      - bounded to 1 ns, no hold
      - as ``func``
 
-Every budget is counted from the clock arrival at one register's clock pin, the one whose arrival lies nearest the mean of its clock at every corner. Both modes use the same pins, which the flat constraint files name as ``-reference_pin``: ``u_replay_controller.u_beat_fifo.g_entry[3].value[234]$_DFF_P_/CLK`` for ``clk`` and ``u_reg_port.host_wdata[5]$_DFFE_PP_/CLK`` for ``reg_clk`` (run 17). ``cap_ready`` reaches the capture output register's clock-gate enable in the same cycle and so needs its full budget at the chip level. A minimum input delay of 0 against the mean arrival costs the inputs about 50 ps of hold at FF inside the block, which two delay cells behind each input port already pay. The block's ports have no buffers of their own. Each input meets one cell, a delay cell on 273 of the 332 inputs and a buffer on the rest, and each output is driven by one inverter or buffer, an ``INVx1`` on 423 of the 613 outputs. 28 ports that would otherwise meet logic or several cells have a buffer. The block is signed off with every input driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF, under the 160 ps slew limit at SS. A chip-level load above 4 fF, or a wire that an ``INVx1`` cannot drive within that limit, needs a buffer at the chip level.
+Every budget is counted from the clock arrival at one register's clock pin, the one whose arrival lies nearest the mean of its clock at every corner. Both modes use the same pins, which the flat constraint files name as ``-reference_pin``: ``u_burst_encoder.out_data[199]$_DFF_P_/CLK`` for ``clk`` and ``u_reg_port.request_q$_SDFF_PP0_/CLK`` for ``reg_clk`` (run 28). ``cap_ready`` reaches the capture output register's clock-gate enable in the same cycle and so needs its full budget at the chip level. A minimum input delay of 0 against the mean arrival costs the inputs about 50 ps of hold at FF inside the block, which two delay cells behind each input port already pay. The block's ports have no buffers of their own. Each input meets one cell, a delay cell on 274 of the 332 inputs and a buffer on the rest, and each output is driven by one inverter or buffer, an ``INVx1`` on 429 of the 613 outputs (run 28). 108 ports that would otherwise meet logic or several cells have a buffer (run 28; 28 in release 1.1). The block is signed off with every input driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF, under the 160 ps slew limit at SS. A chip-level load above 4 fF, or a wire that an ``INVx1`` cannot drive within that limit, needs a buffer at the chip level.
 
 .. list-table:: Crossings
    :header-rows: 1

@@ -67,39 +67,37 @@ The PCS interface moves one beat of four 64-bit words each way in each cycle, 25
 
 ``FAULT_ENTRIES`` sets the number of fault entries, from 8 to 32. It is the one parameter that moves area much, and it is set once from the first synthesis so that the placed design comes nearest to 50,000 cells.
 
-The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8, the smallest setting. The planned size of 50,000 placed cells is exceeded by about 12%, because slew repair, the clock tree, hold repair and the enable tree add about 5,500 cells to the synthesized netlist, and release 1.2 adds 513 spare cells. The figures below are those of run 21 (release 1.2, the ECO on the release 1.1 layout of run 17, whose figures are in brackets where they differ). The metal-only change of release 1.2.1 keeps every count (run 23) and wires 10 of the spare cells. A smaller placed count would still leave 8 entries the nearest setting.
+The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8, the smallest setting. The planned size of 50,000 placed cells is exceeded by about 12%, because slew repair, the clock tree, hold repair and the enable tree add about 6,000 cells to the synthesized netlist, and the spare cells add 513. The figures below are those of run 28 (release 1.3, laid out from ``rtl/`` by the flow), with release 1.2 (run 21, the ECO on the release 1.1 layout) in brackets. A smaller placed count would still leave 8 entries the nearest setting.
 
 .. list-table::
    :header-rows: 1
 
    * - Cells
      - Count
-   * - Logic of the release 1.1 synthesized netlist, after sizing
-     - 32,330 (32,462): 132 gates of the old read-data and decode cones removed by the ECO
+   * - Logic of the synthesized netlist, after sizing
+     - 32,378 (32,330)
    * - Flip-flops
      - 16,892
-   * - Clock gates
-     - 364
+   * - Clock gates, 11 of them on the macros
+     - 375 (364)
    * - Slew repair buffers, for the 160 ps data slew limit
-     - 3,202 (3,206)
+     - 3,249 (3,202)
    * - ``scan_en`` tree: 256 leaves and 16 branches
      - 272
-   * - Hold buffers: global routing ``func`` 823 and ``shift`` 25, the hold ECO on the routed design 23
-     - 871
+   * - Hold buffers, the hold ECO's included
+     - 903 (871)
    * - Clock tree buffers, macro leaves included
-     - 1,324
+     - 1,382 (1,324)
    * - Port buffers, at ports that would otherwise meet logic
-     - 28
-   * - Ties
-     - 33
-   * - ECO of release 1.2: cells of the changed cones, the 8 revision ties included
-     - 210
-   * - ECO of release 1.2: slew buffers and hold cells of its timing stage
-     - 21
+     - 108 (28)
+   * - Ties of the synthesized netlist and of its repairs
+     - 33 (33)
+   * - Revision ties
+     - 8
    * - Spare cells, 19 clusters of 27
-     - 513, of which release 1.2.1 wires 10
+     - 513
    * - Placed cells
-     - 56,060 (55,452)
+     - 56,113 (56,060, with 210 cells of the release 1.2 ECO's changed cones and 21 of its timing stage)
    * - Taps, besides
      - 3,998
 
@@ -143,7 +141,28 @@ The 38 spare flip-flops are sinks of the ``clk`` tree too (Spare cells and revis
 
 The scan chains are stitched again once the tree is built, so that the flip-flops on one leaf net are neighbours in a chain. A link between flip-flops on two leaf nets carries the skew between those leaves into its hold check. The chains are still balanced, and chain 0 stays on ``reg_clk``.
 
-A register that holds its value on most cycles is clocked through a clock gate whose enable covers every cycle in which the register can change, reset included, and the register takes a new value on every edge that the gate passes. The 364 gates cover 15,248 of the 16,884 scan flip-flops. The registers that stay ungated change on most cycles of the workload, or are a few bits wide with no load condition of their own.
+A register that holds its value on most cycles is clocked through a clock gate whose enable covers every cycle in which the register can change, reset included, and the register takes a new value on every edge that the gate passes. The registers that stay ungated change on most cycles of the workload, or are a few bits wide with no load condition of their own.
+
+The power census of the first release 1.3 layout lists 45 ungated registers of 8 bits or more that hold their value in at least 90% of the workload's cycles, 592 bits with 0.78 mW of clock-pin power. None of them is gated in release 1.3, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Registers
+     - Reason
+   * - ``select`` and the decode results of ``csr``, ``hold_limit``, ``script_start`` and ``script_addr`` of ``csr``, the replay controller's hold count and entry, next entry, read address, stage kinds, ``last`` and ``oldest_address``, the sequencer's ``arrived_address``, the encoder's ``plan_from_b`` and ``next_seq``, the fault table's held bursts and burst sequence, the receive checker's request and burst sequences
+     - Each has a load condition, and a trial gave them 16 gates and 5 places behind existing gates (run 26). It saved 0.98 mW of the standard cells' power, but the routed tree of ``clk`` then spread its registers over 52.2 ps at SS, over the 50 ps limit, against 36.3 ps without those gates, because the tree builder balances gated branches against free ones coarsely.
+   * - ``answer_rdata``, ``reg_rdata``, ``host_wdata``, ``host_addr`` of ``reg_port``
+     - ``reg_port`` has no test enable, and three of them are on ``reg_clk`` at 0.002 to 0.005 mW each
+   * - ``pending_seq``, ``pending_entry`` of the replay controller
+     - their load condition holds on nearly every cycle, and a narrower one needs the window compare on the received sequence, a long path from the input ports
+   * - ``loop_count``, ``known_jump``, ``known_target``, ``fetch_address``, ``ram_address`` of the sequencer
+     - their load conditions come from the script RAM's read data, which arrives late in the cycle, and ``ram_address`` drives the macro
+   * - ``armed`` of the fault table
+     - each bit loads on its own condition, so it would take 8 gates of one bit
+   * - ``events_q``, ``cb_channel``, ``arrival_seq``, ``window_count``, ``request_seq``, ``oldest``, ``next_seq``, ``hold_seq``, ``walk_index``
+     - no load condition in the RTL, so a gate would need a new enable
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
@@ -273,7 +292,7 @@ From release 1.3 a macro takes clock power only in the cycles in which it is acc
      - 0.22
      - 6
 
-The workload writes one beat in each advancing cycle and holds no replay, so the banks' rates add up to the share of advancing cycles (85%), and the script RAM is read only to fetch descriptors. The expected macro power is 60.0 + 12.9 = 73.0 mW, against the goal of at most 78.0 mW. A replay read takes the place of a write in the same cycle, so replays do not change the sum. The eleven gates are ``ICGx8DC`` cells clocked on every cycle, whose own power is counted with the standard cells' clock power.
+The workload writes one beat in each advancing cycle and holds no replay, so the banks' rates add up to the share of advancing cycles (85%), and the script RAM is read only to fetch descriptors. The expected macro power is 60.0 + 12.9 = 73.0 mW, against the goal of at most 78.0 mW. A replay read takes the place of a write in the same cycle, so replays do not change the sum. The eleven gates are ``ICGx8DC`` cells clocked on every cycle, whose own power is counted with the standard cells' clock power. The sign-off power check of run 28 measures 72.93 mW for the macros, 12.93 mW of it from Liberty (1.26 to 1.28 mW for each buffer macro and 0.22 mW for the script RAM), and 27.17 mW for the standard cells (clock 5.20, sequential 12.20, combinational 9.77), against 91.1 and 27.22 mW in release 1.2.1.
 
 Floorplan
 ---------
@@ -352,13 +371,12 @@ Each cluster holds 27 cells: the mix above and the ``TIELOx1`` that ties the inp
 
 The spares are laid in the placement stage, after global placement and the repairs and before detailed placement, which puts them into legal places around their cluster's point. Laid ahead of the repairs, they changed the repairs' choices (424 fewer other cells and 21 ps less setup slack at placement in a trial), though no timed path reaches them. Every input of a spare is tied to its cluster's ``TIELOx1``, outputs are open, and spares are outside the scan chains. Every spare but the flip-flops is ``dont_touch``, and so are the cluster tie nets, so that no repair, scan stitch or fill touches them. The clock pins of the spare flip-flops are on the clock tree, on leaves of ``clk`` that no clock gate drives. They are not ``dont_touch``, because the tree builder moves each clock pin onto its leaf and refuses a ``dont_touch`` cell, and with D tied and ``QN`` open no repair has a path through them. A flip-flop with a tied clock would be an unclocked register, which the sign-off timing refuses, and a flip-flop on a gated leaf would change only when an unrelated gate opens. A fix that needs a spare flip-flop in a gated domain takes its clock from the gate of the register that it follows. The 38 spare flip-flops cost clock power, and they add a sink to 19 leaf nets.
 
-The largest distance from any standard cell to the nearest spare of each kind, between cell centres, is at most 32 um. In run 21 it is 29.0 um at most (to a ``BUFx6f``), and 27.7 to 29.0 um for each kind. With the spares and the rest of the ECO, the standard cells' power on the workload is 27.22 mW in run 21 against 27.20 mW in run 17. Every spare input but the flip-flops' clock pins is tied, so the spares add leakage and that clock load, and the split of the 0.02 mW between them and the new cones was not measured. ``checks/spare_distance.py`` measures it on the final DEF and fails above that. ``make spare-map`` draws the spares from the final DEF (``flow/spare_map.py``), as in the picture below of run 23: standard cells light grey, macros mid-grey, spare gates blue, spare inverters and buffers yellow, spare flip-flops green, spare ties magenta, spares used by release 1.2.1 white, and the revision ties ringed in red.
+The largest distance from any standard cell to the nearest spare of each kind, between cell centres, is at most 32 um. In run 28 it is 28.5 (to an ``XOR2x1``) um at most. Every spare input but the flip-flops' clock pins is tied, so the spares add leakage and that clock load. ``checks/spare_distance.py`` measures the distance on the final DEF and fails above the limit. ``make spare-map`` draws the spares from the final DEF (``flow/spare_map.py``), as in the picture below of run 28: standard cells light grey, macros mid-grey, spare gates blue, spare inverters and buffers yellow, spare flip-flops green, spare ties magenta, and the revision ties ringed in red.
 
 .. image:: spares.png
-   :alt: Spare cells and revision ties of release 1.2.1
+   :alt: Spare cells and revision ties of release 1.3
 
-
-Release 1.2.1 wires 10 spares (Engineering changes, Release 1.2.1 metal-only change): a ``NOR2x1`` and two ``NAND2x1`` of cluster 4, four ``BUFx2`` and three ``BUFx6f`` of clusters 5, 6, 13, 15 and 16. The 503 left hold every kind in every cluster but ``BUFx6f`` in clusters 5, 13 and 15. The largest distance from a standard cell to the nearest free spare is 57.0 um for ``BUFx6f`` and at most 28.4 um for every other kind (run 23, ``make check-spares-free``, which states the figures and judges no limit). The picture above marks the used spares in white.
+Release 1.2.1 wired 10 spares of the release 1.2 layout (Engineering changes, Release 1.2.1 metal-only change). Release 1.3 is laid out anew, so all 513 spares are free.
 
 A change in the metal layers alone uses the spares of the nearest cluster: the spare's inputs are cut from the cluster's tie and joined to the signals of the fix, its output is joined to the load, and the wires of the changed nets are drawn again. Signal wires run on M2 to M7 and reach the cells' M1 pins through V1, so such a change touches the masks of V1 to V6 and M2 to M7 that its wires cross, and M1 and every layer below it stay.
 

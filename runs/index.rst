@@ -268,5 +268,35 @@ One row for each run that decided something. Timing is at the SS corner in mode 
      - 0
      - 10,997 (sign-off cell area)
      - 49,753 synthesized, 56,060 placed (513 spares, 10 used)
+   * - 26
+     - development checkout (release 1.3 branch)
+     - release 1.3 layout trials: macro gates at the macros, setup repair of failing paths only, spares after the placement repairs, a 10% slew margin at global route, register gates tried and taken out (clock skew 52.2 ps)
+     - +51.4 (layout B)
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 11,044 (sign-off cell area, layout B)
+     - 49,925 synthesized, 56,334 placed (layout B)
+   * - 27
+     - 9ad9253 and 8f94da1, fresh clone
+     - release runs stopped in their first steps when run 26 found a macro clocked 65 ps late and then the skew of the register gates
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 28
+     - 3a68060, fresh clone
+     - release 1.3: ci, make signoff (SIGNOFF PASS; the hand-off SS model check fails at cap_ready), handoff, and make release (SIGNOFF PASS at the release bars)
+     - +38.6
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 11,006 (sign-off cell area)
+     - 49,925 synthesized, 56,113 placed (513 spares)
 
-DRC counts markers outside the rules that stock ASAP7 blocks also break (31,081 such markers in run 04, not judged). Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_hold_causes.rst``, ``r06_placer_repair.rst``, ``r07_macro_clock_leaves.rst``, ``r08_closure_signoff.rst``, ``r11_fresh_signoff.rst``, ``r12_release.rst``, ``r13_release_1_0_census.rst``, ``r14_recovery_trials.rst``, ``r15_release_1_1_signoff.rst``, ``r17_release_1_1_signoff.rst``, ``r18_release_1_1.rst``, ``r19_release_1_1_start.rst``, ``r20_extraction_correlation.rst``, ``r21_release_1_2_signoff.rst``, ``r22_release_1_2.rst``, ``r23_release_1_2_1_change.rst``, ``r24_release_1_2_1.rst``, ``r25_release_1_2_1_signoff.rst``. Figures marked flow come from the flow's own timing of its extraction, the others from the sign-off command.
+DRC counts markers outside the rules that stock ASAP7 blocks also break (31,081 such markers in run 04, not judged). Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_hold_causes.rst``, ``r06_placer_repair.rst``, ``r07_macro_clock_leaves.rst``, ``r08_closure_signoff.rst``, ``r11_fresh_signoff.rst``, ``r12_release.rst``, ``r13_release_1_0_census.rst``, ``r14_recovery_trials.rst``, ``r15_release_1_1_signoff.rst``, ``r17_release_1_1_signoff.rst``, ``r18_release_1_1.rst``, ``r19_release_1_1_start.rst``, ``r20_extraction_correlation.rst``, ``r21_release_1_2_signoff.rst``, ``r22_release_1_2.rst``, ``r23_release_1_2_1_change.rst``, ``r24_release_1_2_1.rst``, ``r25_release_1_2_1_signoff.rst``, ``r26_release_1_3_trials.rst``, ``r28_release_1_3.rst``. Figures marked flow come from the flow's own timing of its extraction, the others from the sign-off command.

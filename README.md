@@ -1,37 +1,37 @@
 # rtx_port
 
-rtx_port is one Interlaken retransmit exerciser port of a network-processor test ASIC. It sends bursts from a script toward the device under test over eight 25.78 Gb/s lanes behind an external PCS, keeps the last 512 beats for retransmission, replays from any burst that the device requests, injects faults on an exact lane and burst, and checks and captures the device's stream. It is built flat on ASAP7 with the seven-layer stack (M1 to M7) at 1.0 GHz, with about 56,000 placed cells (513 of them spare cells, 10 of which release 1.2.1 wires) and 11 SRAM macros.
+rtx_port is one Interlaken retransmit exerciser port of a network-processor test ASIC. It sends bursts from a script toward the device under test over eight 25.78 Gb/s lanes behind an external PCS, keeps the last 512 beats for retransmission, replays from any burst that the device requests, injects faults on an exact lane and burst, and checks and captures the device's stream. It is built flat on ASAP7 with the seven-layer stack (M1 to M7) at 1.0 GHz, with about 56,000 placed cells (513 of them spare cells) and 11 SRAM macros, each clocked only in the cycles in which it is accessed.
 
-![Routed rtx_port, run 23](doc/layout.png)
+![Routed rtx_port, run 28](doc/layout.png)
 
-The picture shows the routed layout of run 23 (release 1.2.1) without the power grid: the macro row along the north edge (script RAM at the west end, four slot columns of buffer macros with the flag pair in the middle), the transmit logic below it, and the receive and capture logic in the east 30%. The second picture, from the same run, marks the 19 clusters of spare cells (gates blue, inverters and buffers yellow, flip-flops green, ties magenta, the 10 that release 1.2.1 wires white) and the revision ties (red rings).
+The picture shows the routed layout of run 28 (release 1.3) without the power grid: the macro row along the north edge (script RAM at the west end, four slot columns of buffer macros with the flag pair in the middle), the transmit logic below it, and the receive and capture logic in the east 30%. The second picture, from the same run, marks the 19 clusters of spare cells (gates blue, inverters and buffers yellow, flip-flops green, ties magenta) and the revision ties (red rings).
 
-![Spare cells and revision ties, run 23](doc/spares.png)
+![Spare cells and revision ties, run 28](doc/spares.png)
 
-**Status: release 1.2.1 is signed off at commit b26a4b1 by run 25.** Release 1.2.1 is a change in the metal layers alone on the routed release 1.2 layout: `STATUS` bit 5 (`capture_full`) reports a full capture path, and `REVISION` reads 0x01020001. `make start` rebuilds the release 1.2 layout from its commit (5fc39df) in build/start and checks its final DEF against eco/start.txt; the change wires 10 spare cells and moves one revision tie's net, with no cell added, removed, moved or resized, and changes the masks of V1 to V6 and M2 to M7 only (Engineering changes, Release 1.2.1 metal-only change). From a fresh clone of b26a4b1 with an empty build folder, `make signoff` and `make release` give SIGNOFF PASS. The `[frozen]` check keeps base layers, placement, clock tree, pins, pin order, outline, ports and M1, and its `except` list names the 34 nets whose V1 vias on cell pins the change adds, removes or moves, each judged by `make eco-compare`; the project's mask comparison finds the M1 mask and every layer below unchanged. Releases 1.0, 1.1 and 1.2 were signed off too and are listed under Release.
+**Status: release 1.3 is not signed off; the sign-off command passes, at the release bars too, and one own hand-off check fails.** Release 1.3 clocks each SRAM macro only in the cycles in which it is read or written, through a clock gate of its own at the macro, and reads `REVISION` 0x01030000. It is a new layout of every layer, made by `make` from rtl/ with the spare cells and revision ties laid in the flow, on the floorplan of release 1.2. On the workload the macros take 72.93 mW against 91.1 mW in release 1.2.1 (73.0 mW predicted from the access rates), and the block 100.1 mW against 118.3 mW. From a fresh clone of 3a68060 (run 28), `make signoff` and `make release` give SIGNOFF PASS, and every own check passes but the comparison of the hand-off timing models with the flat block: at `cap_ready` the models' hold slack is 3.7 to 5.6 ps under the flat block's, beyond the check's 2 ps, because the router that writes the models times one gate of that path 4.7 ps faster than the sign-off timer. The model is pessimistic there, and the item stands in tb/pending. Releases 1.0 to 1.2.1 were signed off and are listed under Release.
 
 ## Targets
 
-Figures are from runs 24 and 25 (release 1.2.1, the metal-only change on the rebuilt release 1.2 layout, with one final DEF) unless another run is named, with release 1.2 (runs 21 and 22) in brackets where they differ.
+Figures are from run 28 (release 1.3, commit 3a68060), with release 1.2.1 (runs 24 and 25) in brackets where they differ.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, uncertainty 30 ps | 1.0 GHz | setup slack +24.0 ps, TNS 0; +216.6 ps through the change (flow, run 23) |
-| Hold at every corner, uncertainty 10 ps | slack >= 0 | +4.9 ps (worst, FF, at the script RAM's data pin, as in release 1.1); +96.0 ps through the change (flow, run 23) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, uncertainty 30 ps | 1.0 GHz | setup slack +38.6 ps, TNS 0 (+24.0) |
+| Hold at every corner, uncertainty 10 ps | slack >= 0 | +4.9 ps at FF (+4.9) |
 | Register-port clock, asynchronous | 100 MHz | met, crossings proved by the crossing check |
-| Scan shift mode | 100 MHz | setup +766.6 ps, hold +4.9 ps; 16 chains shift in the own simulation |
-| Full scan and clock gating | every flop but the 4 reset synchronizers and the 38 spare flip-flops | 16,884 scan flops in 16 chains, 364 clock gates over 15,248 of them |
-| PCS, capture and register port budgets | 350 ps, 450 ps, 5 ns | met; port registers within 9.6 ps of the mean arrival |
-| Clock skew and slew (specification, Clock tree) | 50 ps; 80 ps on clock paths, 160 ps on data | skew 29.9 ps at SS; clock-path slew 62.7 ps at SS at a spare flip-flop's clock pin (own clock check); data slew 158.2 ps at SS on a `select` net of `csr` (159 ps at the pin that release 1.2.1 buffers, now 48.2 ps) |
+| Scan shift mode | 100 MHz | setup +775.4 ps, hold +4.9 ps (+766.6, +4.9); 16 chains shift in the own simulation |
+| Full scan and clock gating | every flop but the 4 reset synchronizers and the 38 spare flip-flops | 16,884 scan flops in 16 chains; 375 clock gates, 11 of them on the macros (364) |
+| PCS, capture and register port budgets | 350 ps, 450 ps, 5 ns | met; port registers within 14.4 ps of the mean arrival |
+| Clock skew and slew (specification, Clock tree) | 50 ps; 80 ps on clock paths, 160 ps on data | skew 32.0 ps at SS (29.9); clock-path slew 64.6 ps at SS (62.7); data slew 141.9 ps at SS (158.2) |
 | Outline | 4:1, 52% starting utilization, die area 32,500 to 32,560 um2 | die 360.72 x 90.18 um (4.000:1, 32,530 um2), 52.16% (run 02) |
 | Pin sides | as planned | held by checks/floorplan_targets.py in CI |
 | Layers | M1 to M7, no shape on M8, M9, V7, V8 | no net above M7; own GDS layer check passes |
-| Static IR drop, 6 mW per 256x64 and 3 mW per 256x34 | <= 2.5% per rail | VDD 1.57% (11.0 mV), VSS 1.47% (10.3 mV) (sign-off) |
-| SLVT share | <= 32% of cells | 4.6% (2,592 of 56,060) |
-| Placed cells (release 1.2.1 goal) | equal to release 1.2's 56,060 | 56,060; 0 cells added, removed, moved or resized, fill and decap included |
-| Standard-cell power on the workload at TT (release 1.2.1 goal) | at most 28.3 mW | 27.2 mW (27.22); the macros add 91.1 mW |
-| Frozen layout (release 1.2.1) | base layers, placement, clock tree, pins, pin order, outline and ports of release 1.2, M1 unchanged | 9 of 9 items pass (run 25), M1 with the 34 nets of the change's V1 vias excepted, each via's M1 shape inside a cell pin (own DEF comparison); masks changed V1 to V6 and M2 to M7 only (own XOR); 100 nets with new wires, 77 of them unchanged nets |
-| Spare cells | about 1% of the placed cells, within about 30 um of every cell | 513 in 19 clusters, 10 used and 503 free; at most 29.0 um from any standard cell to a spare of each kind, and 57.0 um to a free `BUFx6f` (own check) |
+| Static IR drop, 6 mW per 256x64 and 3 mW per 256x34 | <= 2.5% per rail | VDD 1.22% (8.5 mV), VSS 1.18% (8.2 mV) (1.57%, 1.47%) (sign-off) |
+| SLVT share | <= 32% of cells | 3.1% (1,743 of 56,113) (4.6%) |
+| Macro power on the workload at TT (release 1.3 goal) | at most 78.0 mW | 72.93 mW (91.1), 73.0 mW predicted from the access rates |
+| Standard-cell power on the workload at TT (release 1.3 goal) | at most 28.3 mW | 27.17 mW (27.22) |
+| Placed cells (release 1.3 goal) | at most 56,513 with the spares | 56,113 (56,060) |
+| Spare cells | about 1% of the placed cells, within 32 um of every cell | 513 in 19 clusters, all free; at most 28.5 um from any standard cell to a spare of each kind (own check) |
 | Replay latency without contention | <= 14 cycles | 10 cycles (`bench_replay_cycles`) |
 | Sustained transmit and receive | >= 197 Gb/s | 248.2 and 248.2 Gb/s |
 | CRC24 over a full beat | one cycle | one beat a cycle in `crc24_beat`, met at 1.0 GHz |
@@ -39,21 +39,20 @@ Figures are from runs 24 and 25 (release 1.2.1, the metal-only change on the reb
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, 99.79% of lines and 99.22% of branches, 96.7% and 95% of mutants), the constraints of both modes, the technology set-up, the flow to GDS with its hold ECO, the release 1.2 ECO with its spare cells, the release 1.2.1 metal-only change, the hand-off views with their checks, and the sign-off of releases 1.0 to 1.2.1. rtl/ and tb/ hold the release 1.2.1 source as plain files, the release 1.2 patches folded in. The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
+Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, and the sign-off of releases 1.0 to 1.2.1; for release 1.3 every check of the sign-off command and every own check but one. The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
 
 Open, and listed where they stand:
 
-- The router cannot hold the wires of other nets, so the release 1.2.1 change routed 77 unchanged nets again beside the 23 changed ones, on M2 to M7. Their V1 vias on cell pins stand in the `[frozen]` table's `except` list with the change's own nets.
-- The worst data slew is 158.2 ps, 1.8 ps inside the 160 ps limit, at a gate that the `QN` net of `csr`'s `select[12]` drives. Release 1.2.1 gave release 1.2's worst pin (159 ps) a spare buffer (now 48.2 ps), but 37 pins between 150 and 160 ps on the `select` nets of `csr` got no margin. The worst clock-path slew, 62.7 ps, is at a spare flip-flop's clock pin.
-- After release 1.2.1 a cell can lie up to 57.0 um from the nearest free `BUFx6f` spare (clusters 5, 13 and 15 have none left), against 28.4 um or less for every other kind.
-- The logic difference of release 1.2.1 handles an added or a removed term at each endpoint and a revision tie move; another kind of change stops the patch script. Its literals are chosen on simulated patterns, and the proof is the sign-off equivalence on the final netlist.
-- The placed design holds about 56,000 cells against the planned 50,000: 3,202 slew repair buffers, 272 in the `scan_en` tree, 871 hold buffers (552 of them on the port inputs, which the minimum input delay of 0 needs), 1,324 clock tree buffers, 28 port buffers and 513 spare cells come on top of the synthesized logic, and FAULT_ENTRIES is already at its smallest setting. The specification states the size with its breakdown.
-- The release 1.1 flow keeps the router's own extraction for its reports, since the scripts of the frozen layout stay as they are. Its hold ECO reads the sign-off command's extraction, as before.
-- Every timing figure that touches the SRAM macros is an estimate, since their Liberty is typical only, and the macros are black boxes in the GDS, DRC and LVS, since the kit has only their abstracts. Each macro's Liberty power (2.82 mW) sits on its clock pin, whether the macro is accessed or not, and the sign-off command adds the specification's declared figures on top, so the 91.1 mW of macro power is 31.1 mW from Liberty and 60.0 mW declared.
+- The hand-off timing models give `cap_ready` less hold slack than the flat block, 76.5 against 82.2 ps at SS, and 4.2 and 3.7 ps less at TT and FF (run 28), over the check's 2 ps. The router that writes the models computes 12.3 ps for the falling output of one `OAI22x1` on that path where the sign-off timer computes 17.0 ps, so the model is pessimistic by that much. A model written by OpenROAD from the same DEF missed the flat block by up to 28.9 ps, so the router's models stay. It stands in tb/pending (`handoff-liberty`), and release 1.3 is not signed off while it does.
+- The power census lists 45 ungated registers of 8 bits or more that hold their value in at least 90% of the workload's cycles (0.78 mW of clock-pin power). A trial gave the 21 of them with a load condition a gate and saved 0.98 mW, but the routed tree then spread its registers over 52.2 ps at SS, over the 50 ps limit, so release 1.3 leaves them ungated (Specification, Clock tree; run 26).
+- Branch coverage is 505 of 509 (99.21%, run 28) against 506 of 510 (99.22%) in release 1.2.1, 0.002 points under the target of release 1.3, which is release 1.2.1's figure or more. The same three lines and four branches are uncovered, and the release 1.3 RTL has one covered branch fewer; lines (1,405 of 1,408) and mutants (29 of 30, 19 of 20) are equal. With the register gates of the trial it was 495 of 499 (99.20%).
+- The placed design holds about 56,000 cells against the planned 50,000: slew repair buffers, the `scan_en` tree, hold buffers (most of them on the port inputs, which the minimum input delay of 0 needs), clock tree buffers, port buffers and 513 spare cells come on top of the synthesized logic, and FAULT_ENTRIES is already at its smallest setting. The specification states the size with its breakdown.
+- Every timing figure that touches the SRAM macros is an estimate, since their Liberty is typical only, and the macros are black boxes in the GDS, DRC and LVS, since the kit has only their abstracts. Each macro's Liberty power is 1.345 pJ at each clock edge and 0.13 mW of leakage, and the sign-off command adds the specification's declared figures on top, so of the 72.93 mW of macro power 60.0 mW are declared and do not follow the clock gates.
+- The workload holds no replay, so the buffer macros are only written there. A replay read takes the place of a write in its cycle, so the rates and the macro power would not change, but this was not measured.
 - The kit has one set of RC rules, so the slow and fast corners share it, and the two SPEF views are the same extraction.
 - The clock tree's trunk nets are routed with double spacing, but the DEF leaves the rule out, because the sign-off command reads the DEF with the kit's nine-layer technology and refuses a rule without M8 and M9 (ODB-0387). The wires are as routed, and the sign-off routing check judges them by the default rules.
 - The hand-off IR report and the sign-off command solve the grid differently at the macros, so their figures differ by up to 10%. The sign-off command's figure is the judged one.
-- Two mutants survive that change nothing the specification defines at the ports (Test plan, Mutants). No mutant of the draw falls on the new `capture_full` logic, whose checks were seen to fail on changed copies instead. How the 8 beats of a full capture path divide between queue, skid and output register cannot be seen at the ports.
+- Two mutants survive that change nothing the specification defines at the ports (Test plan, Mutants). How the 8 beats of a full capture path divide between queue, skid and output register cannot be seen at the ports.
 - The DRC deck ran on the windows that the sign-off command draws, not on the whole die.
 
 ## Release
@@ -68,7 +67,9 @@ Release 1.2.1 is commit 7212aa5, the metal-only change of runs 23 and 24 on the 
 
 Release 1.2.1 is signed off at commit b26a4b1, which changes only the sign-off configuration, the DEF comparison and documents against 7212aa5. From a fresh clone of b26a4b1 with an empty build folder, in one pass at that commit (run 25), `.ci/run` passed (6 of 6 steps, 467 s), `make signoff` rebuilt the release 1.2 layout with its final DEF's sha256 and gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` with `signoff: 0 of 17 steps failed` (2,956 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 30 passed; not applicable: antenna, rebuilt, levels, faults` with `release: 0 of 17 steps failed` (1,775 s). The final DEF's sha256 (c36fb1e8...) is that of run 24, and `runs/signoff.csv` is unchanged. The `[frozen]` check passed 9 of 9 items with the 34 nets of the change's V1 vias in `except`; its figures `cells_added 1` and `cells_removed 1` are the revision tie pair of bit 0, whose `TIEHIx1` is connected only in the final layout and whose `TIELOx1` only in the start. Nothing stands in tb/pending. The record is that of run 25.
 
-Each release is rebuilt from its commit in a clone with history beside this one, for example `git worktree add ../rtx_port-1.2 5fc39df` and `make signoff` in it; release 1.2.1's own `make start` does that for release 1.2.
+Release 1.3 is commit 3a68060, laid out from rtl/ on every layer (run 28). From a fresh clone with an empty build folder, `.ci/run` passed (6 of 6 steps, 515 s), `make signoff` gave `SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with `signoff: 1 of 14 steps failed` (1,816 s), and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 1 of 14 steps failed` (1,492 s). The failed step in both is the hand-off views, whose timing models give `cap_ready` 5.6, 4.2 and 3.7 ps less hold slack than the flat block at SS, TT and FF, over the check's 2 ps; every other own step passed. It is not signed off while that stands in tb/pending. Its figures are in the target table above: 72.93 mW of macro power (goal at most 78.0), 27.17 mW of standard-cell power (at most 28.3), 56,113 placed cells (at most 56,513), setup +38.6 ps and hold +4.9 ps. The record is that of run 28, and the trials that set the flow are in run 26.
+
+Each release is rebuilt from its commit in a clone with history beside this one, for example `git worktree add ../rtx_port-1.2.1 b26a4b1` and `make signoff` in it; release 1.2.1's own `make start` rebuilds release 1.2 from 5fc39df in its build folder.
 
 ## Building and testing
 
@@ -76,7 +77,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the bench, coverage and mutants through `signoff`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan target check, and the self-tests of the cell, spare, revision tie and mask checks, and ends with a passed/failed count. Other targets:
+It runs the bench, coverage and mutants through `signoff`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan target check, and the self-tests of the cell, spare, revision tie and macro clock checks, and ends with a passed/failed count. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -84,16 +85,18 @@ It runs the bench, coverage and mutants through `signoff`, the flow through plac
 | `make synth` | synthesis into build/synth |
 | `make place` | floorplan, scan swap, macros, pins, taps, grid and placement into build/pnr |
 | `make picture` | layout pictures of the grid and the placement |
-| `make final gds` | the release 1.1 layout in build/pnr: clock trees, routing, the sign-off command's extraction of the routed stage and the hold ECO on it, fill and the GDS |
+| `make final gds` | the layout in build/pnr: clock trees with the macro gates at their macros, routing, the sign-off command's extraction of the routed stage and the hold ECO on it, fill and the GDS |
 | `make census` | the buffers that the layout added, by the net each serves, and the hold buffers by stage, mode and path kind |
 | `make power-census` | standard-cell power by group and unit, macro power, and the flip-flops behind each clock gate, with the sign-off run's activity |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, flat SDC, scan description and IR report into build/handoff, with their checks |
-| `make signoff` | everything from an empty build to the release 1.2.1 GDS in build/eco, the release 1.2 start included, the sign-off command whole with `--record`, and the project's own checks, hand-off included |
+| `make signoff` | everything from an empty build to the GDS in build/pnr, the sign-off command whole with `--record`, and the project's own checks, hand-off included |
+| `make check-macro-clocks` | the macro clock check on the RTL and the final netlist, with each macro's access rate |
+| `make spare-map` | the picture of the spare cells and revision ties |
 | `make release` | the same with the sign-off command's release bars (`--release`) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 
-The project's own checks, which `make signoff` and `make release` run after the sign-off command: the scan shift simulation through all 16 chains and its self-test, the four-state known-output simulation on the RTL and the synthesized netlist and its self-test, the spare distance (all spares, then the free ones) and revision tie checks on the final DEF and their self-tests, the mask comparison with the release 1.2 GDS and its self-test, the clock-tree check (skew, and the slew at every clock-tree pin at SS, TT and FF in both modes) and its self-test, the GDS layer check and its self-test, the SLVT and cell check and its self-test, and the hand-off views with their checks (abstract against the DEF, each corner's timing model against the block's flat timing within 2 ps, parasitics annotation, flat constraints against their sources, the scan trace's self-test and the IR limit).
+The project's own checks, which `make signoff` and `make release` run after the sign-off command: the scan shift simulation through all 16 chains and its self-test, the four-state known-output simulation on the RTL and the synthesized netlist and its self-test, the spare distance and revision tie checks on the final DEF and their self-tests, the macro clock check (no macro clock edge without an access and no access without an edge, on the RTL and the final netlist, with each macro's rate) and its self-test, the clock-tree check (skew, and the slew at every clock-tree pin at SS, TT and FF in both modes) and its self-test, the GDS layer check and its self-test, the SLVT and cell check and its self-test, and the hand-off views with their checks (abstract against the DEF, each corner's timing model against the block's flat timing within 2 ps, parasitics annotation, flat constraints against their sources, the scan trace's self-test and the IR limit).
 
 The checks of the hand-off views, with what each leaves out (details in Integration notes, Checks of the views):
 
@@ -106,18 +109,18 @@ The checks of the hand-off views, with what each leaves out (details in Integrat
 | `scan_description.rpt` | the chain trace on a cut chain and a loop, which it must refuse | the shift itself (the scan shift check) |
 | `ir.rpt`, `ir_limit.rpt` | each rail's drop from the router's solver with the workload's activity against 2.5%, beside the sign-off figure | current density |
 
-Release 1.2.1 has its own targets: `make start` (the release 1.2 layout rebuilt from its commit in build/start, against eco/start.txt; it needs a clone with history), `eco-patch` (the changed endpoints from the equivalence checker and the patch in spare cells), `eco-metal`, `eco-timing` (the report of 14_metal_timing), `eco-final`, `eco-gds`, `eco-compare` (cells, connections, nets and each M1-layer difference against the start, and the `[frozen]` except list) and its self-test, `check-masks` (the XOR of the two GDS files) and its self-test, `check-spares-free` (distances to the spares left), `eco-picture` and `spare-map`. `make signoff` runs all of them but the two pictures. Releases 1.0, 1.1 and 1.2 are rebuilt from their commits: `git worktree add ../rtx_port-1.2 5fc39df` (or 40b28d1, 0e44f5d) and `make signoff` there.
+Release 1.2.1's metal-only change, with its `make start`, patch, comparison and mask check, is built from its commit b26a4b1; releases 1.0, 1.1 and 1.2 from 0e44f5d, 40b28d1 and 5fc39df, each with `git worktree add ../rtx_port-X COMMIT` and `make signoff` there.
 
 build/ is a link to a folder outside the checkout on the development machine, and an ordinary folder elsewhere.
 
 ## Tools
 
-The project needs `signoff` (the sign-off command, version 1.6d), the team's synthesis, layout, simulation and equivalence tools listed with their versions and steps in [tools/README.rst](tools/README.rst), OpenROAD (pictures, view checks and the released extraction) and KLayout (GDS), OpenSTA, Verilator, Python 3, git (to rebuild the release 1.2 start from its commit) and, for the protocol models, rumur.
+The project needs `signoff` (the sign-off command, version 1.6d), the team's synthesis, layout, simulation and equivalence tools listed with their versions and steps in [tools/README.rst](tools/README.rst), OpenROAD (pictures, view checks and the released extraction) and KLayout (GDS), OpenSTA, Verilator, Python 3, git (to rebuild earlier releases from their commits) and, for the protocol models, rumur.
 
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the plan, with units, clocks, clock tree, pipeline, memories, floorplan, spare cells and revision ties, power grid and test
-- [doc/eco.rst](doc/eco.rst): the engineering changes, release 1.2.1 on the release 1.2 layout and release 1.2 on the release 1.1 layout
+- [doc/eco.rst](doc/eco.rst): the engineering changes of releases 1.2 and 1.2.1, which release 1.3 lays out anew
 - [doc/interface.rst](doc/interface.rst): ports, formats, replay rules, registers and resets
 - [doc/protocol_models.rst](doc/protocol_models.rst): the Murphi models and the rules they settled
 - [doc/test_plan.rst](doc/test_plan.rst): the testbench and its runs
