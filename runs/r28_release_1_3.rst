@@ -26,7 +26,7 @@ The worst hold path from ``cap_ready`` runs through its port buffer, an ``OA21x2
     sign-off timer:  17.0  379.4 v _084343_/Y (OAI22x1_ASAP7_75t_L)   72.5  451.9 v hold47254/Y (HB3xp67_ASAP7_75t_R)
     router:          12.3  374.7 v _084343_/Y (OAI22x1_ASAP7_75t_L)   71.5  446.2 v hold47254/Y (HB3xp67_ASAP7_75t_R)
 
-The router's path gives exactly the model's 76.5 ps, so the model is true to the router's own timing, and it is 5.6 ps pessimistic against the sign-off timer: a chip level that reads it sees less hold margin at ``cap_ready`` than the block has. A model written by OpenROAD from the same DEF, tried as a stand-in, missed the flat block by up to 28.9 ps (``cap_ready`` setup 200.2 against 171.3, and 20 ps of hold on ``cap_channel``), so the router's models stay. The item stands in ``tb/pending`` under the project's own key.
+The router's path gives exactly the model's 76.5 ps, so the model is true to the router's own timing, and it is 5.6 ps pessimistic against the sign-off timer: a chip level that reads it sees less hold margin at ``cap_ready`` than the block has. A model written by OpenROAD from the same DEF, tried as a stand-in, missed the flat block by up to 28.9 ps (``cap_ready`` setup 200.2 against 171.3, and 20 ps of hold on ``cap_channel``), so the router's models stay. The router timing the hand-off netlist with the hand-off SPEF, the check's own inputs, in place of its database gives the same 12.3 ps and 76.5 ps, so the difference lies in the two timers' delay of that gate (output slew 23.0 ps in the router against 26.1 ps in the sign-off timer), not in the views. The item stands in ``tb/pending`` under the project's own key.
 
 ``make -k handoff`` in the same folder then compared the TT and FF models too. They fail at the same port and pass elsewhere:
 
