@@ -15,6 +15,8 @@ HOLD_REPAIR_OPTIONS = -hold_missed_only
 SETUP_REPAIR_OPTIONS = -few_cells
 # laypnr's set_net_routing keeps the long nets on the upper layers
 NET_LAYERS_SCRIPT = tools/net_layers.tcl
+# the hand-off timing models are timed as the sign-off timer times the flat block
+HANDOFF_MODEL_SCRIPT = tools/timing_model.tcl
 
 SYNTH_DIR ?= build/synth
 PNR_DIR ?= build/pnr
