@@ -220,6 +220,11 @@ switch $step {
     set corner $::env(HANDOFF_CORNER)
     load_final [list $corner]
     read_constraints $::env(HANDOFF_SDC)
+    # the chip level times the model with the sign-off timer, so the model's delays are that timer's
+    if {$::env(HANDOFF_MODEL_SCRIPT) ne ""} {
+      source $::env(HANDOFF_MODEL_SCRIPT)
+      time_as_signoff_timer
+    }
     write_timing_model -library_name ${top}_$corner -cell_name $top $output
     puts "handoff: [file tail $output] at $corner"
   }

@@ -62,8 +62,12 @@ $(HANDOFF_DIR)/work/timing_model.sdc: $(call view,_func.sdc)
 	grep -v -E '^[[:space:]]*set_(driving_cell|load)[[:space:]]' $< > $@
 	@if grep -n -E 'set_(driving_cell|load)' $@; then rm $@; exit 1; fi
 
-$(call view,_%.lib): $(HANDOFF_DIR)/work/timing_model.sdc $(HANDOFF_SOURCES)
-	$(call handoff_session,model_$*,HANDOFF_STEP=model HANDOFF_CORNER=$* HANDOFF_SDC=$< HANDOFF_OUTPUT=$@)
+# The router's timer is set to time the block as the sign-off timer does (HANDOFF_MODEL_SCRIPT), since
+# the chip level times the model with that timer.
+HANDOFF_MODEL_SCRIPT ?=
+$(call view,_%.lib): $(HANDOFF_DIR)/work/timing_model.sdc $(HANDOFF_SOURCES) $(HANDOFF_MODEL_SCRIPT)
+	$(call handoff_session,model_$*,HANDOFF_STEP=model HANDOFF_CORNER=$* HANDOFF_SDC=$< HANDOFF_OUTPUT=$@ \
+	  HANDOFF_MODEL_SCRIPT=$(HANDOFF_MODEL_SCRIPT))
 
 # checks of the views: $(1) names the check and its script, $(2) is the timer, $(3) its settings
 define handoff_check
