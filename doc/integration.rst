@@ -12,7 +12,7 @@ Release 1.3 is a new layout of every layer, on the outline, pins, macro row and 
 - ``REVISION`` reads 0x01030000 (major 1, minor 3, metal revision 0). Every revision bit is on its ``TIELOx1`` again.
 - The 513 spare cells lie in the 19 clusters of release 1.2, all of them free: a metal-only change of release 1.3 starts from the full set. Every standard cell is at most 28.5 um from a spare of each kind (run 28).
 - Every view is new and must replace the release 1.2.1 views together. The timing models, netlist, parasitics and GDS are those of the new layout.
-- The timing models give ``cap_ready`` 5.6 ps (SS), 4.2 ps (TT) and 3.7 ps (FF) less hold slack than the block has in the sign-off timer, beyond the 2 ps that the project's check of the models allows (run 28), because the router that writes them times one gate of that path faster. Every other port is within 0.7 ps. The chip level reads that port's hold pessimistically.
+- The timing models are written with the router timing each input of a gate on its own, as the sign-off timer does, and give every port's setup and hold slack within 0.6 ps of the flat block at SS, TT and FF (run 29). The chip level is to time them with a timer that does the same. One that times inputs carrying one signal as switching together reads less hold at some ports: ``cap_ready`` then has 76.5 ps in place of 82.2 ps at SS (run 28), still far above the limit.
 
 Changes in release 1.2.1
 ------------------------
@@ -55,7 +55,7 @@ Views
      - the final database, with every pin and a full obstruction on each of M1 to M7
    * - Timing, one file for each corner
      - ``rtx_port_SS.lib``, ``rtx_port_TT.lib``, ``rtx_port_FF.lib``
-     - the final database with its extracted parasitics, one corner in each session
+     - the final database with its extracted parasitics, one corner in each session, each gate input timed on its own
    * - Netlist with scan
      - ``rtx_port.v``
      - the final netlist, without taps and fill
@@ -78,7 +78,7 @@ The platform's extraction rules describe one process corner, so the two parasiti
 
 The constraint files stand alone. Each port budget is counted from the clock pin of one register, chosen on the routed design as the register whose clock arrival lies nearest the mean of its clock at SS and FF, and the file names that pin as ``-reference_pin``. The clocks are propagated. The drivers and loads of the ports (``set_driving_cell`` and ``set_load``) stay in these files, but the timing models are written without them, so that the driver of ``clk`` is not counted into every arc.
 
-The timing models carry the block's own clock tree as clock tree paths of ``clk`` and ``reg_clk``. OpenSTA counts that latency only on a propagated clock, and with ideal clocks it times the block as if its tree were ideal too. The SRAM macros have a typical view only, which stands in at all three corners.
+The timing models carry the block's own clock tree as clock tree paths of ``clk`` and ``reg_clk``. OpenSTA counts that latency only on a propagated clock, and with ideal clocks it times the block as if its tree were ideal too. The SRAM macros have a typical view only, which stands in at all three corners. The model writer times each input of a gate on its own, as the sign-off timer does, and not inputs that carry one signal as switching together, which gives such a gate a shorter early delay (Changes in release 1.3).
 
 The setup and hold arcs of the models hold the block's on-chip variation derates (0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the SRAM macros). The clock-to-output and clock tree arcs hold none, because the model writer leaves the derates out of delay arcs. The chip level must therefore derate the delay arcs of the ``rtx_port`` cell with its design-wide ``set_timing_derate -cell_delay`` values, as it derates its own cells, and must give the cell no ``-cell_check`` derate. With 0.95 and 1.05 the models then time every port within 2 ps of the flat block with its derates. Timed without any derate, the clock-to-output arcs come out 5% short of the flat block's. The models leave out path exceptions that name ``-through`` or ``-to`` points, which in these constraints are the bounds between ``clk`` and ``reg_clk``.
 

@@ -8,7 +8,7 @@ The picture shows the routed layout of run 28 (release 1.3) without the power gr
 
 ![Spare cells and revision ties, run 28](doc/spares.png)
 
-**Status: release 1.3 is not signed off; the sign-off command passes, at the release bars too, and one own hand-off check fails.** Release 1.3 clocks each SRAM macro only in the cycles in which it is read or written, through a clock gate of its own at the macro, and reads `REVISION` 0x01030000. It is a new layout of every layer, made by `make` from rtl/ with the spare cells and revision ties laid in the flow, on the floorplan of release 1.2. On the workload the macros take 72.93 mW against 91.1 mW in release 1.2.1 (73.0 mW predicted from the access rates), and the block 100.1 mW against 118.3 mW. From a fresh clone of 3a68060 (run 28), `make signoff` and `make release` give SIGNOFF PASS, and every own check passes but the comparison of the hand-off timing models with the flat block: at `cap_ready` the models' hold slack is 3.7 to 5.6 ps under the flat block's, beyond the check's 2 ps, because the router that writes the models times one gate of that path 4.7 ps faster than the sign-off timer. The model is pessimistic there, and the item stands in tb/pending. Releases 1.0 to 1.2.1 were signed off and are listed under Release.
+**Status: release 1.3 is not yet signed off; the hand-off check that failed in run 28 passes on that layout's models written again (run 29), and the release run from a fresh clone is still to come.** Release 1.3 clocks each SRAM macro only in the cycles in which it is read or written, through a clock gate of its own at the macro, and reads `REVISION` 0x01030000. It is a new layout of every layer, made by `make` from rtl/ with the spare cells and revision ties laid in the flow, on the floorplan of release 1.2. On the workload the macros take 72.93 mW against 91.1 mW in release 1.2.1 (73.0 mW predicted from the access rates), and the block 100.1 mW against 118.3 mW. From a fresh clone of 3a68060 (run 28), `make signoff` and `make release` gave SIGNOFF PASS, and every own check passed but the comparison of the hand-off timing models with the flat block: at `cap_ready` the models' hold slack was 3.7 to 5.6 ps under the flat block's, beyond the check's 2 ps, because the router that writes the models timed two inputs of one gate as switching together, which the sign-off timer does not. The models are now written with the router timing each input on its own, and on run 28's database they give every port within 0.6 ps of the flat block at every corner (run 29). Releases 1.0 to 1.2.1 were signed off and are listed under Release.
 
 ## Targets
 
@@ -39,11 +39,10 @@ Figures are from run 28 (release 1.3, commit 3a68060), with release 1.2.1 (runs 
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, and the sign-off of releases 1.0 to 1.2.1; for release 1.3 every check of the sign-off command and every own check but one. The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
+Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, and the sign-off of releases 1.0 to 1.2.1; for release 1.3 every check of the sign-off command and every own check, the hand-off model comparison on the models written again from run 28's database (run 29). The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
 
 Open, and listed where they stand:
 
-- The hand-off timing models give `cap_ready` less hold slack than the flat block, 76.5 against 82.2 ps at SS, and 4.2 and 3.7 ps less at TT and FF (run 28), over the check's 2 ps. The router that writes the models computes 12.3 ps for the falling output of one `OAI22x1` on that path where the sign-off timer computes 17.0 ps, so the model is pessimistic by that much. A model written by OpenROAD from the same DEF missed the flat block by up to 28.9 ps, so the router's models stay. It stands in tb/pending (`handoff-liberty`), and release 1.3 is not signed off while it does.
 - The power census lists 45 ungated registers of 8 bits or more that hold their value in at least 90% of the workload's cycles (0.78 mW of clock-pin power). A trial gave the 21 of them with a load condition a gate and saved 0.98 mW, but the routed tree then spread its registers over 52.2 ps at SS, over the 50 ps limit, so release 1.3 leaves them ungated (Specification, Clock tree; run 26).
 - Branch coverage is 505 of 509 (99.21%, run 28) against 506 of 510 (99.22%) in release 1.2.1, 0.002 points under the target of release 1.3, which is release 1.2.1's figure or more. The same three lines and four branches are uncovered, and the release 1.3 RTL has one covered branch fewer; lines (1,405 of 1,408) and mutants (29 of 30, 19 of 20) are equal. With the register gates of the trial it was 495 of 499 (99.20%).
 - The placed design holds about 56,000 cells against the planned 50,000: slew repair buffers, the `scan_en` tree, hold buffers (most of them on the port inputs, which the minimum input delay of 0 needs), clock tree buffers, port buffers and 513 spare cells come on top of the synthesized logic, and FAULT_ENTRIES is already at its smallest setting. The specification states the size with its breakdown.
