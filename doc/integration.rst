@@ -6,13 +6,13 @@ Integration notes
 Changes in release 1.3
 ----------------------
 
-Release 1.3 is a new layout of every layer, on the outline, pins, macro row and power grid plan of release 1.2. The block's ports, timing budgets and programmer-visible registers are those of release 1.2.1 but ``REVISION``. For the chip it changes these things:
+Release 1.3 (commit d943bad, signed off in run 30; its layout is that of run 28) is a new layout of every layer, on the outline, pins, macro row and power grid plan of release 1.2. The block's ports, timing budgets and programmer-visible registers are those of release 1.2.1 but ``REVISION``. For the chip it changes these things:
 
 - Each macro's clock stops in the cycles in which it is not accessed (Specification, Macro clock gates). On the workload the macros take 72.9 mW in place of 91.1 mW, and the block 100.1 mW in place of 118.3 mW, so the four ports of the test ASIC take 72.7 mW less. Of the macro figure, 60.0 mW are the specification's declared powers for the IR analysis, which do not change with the activity.
 - ``REVISION`` reads 0x01030000 (major 1, minor 3, metal revision 0). Every revision bit is on its ``TIELOx1`` again.
 - The 513 spare cells lie in the 19 clusters of release 1.2, all of them free: a metal-only change of release 1.3 starts from the full set. Every standard cell is at most 28.5 um from a spare of each kind (run 28).
 - Every view is new and must replace the release 1.2.1 views together. The timing models, netlist, parasitics and GDS are those of the new layout.
-- The timing models are written with the router timing each input of a gate on its own, as the sign-off timer does, and give every port's setup and hold slack within 0.6 ps of the flat block at SS, TT and FF (run 29). The chip level is to time them with a timer that does the same. One that times inputs carrying one signal as switching together reads less hold at some ports: ``cap_ready`` then has 76.5 ps in place of 82.2 ps at SS (run 28), still far above the limit.
+- The timing models are written with the router timing each input of a gate on its own, as the sign-off timer does, and give every port's setup and hold slack within 0.6 ps of the flat block at SS, TT and FF (runs 29 and 30). The chip level is to time them with a timer that does the same. One that times inputs carrying one signal as switching together reads less hold at some ports: ``cap_ready`` then has 76.5 ps in place of 82.2 ps at SS (run 28), still far above the limit.
 
 Changes in release 1.2.1
 ------------------------

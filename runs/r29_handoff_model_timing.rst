@@ -1,7 +1,7 @@
-Run 29: the hand-off models timed as the sign-off timer times the block
-=======================================================================
+Run 29: the hand-off models timed as the sign-off timer times the block, and the macro pins
+===========================================================================================
 
-Run 28's build folder (release 1.3, commit 3a68060), read again: the hold path of ``cap_ready`` at SS in the router and in the sign-off timer, each timing the hand-off netlist with the hand-off SPEF and ``timing_model.sdc``, the constraints that the models are written from. Then the three models written again from run 28's final database with the change of commits dcdac84 and df236cf, and the hand-off timing checks run on them by the commands that ``make handoff`` gives.
+Run 28's build folder (release 1.3, commit 3a68060), read again. First the hold path of ``cap_ready`` at SS in the router and in the sign-off timer, each timing the hand-off netlist with the hand-off SPEF and ``timing_model.sdc``, the constraints that the models are written from. Then the three models written again from run 28's final database with the change of commits dcdac84 and df236cf, and the hand-off timing checks run on them by the commands that ``make handoff`` gives.
 
 The cause
 ---------
@@ -48,3 +48,20 @@ The models again
 ``cap_ready`` now reads 82.2 ps of hold at SS through the model and flat (50.9 at TT, 31.8 at FF, both ways). The tolerance stays 2 ps, and the check failed on run 28's models, as it must on a model that misses by more. The three models and their checks took 35 s. The layout stages keep the router's default, which reads hold on such gates the more cautiously; the flat block's sign-off is unchanged by this run, which read the views of run 28 and wrote only new models beside them.
 
 The handoff-liberty row leaves ``tb/pending``. A chip level that times with inputs switching together would read ``cap_ready``'s hold at SS as 76.5 ps (run 28); every limit is met either way.
+
+Timing at the macro pins
+------------------------
+
+The same build folder, read at the pins of each of the 11 macros, where the gate in front of each macro's clock moves its clock edge: the worst setup slack at SS and hold slack at FF at the address, chip enable, write enable and write data pins, on the paths that start at the read data pins, and at the gate's enable (``ENA``). "Placed" is the database after the clock tree (``8_cts.odb``) timed by the router on placement estimates with propagated clocks, before the hold repair of the global-route stage; "routed" is the sign-off timer on the hand-off netlist, SPEF and ``rtx_port_func.sdc``. Each figure is the worst over the 11 macros, in ps:
+
+::
+
+                       address   enable  write en   data in  read data  gate ENA
+    placed, setup SS     394.9    382.0     399.5     564.7   84.7 (a)     262.4
+    routed, setup SS     410.4    393.4     426.9     536.4   88.6 (a)     274.2
+    placed, hold FF        9.3     23.3      12.1   -19.1 (b)    173.7     118.8
+    routed, hold FF       12.1     16.9       5.9       6.2      175.0     111.1
+
+(a) the script RAM's read data, which the sequencer decodes in the same cycle (Specification, Clock tree); the buffer macros' read data have 508.5 ps (placed) and 533.6 ps (routed) or more. (b) the flag macro of bank 0, before the hold repair; every data pin of every macro meets the 5 ps hold margin once routed.
+
+Setup at the macros is 393 ps or more at every input and 88.6 ps on the script RAM's read path, and the gates' enables keep 274 ps of setup and 111 ps of hold, so the gate's delay in front of the macro clock costs no path its limit. The tightest hold at a macro, 5.9 ps at the script RAM's write enable, is the hold repair's 5 ps margin.

@@ -8,11 +8,11 @@ The picture shows the routed layout of run 28 (release 1.3) without the power gr
 
 ![Spare cells and revision ties, run 28](doc/spares.png)
 
-**Status: release 1.3 is not yet signed off; the hand-off check that failed in run 28 passes on that layout's models written again (run 29), and the release run from a fresh clone is still to come.** Release 1.3 clocks each SRAM macro only in the cycles in which it is read or written, through a clock gate of its own at the macro, and reads `REVISION` 0x01030000. It is a new layout of every layer, made by `make` from rtl/ with the spare cells and revision ties laid in the flow, on the floorplan of release 1.2. On the workload the macros take 72.93 mW against 91.1 mW in release 1.2.1 (73.0 mW predicted from the access rates), and the block 100.1 mW against 118.3 mW. From a fresh clone of 3a68060 (run 28), `make signoff` and `make release` gave SIGNOFF PASS, and every own check passed but the comparison of the hand-off timing models with the flat block: at `cap_ready` the models' hold slack was 3.7 to 5.6 ps under the flat block's, beyond the check's 2 ps, because the router that writes the models timed two inputs of one gate as switching together, which the sign-off timer does not. The models are now written with the router timing each input on its own, and on run 28's database they give every port within 0.6 ps of the flat block at every corner (run 29). Releases 1.0 to 1.2.1 were signed off and are listed under Release.
+**Status: release 1.3 is signed off at commit d943bad (run 30).** Release 1.3 clocks each SRAM macro only in the cycles in which it is read or written, through a clock gate of its own at the macro, and reads `REVISION` 0x01030000. It is a new layout of every layer, made by `make` from rtl/ with the spare cells and revision ties laid in the flow, on the floorplan of release 1.2. On the workload the macros take 72.93 mW against 91.1 mW in release 1.2.1 (73.0 mW predicted from the access rates), and the block 100.1 mW against 118.3 mW. From a fresh clone of d943bad, `make signoff` and `make release` give SIGNOFF PASS with every own step passed. The first release run of 1.3 (3a68060, run 28) failed one own check, the comparison of the hand-off timing models with the flat block, because the router that writes the models timed two inputs of one gate on the hold path of `cap_ready` as switching together, which the sign-off timer does not; the models are now written with the router timing each input on its own (run 29). Releases 1.0 to 1.2.1 were signed off and are listed under Release. One target of release 1.3 is missed and listed below: branch coverage is 0.002 points under release 1.2.1's.
 
 ## Targets
 
-Figures are from run 28 (release 1.3, commit 3a68060), with release 1.2.1 (runs 24 and 25) in brackets where they differ.
+Figures are from run 28 (release 1.3, commit 3a68060), which run 30 (commit d943bad, the signed-off release) repeated with the same final DEF and the same figures, with release 1.2.1 (runs 24 and 25) in brackets where they differ.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -39,7 +39,7 @@ Figures are from run 28 (release 1.3, commit 3a68060), with release 1.2.1 (runs 
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, and the sign-off of releases 1.0 to 1.2.1; for release 1.3 every check of the sign-off command and every own check, the hand-off model comparison on the models written again from run 28's database (run 29). The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
+Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, and the sign-off of releases 1.0 to 1.3 (release 1.3 in run 30). The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
 
 Open, and listed where they stand:
 
@@ -47,7 +47,7 @@ Open, and listed where they stand:
 - Branch coverage is 505 of 509 (99.21%, run 28) against 506 of 510 (99.22%) in release 1.2.1, 0.002 points under the target of release 1.3, which is release 1.2.1's figure or more. The same three lines and four branches are uncovered, and the release 1.3 RTL has one covered branch fewer; lines (1,405 of 1,408) and mutants (29 of 30, 19 of 20) are equal. With the register gates of the trial it was 495 of 499 (99.20%).
 - The placed design holds about 56,000 cells against the planned 50,000: slew repair buffers, the `scan_en` tree, hold buffers (most of them on the port inputs, which the minimum input delay of 0 needs), clock tree buffers, port buffers and 513 spare cells come on top of the synthesized logic, and FAULT_ENTRIES is already at its smallest setting. The specification states the size with its breakdown.
 - Every timing figure that touches the SRAM macros is an estimate, since their Liberty is typical only, and the macros are black boxes in the GDS, DRC and LVS, since the kit has only their abstracts. Each macro's Liberty power is 1.345 pJ at each clock edge and 0.13 mW of leakage, and the sign-off command adds the specification's declared figures on top, so of the 72.93 mW of macro power 60.0 mW are declared and do not follow the clock gates.
-- The workload holds no replay, so the buffer macros are only written there. A replay read takes the place of a write in its cycle, so the rates and the macro power would not change, but this was not measured.
+- The workload holds no replay, so the buffer macros are only written there, and the power figure holds no replay read. In the replay run of the macro clock check each buffer macro of bank 0 is read 3,606 times and written 1,151 times, and of bank 1 read 5,384 and written 1,024 times, each access on a clock edge of its own and no edge without one (run 28); the power of a workload with replays was not measured.
 - The kit has one set of RC rules, so the slow and fast corners share it, and the two SPEF views are the same extraction.
 - The clock tree's trunk nets are routed with double spacing, but the DEF leaves the rule out, because the sign-off command reads the DEF with the kit's nine-layer technology and refuses a rule without M8 and M9 (ODB-0387). The wires are as routed, and the sign-off routing check judges them by the default rules.
 - The hand-off IR report and the sign-off command solve the grid differently at the macros, so their figures differ by up to 10%. The sign-off command's figure is the judged one.
@@ -66,7 +66,9 @@ Release 1.2.1 is commit 7212aa5, the metal-only change of runs 23 and 24 on the 
 
 Release 1.2.1 is signed off at commit b26a4b1, which changes only the sign-off configuration, the DEF comparison and documents against 7212aa5. From a fresh clone of b26a4b1 with an empty build folder, in one pass at that commit (run 25), `.ci/run` passed (6 of 6 steps, 467 s), `make signoff` rebuilt the release 1.2 layout with its final DEF's sha256 and gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` with `signoff: 0 of 17 steps failed` (2,956 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 30 passed; not applicable: antenna, rebuilt, levels, faults` with `release: 0 of 17 steps failed` (1,775 s). The final DEF's sha256 (c36fb1e8...) is that of run 24, and `runs/signoff.csv` is unchanged. The `[frozen]` check passed 9 of 9 items with the 34 nets of the change's V1 vias in `except`; its figures `cells_added 1` and `cells_removed 1` are the revision tie pair of bit 0, whose `TIEHIx1` is connected only in the final layout and whose `TIELOx1` only in the start. Nothing stands in tb/pending. The record is that of run 25.
 
-Release 1.3 is commit 3a68060, laid out from rtl/ on every layer (run 28). From a fresh clone with an empty build folder, `.ci/run` passed (6 of 6 steps, 515 s), `make signoff` gave `SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with `signoff: 1 of 14 steps failed` (1,816 s), and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 1 of 14 steps failed` (1,492 s). The failed step in both is the hand-off views, whose timing models give `cap_ready` 5.6, 4.2 and 3.7 ps less hold slack than the flat block at SS, TT and FF, over the check's 2 ps; every other own step passed. It is not signed off while that stands in tb/pending. Its figures are in the target table above: 72.93 mW of macro power (goal at most 78.0), 27.17 mW of standard-cell power (at most 28.3), 56,113 placed cells (at most 56,513), setup +38.6 ps and hold +4.9 ps. The record is that of run 28, and the trials that set the flow are in run 26.
+Release 1.3 was first built at commit 3a68060, laid out from rtl/ on every layer (run 28). From a fresh clone with an empty build folder, `.ci/run` passed (6 of 6 steps, 515 s), `make signoff` gave `SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with `signoff: 1 of 14 steps failed` (1,816 s), and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 1 of 14 steps failed` (1,492 s). The failed step in both is the hand-off views, whose timing models give `cap_ready` 5.6, 4.2 and 3.7 ps less hold slack than the flat block at SS, TT and FF, over the check's 2 ps; every other own step passed. That commit is not signed off. Its figures are in the target table above: 72.93 mW of macro power (goal at most 78.0), 27.17 mW of standard-cell power (at most 28.3), 56,113 placed cells (at most 56,513), setup +38.6 ps and hold +4.9 ps. The record is that of run 28, and the trials that set the flow are in run 26.
+
+Release 1.3 is signed off at commit d943bad, which changes against 3a68060 only the writing of the hand-off timing models, with the router timing each input of a gate on its own as the sign-off timer does (run 29), the empty tb/pending and documents. From a fresh clone of d943bad with an empty build folder, in one pass at that commit (run 30), `.ci/run` passed (6 of 6 steps, 465 s), `make signoff` gave `SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with `signoff: 0 of 14 steps failed` (1,945 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 14 steps failed` (1,401 s). The timing models give every port within 0.6 ps of the flat block at SS, TT and FF. The final DEF's sha256 (1ba0fa5f...) is that of run 28, and so are its figures: 72.93 mW of macro power (goal at most 78.0; 73.0 mW predicted), 27.17 mW of standard-cell power (at most 28.3), 56,113 placed cells (at most 56,513), setup +38.6 ps and hold +4.9 ps. Nothing stands in tb/pending. The records are those of runs 28 (figures, with release 1.2.1 beside them), 29 and 30.
 
 Each release is rebuilt from its commit in a clone with history beside this one, for example `git worktree add ../rtx_port-1.2.1 b26a4b1` and `make signoff` in it; release 1.2.1's own `make start` rebuilds release 1.2 from 5fc39df in its build folder.
 
