@@ -158,6 +158,8 @@ Clocks and resets
 
 From release 1.3 each macro is clocked through its own clock gate, an ``ICGx8DC`` beside the macro's clock pin, and the macros are clocked within 9.2 ps of the registers' mean arrival of ``clk`` at SS (run 28). The skew limit is 50 ps, and the registers of ``clk`` spread over 32.0 ps at SS. Both constraint files limit the slew on every clock-path pin to 80 ps and on every data pin to 160 ps, and the worst clock-path slew of run 28 is 64.6 ps at SS, the worst data slew 141.9 ps. Of the 16,884 scan flip-flops, most are clocked through the block's 375 clock gates, 11 of which clock the macros. The tree's trunk nets are routed with double spacing on M4 to M7. The DEF leaves that rule out, because a reader that loads the kit's nine-layer technology refuses a rule without M8 and M9, so the wires in the DEF and the GDS are as routed and the database alone holds the rule.
 
+Hold inside the block is met with the 5 ps margin of its hold repair: the worst hold slack is +4.9 ps at FF in the functional mode and +4.9 ps in the shift mode (run 28). The timing models hold no path inside the block, so a chip level that times through them does not see these paths. The sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat chip-level timing than in the block alone. A chip level that times the block flat, with its netlist and SPEF, should therefore expect its worst inner hold paths near zero or below and judge them there; this was not tried for ``rtx_port``.
+
 .. list-table:: Port budgets
    :header-rows: 1
 

@@ -48,6 +48,7 @@ Open, and listed where they stand:
 - The placed design holds about 56,000 cells against the planned 50,000: slew repair buffers, the `scan_en` tree, hold buffers (most of them on the port inputs, which the minimum input delay of 0 needs), clock tree buffers, port buffers and 513 spare cells come on top of the synthesized logic, and FAULT_ENTRIES is already at its smallest setting. The specification states the size with its breakdown.
 - Every timing figure that touches the SRAM macros is an estimate, since their Liberty is typical only, and the macros are black boxes in the GDS, DRC and LVS, since the kit has only their abstracts. Each macro's Liberty power is 1.345 pJ at each clock edge and 0.13 mW of leakage, and the sign-off command adds the specification's declared figures on top, so of the 72.93 mW of macro power 60.0 mW are declared and do not follow the clock gates.
 - The workload holds no replay, so the buffer macros are only written there, and the power figure holds no replay read. In the replay run of the macro clock check each buffer macro of bank 0 is read 3,606 times and written 1,151 times, and of bank 1 read 5,384 and written 1,024 times, each access on a clock edge of its own and no edge without one (run 28); the power of a workload with replays was not measured.
+- Hold inside the block is met with the hold repair's 5 ps margin (+4.9 ps at FF, run 28), which the release keeps. The sign-off command's notes on closing report hold inside a block 4 to 6 ps worse in flat chip-level timing than alone, so a chip level that times the block flat may see inner hold paths near zero or below (Integration notes, Clocks and resets). Flat chip-level timing of the block was not tried.
 - The kit has one set of RC rules, so the slow and fast corners share it, and the two SPEF views are the same extraction.
 - The clock tree's trunk nets are routed with double spacing, but the DEF leaves the rule out, because the sign-off command reads the DEF with the kit's nine-layer technology and refuses a rule without M8 and M9 (ODB-0387). The wires are as routed, and the sign-off routing check judges them by the default rules.
 - The hand-off IR report and the sign-off command solve the grid differently at the macros, so their figures differ by up to 10%. The sign-off command's figure is the judged one.
