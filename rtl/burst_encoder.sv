@@ -65,19 +65,35 @@ module burst_encoder
     if (rst) begin
       burst_open <= 1'b0;
       remaining <= 6'd0;
-      burst_slot <= 4'd0;
-      next_seq <= 8'd0;
     end else if (advance) begin
       if (burst_open && !short_tail) begin
         remaining <= remaining - 6'd4;
       end else if (accept) begin
         burst_open <= 1'b1;
         remaining <= cmd_words + 6'(ctrl_position) - 6'd3;
-        burst_slot <= cmd_slot;
-        next_seq <= next_seq + 8'd1;
       end else begin
         burst_open <= 1'b0;
       end
+    end
+  end
+
+  // accept implies advance and no burst body in flight
+  logic accept_clk;
+
+  clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (rst | accept),
+    .test_enable (test_enable),
+    .gated_clk   (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    if (rst) begin
+      burst_slot <= 4'd0;
+      next_seq <= 8'd0;
+    end else begin
+      burst_slot <= cmd_slot;
+      next_seq <= next_seq + 8'd1;
     end
   end
 
@@ -146,16 +162,20 @@ module burst_encoder
     end
   end
 
+  always_ff @(posedge beat_clk) begin
+    plan_ctrl <= layout_ctrl;
+    plan_sop <= layout_sop;
+    plan_eop <= layout_eop;
+    plan_seq <= accept ? next_seq : 8'd0;
+    plan_channel <= accept ? cmd_channel : 6'd0;
+    plan_open <= (burst_open && !short_tail) || accept;
+    plan_from_a <= layout_from_a;
+    plan_from_b <= layout_from_b;
+  end
+
+  // the slots drive the generator's gate enables, so they stay on the free clock
   always_ff @(posedge clk) begin
     if (advance) begin
-      plan_ctrl <= layout_ctrl;
-      plan_sop <= layout_sop;
-      plan_eop <= layout_eop;
-      plan_seq <= accept ? next_seq : 8'd0;
-      plan_channel <= accept ? cmd_channel : 6'd0;
-      plan_open <= (burst_open && !short_tail) || accept;
-      plan_from_a <= layout_from_a;
-      plan_from_b <= layout_from_b;
       gen_a_slot <= burst_slot;
       gen_b_slot <= cmd_slot;
     end

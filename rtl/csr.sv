@@ -127,22 +127,29 @@ module csr #(
   end
 
   // decode
-  always_ff @(posedge clk) begin
-    if (phase == DECODE) begin
-      select <= '0;
-      select_fault <= 1'b0;
-      invalid <= 1'b1;
-      if (access_addr[11:5] == '0) begin
-        select[access_addr[4:0]] <= LISTED[access_addr[4:0]];
-        invalid <= ~MAPPED[access_addr[4:0]] | (access_write & READ_ONLY[access_addr[4:0]]);
-      end else if (access_addr[11:8] == 4'h1 && int'(access_addr[7:2]) < FAULT_ENTRIES
-                   && access_addr[1:0] != 2'd3) begin
-        select_fault <= 1'b1;
-        invalid <= 1'b0;
-      end
-      command_write <= access_wdata == 32'd1;
-      command_read <= access_wdata == 32'd2;
+  logic decode_clk;
+
+  clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (phase == DECODE),
+    .test_enable (test_enable),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    select <= '0;
+    select_fault <= 1'b0;
+    invalid <= 1'b1;
+    if (access_addr[11:5] == '0) begin
+      select[access_addr[4:0]] <= LISTED[access_addr[4:0]];
+      invalid <= ~MAPPED[access_addr[4:0]] | (access_write & READ_ONLY[access_addr[4:0]]);
+    end else if (access_addr[11:8] == 4'h1 && int'(access_addr[7:2]) < FAULT_ENTRIES
+                 && access_addr[1:0] != 2'd3) begin
+      select_fault <= 1'b1;
+      invalid <= 1'b0;
     end
+    command_write <= access_wdata == 32'd1;
+    command_read <= access_wdata == 32'd2;
   end
 
   assign error = invalid | (access_write & select[ADDR_SCRIPT_CMD] & (sequencer_busy | tx_enable));
@@ -275,22 +282,57 @@ module csr #(
       replay_enable <= 1'b0;
       request_enable <= 1'b0;
       capture_enable <= 1'b0;
+    end else if (write_enable && select[ADDR_CONTROL]) begin
+      {capture_enable, request_enable, replay_enable, tx_enable} <= access_wdata[3:0];
+    end
+  end
+
+  logic script_start_clk;
+  logic hold_limit_clk;
+  logic script_addr_clk;
+
+  clock_gate u_script_start_gate (
+    .clk         (clk),
+    .enable      (rst | (write_enable & select[ADDR_SCRIPT_START])),
+    .test_enable (test_enable),
+    .gated_clk   (script_start_clk)
+  );
+
+  always_ff @(posedge script_start_clk) begin
+    if (rst) begin
       script_start <= '0;
+    end else begin
+      script_start <= access_wdata[7:0];
+    end
+  end
+
+  clock_gate u_hold_limit_gate (
+    .clk         (clk),
+    .enable      (rst | (write_enable & select[ADDR_HOLD_LIMIT])),
+    .test_enable (test_enable),
+    .gated_clk   (hold_limit_clk)
+  );
+
+  always_ff @(posedge hold_limit_clk) begin
+    if (rst) begin
       hold_limit <= 16'd4096;
+    end else begin
+      hold_limit <= access_wdata[15:0];
+    end
+  end
+
+  clock_gate u_script_addr_gate (
+    .clk         (clk),
+    .enable      (rst | (write_enable & select[ADDR_SCRIPT_ADDR])),
+    .test_enable (test_enable),
+    .gated_clk   (script_addr_clk)
+  );
+
+  always_ff @(posedge script_addr_clk) begin
+    if (rst) begin
       script_addr <= '0;
-    end else if (write_enable) begin
-      if (select[ADDR_CONTROL]) begin
-        {capture_enable, request_enable, replay_enable, tx_enable} <= access_wdata[3:0];
-      end
-      if (select[ADDR_SCRIPT_START]) begin
-        script_start <= access_wdata[7:0];
-      end
-      if (select[ADDR_HOLD_LIMIT]) begin
-        hold_limit <= access_wdata[15:0];
-      end
-      if (select[ADDR_SCRIPT_ADDR]) begin
-        script_addr <= access_wdata[7:0];
-      end
+    end else begin
+      script_addr <= access_wdata[7:0];
     end
   end
 

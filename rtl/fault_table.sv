@@ -214,7 +214,6 @@ module fault_table #(
         for (int k = 0; k < 4; k++) begin
           if (!beat_data_words[k]) begin
             burst_open <= beat_sop[k];
-            burst_seq <= beat_seq[8*k +: 8];
             burst_words <= 4'(3 - k);
           end
         end
@@ -222,12 +221,41 @@ module fault_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      held_group <= beat_group;
-      held_first <= first_word;
-      held_burst <= word_burst;
+  // sequence of the last control word, which a beat of four data words leaves alone
+  logic burst_seq_clk;
+
+  clock_gate u_burst_seq_gate (
+    .clk         (clk),
+    .enable      (~rst & load & ~(&beat_data_words)),
+    .test_enable (test_enable),
+    .gated_clk   (burst_seq_clk)
+  );
+
+  always_ff @(posedge burst_seq_clk) begin
+    if (!beat_data_words[3]) begin
+      burst_seq <= beat_seq[31:24];
+    end else if (!beat_data_words[2]) begin
+      burst_seq <= beat_seq[23:16];
+    end else if (!beat_data_words[1]) begin
+      burst_seq <= beat_seq[15:8];
+    end else begin
+      burst_seq <= beat_seq[7:0];
     end
+  end
+
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_group <= beat_group;
+    held_first <= first_word;
+    held_burst <= word_burst;
   end
 
   // masks of the leaving beat

@@ -202,10 +202,17 @@ module receive_checker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|request_hit) begin
-      rx_request_seq <= request_hit_seq;
-    end
+  logic request_seq_clk;
+
+  clock_gate u_request_seq_gate (
+    .clk         (clk),
+    .enable      (|request_hit),
+    .test_enable (test_enable),
+    .gated_clk   (request_seq_clk)
+  );
+
+  always_ff @(posedge request_seq_clk) begin
+    rx_request_seq <= request_hit_seq;
   end
 
   // cycle 2 to 3 registers
@@ -251,6 +258,7 @@ module receive_checker (
   logic [7:0] expected_seq;
   logic       seq_known;
   logic [1:0] page;
+  logic       capture_clock;
 
   logic        open_next;
   logic [7:0]  seq_next;
@@ -423,13 +431,11 @@ module receive_checker (
     assign rx_xon[16*p +: 16] = xon;
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_3) begin
-      burst_seq <= seq_next;
-      burst_channel <= channel_next;
-      burst_payload_error <= payload_error_next;
-      expected_seq <= expected_next;
-    end
+  always_ff @(posedge capture_clock) begin
+    burst_seq <= seq_next;
+    burst_channel <= channel_next;
+    burst_payload_error <= payload_error_next;
+    expected_seq <= expected_next;
   end
 
   // requests toward the device, one waiting at a time
@@ -469,8 +475,6 @@ module receive_checker (
   end
 
   // capture beat
-  logic capture_clock;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       cb_valid <= 1'b0;

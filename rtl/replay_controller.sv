@@ -387,10 +387,8 @@ module replay_controller
   logic [7:0] hold_seq_next;
   logic [7:0] next_seq_next;
   logic [7:0] oldest_next;
-  logic [7:0] last_next;
   logic [8:0] window_count_next;
   logic [8:0] count_after_drop;
-  logic [8:0] oldest_address_next;
   logic [7:0] walk_base;
 
   always_comb begin
@@ -444,21 +442,14 @@ module replay_controller
   always_comb begin
     window_count_next = window_count;
     oldest_next = oldest;
-    last_next = last;
-    oldest_address_next = oldest_address;
     count_after_drop = window_count - 9'(drop_oldest);
     if (tx_advance && write) begin
       window_count_next = count_after_drop + 9'(head_start);
       if (drop_oldest) begin
         oldest_next = oldest + 8'd1;
-        oldest_address_next = walk_entry.address;
       end
-      if (head_start) begin
-        last_next = head_seq;
-        if (count_after_drop == 9'd0) begin
-          oldest_next = head_seq;
-          oldest_address_next = write_address;
-        end
+      if (head_start && count_after_drop == 9'd0) begin
+        oldest_next = head_seq;
       end
     end
   end
@@ -525,22 +516,62 @@ module replay_controller
     end
   end
 
+  // gated access stage registers
+  logic hold_enter;
+  logic next_load;
+  logic read_step;
+  logic hold_entry_clk;
+  logic next_entry_clk;
+  logic read_address_clk;
+
+  assign hold_enter = tx_advance && ((start && !start_pass) || replay_cut);
+  assign next_load = tx_advance && ((start && start_pass) || replay_consume);
+  assign read_step = tx_advance && (start || in_replay);
+
+  clock_gate u_hold_entry_gate (
+    .clk         (clk),
+    .enable      (hold_enter),
+    .test_enable (test_enable),
+    .gated_clk   (hold_entry_clk)
+  );
+
+  always_ff @(posedge hold_entry_clk) begin
+    if (start && !start_pass) begin
+      hold_entry <= start_entry;
+    end else begin
+      hold_entry <= next_entry;
+    end
+  end
+
+  clock_gate u_next_entry_gate (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (test_enable),
+    .gated_clk   (next_entry_clk)
+  );
+
+  always_ff @(posedge next_entry_clk) begin
+    next_entry <= walk_entry;
+  end
+
+  clock_gate u_read_address_gate (
+    .clk         (clk),
+    .enable      (read_step),
+    .test_enable (test_enable),
+    .gated_clk   (read_address_clk)
+  );
+
+  always_ff @(posedge read_address_clk) begin
+    if (start) begin
+      read_address <= start_entry.address + 9'd1;
+    end else begin
+      read_address <= read_address + 9'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (tx_advance && cut_new) begin
       suppressed_offset <= head_start_offset;
-    end
-    if (tx_advance && start) begin
-      read_address <= start_entry.address + 9'd1;
-    end else if (tx_advance && in_replay) begin
-      read_address <= read_address + 9'd1;
-    end
-    if (tx_advance && ((start && start_pass) || replay_consume)) begin
-      next_entry <= walk_entry;
-    end
-    if (tx_advance && start && !start_pass) begin
-      hold_entry <= start_entry;
-    end else if (tx_advance && replay_cut) begin
-      hold_entry <= next_entry;
     end
     hold_seq <= hold_seq_next;
     next_seq <= next_seq_next;
@@ -571,7 +602,6 @@ module replay_controller
   always_ff @(posedge clk) begin
     if (rst) begin
       oldest <= '0;
-      last <= '1;
       window_count <= '0;
       window_empty <= 1'b1;
       window_full <= 1'b0;
@@ -579,7 +609,6 @@ module replay_controller
       walk_index <= 8'd1;
     end else begin
       oldest <= oldest_next;
-      last <= last_next;
       window_count <= window_count_next;
       window_empty <= window_count_next == 9'd0;
       window_full <= window_count_next == 9'd255;
@@ -588,8 +617,44 @@ module replay_controller
     end
   end
 
+  // newest start, and the address of the oldest burst
+  logic oldest_move;
+  logic last_clk;
+  logic oldest_address_clk;
+
+  assign oldest_move = tx_advance && write && (drop_oldest || (head_start && count_after_drop == 9'd0));
+
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (rst | settle_next),
+    .test_enable (test_enable),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    if (rst) begin
+      last <= '1;
+    end else begin
+      last <= head_seq;
+    end
+  end
+
+  clock_gate u_oldest_address_gate (
+    .clk         (clk),
+    .enable      (oldest_move),
+    .test_enable (test_enable),
+    .gated_clk   (oldest_address_clk)
+  );
+
+  always_ff @(posedge oldest_address_clk) begin
+    if (head_start && count_after_drop == 9'd0) begin
+      oldest_address <= write_address;
+    end else begin
+      oldest_address <= walk_entry.address;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    oldest_address <= oldest_address_next;
     if (tx_advance && write) begin
       table_write_seq <= head_seq;
       table_write_entry <= '{channel: head_channel, offset: head_start_offset, address: write_address};
@@ -636,8 +701,16 @@ module replay_controller
   logic [3:0]   read_stage_ctrl;
   logic         macro_stage_clk;
   logic         read_stage_clk;
+  logic         stage_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (rst | tx_advance),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     if (rst) begin
       access_stage_kind <= KIND_IDLE;
       macro_stage_kind <= KIND_IDLE;
@@ -645,7 +718,7 @@ module replay_controller
       access_stage_treat <= '0;
       macro_stage_treat <= '0;
       read_stage_treat <= '0;
-    end else if (tx_advance) begin
+    end else begin
       access_stage_kind <= access_kind;
       macro_stage_kind <= access_stage_kind;
       read_stage_kind <= macro_stage_kind;

@@ -361,10 +361,20 @@ module script_sequencer (
     if (issue) begin
       issued_predicted <= target_known & (known_jump == issue_address);
     end
-    if (fetch_issued) begin
-      arrived_address <= ram_address;
-      arrived_predicted <= issued_predicted;
-    end
+  end
+
+  logic arrival_clk;
+
+  clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (fetch_issued),
+    .test_enable (test_enable),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    arrived_address <= ram_address;
+    arrived_predicted <= issued_predicted;
   end
 
   // script memory port, host window while idle
