@@ -67,7 +67,7 @@ The PCS interface moves one beat of four 64-bit words each way in each cycle, 25
 
 ``FAULT_ENTRIES`` sets the number of fault entries, from 8 to 32. It is the one parameter that moves area much, and it is set once from the first synthesis so that the placed design comes nearest to 50,000 cells.
 
-The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8, the smallest setting. The planned size of 50,000 placed cells is exceeded by about 12%, because slew repair, the clock tree, hold repair and the enable tree add about 6,000 cells to the synthesized netlist, and the spare cells add 513. The figures below are those of run 28 (release 1.3, laid out from ``rtl/`` by the flow), with release 1.2 (run 21, the ECO on the release 1.1 layout) in brackets. A smaller placed count would still leave 8 entries the nearest setting.
+The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8, the smallest setting. The planned size of 50,000 placed cells is exceeded by about 12%, because slew repair, the clock tree, hold repair and the enable tree add about 6,000 cells to the synthesized netlist, and the spare cells add 513. The figures below are those of run 32 (release 1.3, laid out from ``rtl/`` by the flow), with release 1.2 (run 21, the ECO on the release 1.1 layout) in brackets. A smaller placed count would still leave 8 entries the nearest setting.
 
 .. list-table::
    :header-rows: 1
@@ -75,29 +75,29 @@ The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8
    * - Cells
      - Count
    * - Logic of the synthesized netlist, after sizing
-     - 32,378 (32,330)
+     - 32,104 (32,330)
    * - Flip-flops
      - 16,892
    * - Clock gates, 11 of them on the macros
-     - 375 (364)
+     - 390 (364)
    * - Slew repair buffers, for the 160 ps data slew limit
-     - 3,249 (3,202)
+     - 3,284 (3,202)
    * - ``scan_en`` tree: 256 leaves and 16 branches
      - 272
    * - Hold buffers, the hold ECO's included
-     - 903 (871)
+     - 1,382 (871)
    * - Clock tree buffers, macro leaves included
-     - 1,382 (1,324)
+     - 1,349 (1,324)
    * - Port buffers, at ports that would otherwise meet logic
-     - 108 (28)
+     - 26 (28)
    * - Ties of the synthesized netlist and of its repairs
-     - 33 (33)
+     - 39 (33)
    * - Revision ties
      - 8
    * - Spare cells, 19 clusters of 27
      - 513
    * - Placed cells
-     - 56,113 (56,060, with 210 cells of the release 1.2 ECO's changed cones and 21 of its timing stage)
+     - 56,259 (56,060, with 210 cells of the release 1.2 ECO's changed cones and 21 of its timing stage)
    * - Taps, besides
      - 3,998
 
@@ -143,7 +143,35 @@ The scan chains are stitched again once the tree is built, so that the flip-flop
 
 A register that holds its value on most cycles is clocked through a clock gate whose enable covers every cycle in which the register can change, reset included, and the register takes a new value on every edge that the gate passes. The registers that stay ungated change on most cycles of the workload, or are a few bits wide with no load condition of their own.
 
-The power census of the first release 1.3 layout lists 45 ungated registers of 8 bits or more that hold their value in at least 90% of the workload's cycles, 592 bits with 0.78 mW of clock-pin power. None of them is gated in release 1.3, for the reasons below.
+The power census of the first release 1.3 layout lists 45 ungated registers of 8 bits or more that hold their value in at least 90% of the workload's cycles, 592 bits with 0.78 mW of clock-pin power. Those with a load condition in the RTL are clocked through 15 new gates, or behind a gate that the unit already has, each enabled by the register's own load condition with the reset cycles added where the register has a reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Unit
+     - Gate, enable
+     - Registers
+   * - ``burst_encoder``
+     - ``u_accept_gate``, a command accepted (``accept``); the beat stage's existing gate
+     - ``burst_slot``, ``next_seq``; the plan stage ``plan_ctrl``, ``plan_sop``, ``plan_eop``, ``plan_seq``, ``plan_channel``, ``plan_open``, ``plan_from_a``, ``plan_from_b``
+   * - ``csr``
+     - ``u_decode_gate``, the decode phase; ``u_script_start_gate``, ``u_hold_limit_gate``, ``u_script_addr_gate``, a write to that register
+     - ``select``, ``select_fault``, ``invalid``, ``command_write``, ``command_read``; ``script_start``, ``hold_limit``, ``script_addr``
+   * - ``fault_table``
+     - ``u_burst_seq_gate``, a beat loaded with a word left; ``u_held_gate``, a beat loaded
+     - ``burst_seq``; ``held_group``, ``held_first``, ``held_burst``
+   * - ``receive_checker``
+     - ``u_request_seq_gate``, a request word found; the capture path's existing gate
+     - ``rx_request_seq``; ``burst_seq``, ``burst_channel``, ``burst_payload_error``, ``expected_seq``
+   * - replay controller
+     - ``u_hold_entry_gate``, a hold entered; ``u_next_entry_gate``, the next entry loaded; ``u_read_address_gate``, a start or a replay step; ``u_last_gate``, the window's last burst settled; ``u_oldest_address_gate``, the oldest burst moved; ``u_stage_gate``, the access stage advancing (``tx_advance``)
+     - ``hold_entry``; ``next_entry``; ``read_address``; ``last``; ``oldest_address``; the stage kinds and treatments of the access, macro and read stages
+   * - ``script_sequencer``
+     - ``u_arrival_gate``, a descriptor fetch issued
+     - ``arrived_address``, ``arrived_predicted``
+
+A first trial gave the replay controller's hold count a 16th gate (run 26). The tree then clocked that branch's 16 registers at 447.1 ps at SS, 10.0 ps after the latest other register, and the routed tree spread the registers of ``clk`` over 52.2 ps, over the 50 ps limit; the tree builder's ``-max_skew`` of 20 and 15 ps and a tree without skew spent on the data paths gave the same tree (runs 26 and 31). Without that one gate the routed tree spreads them over 31.2 ps (run 31). The remaining ungated registers of the census, and the reasons, are these:
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +179,8 @@ The power census of the first release 1.3 layout lists 45 ungated registers of 8
 
    * - Registers
      - Reason
-   * - ``select`` and the decode results of ``csr``, ``hold_limit``, ``script_start`` and ``script_addr`` of ``csr``, the replay controller's hold count and entry, next entry, read address, stage kinds, ``last`` and ``oldest_address``, the sequencer's ``arrived_address``, the encoder's ``plan_from_b`` and ``next_seq``, the fault table's held bursts and burst sequence, the receive checker's request and burst sequences
-     - Each has a load condition, and a trial gave them 16 gates and 5 places behind existing gates (run 26). It saved 0.98 mW of the standard cells' power, but the routed tree of ``clk`` then spread its registers over 52.2 ps at SS, over the 50 ps limit, against 36.3 ps without those gates, because the tree builder balances gated branches against free ones coarsely.
+   * - ``hold_count`` of the replay controller
+     - its gate's branch came 10 ps after the latest register and took the clock skew over 50 ps (above)
    * - ``answer_rdata``, ``reg_rdata``, ``host_wdata``, ``host_addr`` of ``reg_port``
      - ``reg_port`` has no test enable, and three of them are on ``reg_clk`` at 0.002 to 0.005 mW each
    * - ``pending_seq``, ``pending_entry`` of the replay controller
@@ -292,7 +320,7 @@ From release 1.3 a macro takes clock power only in the cycles in which it is acc
      - 0.22
      - 6
 
-The workload writes one beat in each advancing cycle and holds no replay, so the banks' rates add up to the share of advancing cycles (85%), and the script RAM is read only to fetch descriptors. The expected macro power is 60.0 + 12.9 = 73.0 mW, against the goal of at most 78.0 mW. A replay read takes the place of a write in the same cycle, so replays do not change the sum. The eleven gates are ``ICGx8DC`` cells clocked on every cycle, whose own power is counted with the standard cells' clock power. The sign-off power check of run 28 measures 72.93 mW for the macros, 12.93 mW of it from Liberty (1.26 to 1.28 mW for each buffer macro and 0.22 mW for the script RAM), and 27.17 mW for the standard cells (clock 5.20, sequential 12.20, combinational 9.77), against 91.1 and 27.22 mW in release 1.2.1.
+The workload writes one beat in each advancing cycle and holds no replay, so the banks' rates add up to the share of advancing cycles (85%), and the script RAM is read only to fetch descriptors. The expected macro power is 60.0 + 12.9 = 73.0 mW, against the goal of at most 78.0 mW. A replay read takes the place of a write in the same cycle, so replays do not change the sum. The eleven gates are ``ICGx8DC`` cells clocked on every cycle, whose own power is counted with the standard cells' clock power. The sign-off power check of run 32 measures 72.94 mW for the macros, 12.94 mW of it from Liberty (1.26 to 1.28 mW for each buffer macro and 0.22 mW for the script RAM), and 26.89 mW for the standard cells (clock 5.06, sequential 12.04, combinational 9.79), against 91.1 and 27.22 mW in release 1.2.1; without the register gates of the Clock tree section it measured 72.93 and 27.17 mW (run 28).
 
 Floorplan
 ---------
@@ -371,7 +399,7 @@ Each cluster holds 27 cells: the mix above and the ``TIELOx1`` that ties the inp
 
 The spares are laid in the placement stage, after global placement and the repairs and before detailed placement, which puts them into legal places around their cluster's point. Laid ahead of the repairs, they changed the repairs' choices (424 fewer other cells and 21 ps less setup slack at placement in a trial), though no timed path reaches them. Every input of a spare is tied to its cluster's ``TIELOx1``, outputs are open, and spares are outside the scan chains. Every spare but the flip-flops is ``dont_touch``, and so are the cluster tie nets, so that no repair, scan stitch or fill touches them. The clock pins of the spare flip-flops are on the clock tree, on leaves of ``clk`` that no clock gate drives. They are not ``dont_touch``, because the tree builder moves each clock pin onto its leaf and refuses a ``dont_touch`` cell, and with D tied and ``QN`` open no repair has a path through them. A flip-flop with a tied clock would be an unclocked register, which the sign-off timing refuses, and a flip-flop on a gated leaf would change only when an unrelated gate opens. A fix that needs a spare flip-flop in a gated domain takes its clock from the gate of the register that it follows. The 38 spare flip-flops cost clock power, and they add a sink to 19 leaf nets.
 
-The largest distance from any standard cell to the nearest spare of each kind, between cell centres, is at most 32 um. In run 28 it is 28.5 (to an ``XOR2x1``) um at most. Every spare input but the flip-flops' clock pins is tied, so the spares add leakage and that clock load. ``checks/spare_distance.py`` measures the distance on the final DEF and fails above the limit. ``make spare-map`` draws the spares from the final DEF (``flow/spare_map.py``), as in the picture below of run 28: standard cells light grey, macros mid-grey, spare gates blue, spare inverters and buffers yellow, spare flip-flops green, spare ties magenta, and the revision ties ringed in red.
+The largest distance from any standard cell to the nearest spare of each kind, between cell centres, is at most 32 um. In run 32 it is 28.8 um (to a ``DFFHQNx1``) at most. Every spare input but the flip-flops' clock pins is tied, so the spares add leakage and that clock load. ``checks/spare_distance.py`` measures the distance on the final DEF and fails above the limit. ``make spare-map`` draws the spares from the final DEF (``flow/spare_map.py``), as in the picture below of run 28: standard cells light grey, macros mid-grey, spare gates blue, spare inverters and buffers yellow, spare flip-flops green, spare ties magenta, and the revision ties ringed in red.
 
 .. image:: spares.png
    :alt: Spare cells and revision ties of release 1.3

@@ -284,4 +284,4 @@ Release 1.3 clocks each macro through its own clock gate (Specification, Macro c
 
 The bench cannot see the macro clocks, because it may not look inside the design, and a late gate does not always reach the ports: a copy of the RTL with the flag macros' enables registered once before their gates passes the workload run and fails only ``resets`` and ``replay``. The project's own check ``checks/macro_clocks.py`` (``make check-macro-clocks``) therefore runs the bench's ``workload``, ``resets`` (seed 3) and ``replay`` runs with ``tests/macro_clock_monitor.sv`` bound to every fakeram model, on the RTL and on the released netlist. With ``scan_en`` at 0 and after the first reset, it fails on a macro clock edge while ``ce_in`` is 0 (a wasted edge), on a ``clk`` edge with ``ce_in`` at 1 that the macro clock does not follow (a lost access), on a second macro edge in one cycle, on an edge away from a ``clk`` edge, on an unknown enable or clock, and on a run that does not end in ``BENCH PASS``. It counts each macro's edges, reads and writes over the workload run, which give the access rates of the Specification (Power). Its self-test copies the RTL with the script RAM's enable registered once before its gate, and the check must fail on it: 5 wasted edges and 6 lost accesses in the workload run, 54 and 72 in ``resets``, 13 and 19 in ``replay``. The bench fails all three runs of that copy as well.
 
-In run 28 the bench passed 11 of 11 runs on the release 1.3 RTL (248.2 and 248.2 Gb/s, replay 10 cycles), and every gate-level run passed on the synthesized and the final netlist. Coverage is 1,405 of 1,408 lines (99.79%) and 505 of 509 branches (99.21%), the same three lines and four branches uncovered as in release 1.2.1, with one covered branch fewer, and the mutants are caught as in release 1.2.1 (29 of 30, 19 of 20). The macro clock check passed on the RTL and the final netlist with the rates of the Specification (Power). Run 30, the release run of commit d943bad, repeated the bench, coverage, mutants and gate-level runs with the same results, and the macro clock check and its self-test passed again.
+In run 28 the bench passed 11 of 11 runs on the release 1.3 RTL (248.2 and 248.2 Gb/s, replay 10 cycles), and every gate-level run passed on the synthesized and the final netlist. Coverage is 1,405 of 1,408 lines (99.79%) and 505 of 509 branches (99.21%), the same three lines and four branches uncovered as in release 1.2.1, with one covered branch fewer, and the mutants are caught as in release 1.2.1 (29 of 30, 19 of 20). The macro clock check passed on the RTL and the final netlist with the rates of the Specification (Power). Run 30, the release run of commit d943bad, repeated the bench, coverage, mutants and gate-level runs with the same results, and the macro clock check and its self-test passed again. With the register gates of commit ba872ee (run 32) the bench passed 11 of 11 runs (248.2 and 248.2 Gb/s, replay 10 cycles), every gate-level run passed, the mutants stayed at 29 of 30 and 19 of 20 with the same two survivors, and coverage is 1,421 of 1,424 lines (99.79%) and 496 of 500 branches (99.20%): the same three lines and four branches are uncovered, and the gates' enables take the place of 9 covered load branches. Branch coverage is thus 0.02 points under release 1.2.1's 99.22%, a miss of the release 1.3 target that stays listed; the locked bench cannot take a new test.

@@ -2,17 +2,17 @@ name,figure,value
 rtx_port,bench_replay_cycles,10
 rtx_port,bench_rx_gbps,248.2
 rtx_port,bench_tx_gbps,248.2
-rtx_port,cell_area_um2,11005.8
+rtx_port,cell_area_um2,11006.8
 rtx_port,core_area_um2,30600.5
 rtx_port,die_area_um2,32529.7
 rtx_port,excepted_endpoints,376
 rtx_port,exceptions,12
-rtx_port,hold_slack_ns,0.004914
+rtx_port,hold_slack_ns,0.004772
 rtx_port,max_delays_ns,1
 rtx_port,period_ns,1
-rtx_port,power_mw,100.1
-rtx_port,setup_slack_ns,0.038629
-rtx_port,standard_cell_power_mw,27.1716
-rtx_port,synth_cells,49925
-rtx_port,timed_endpoints,70970
-rtx_port,wire_length_um,533809
+rtx_port,power_mw,99.8287
+rtx_port,setup_slack_ns,0.06019
+rtx_port,standard_cell_power_mw,26.8922
+rtx_port,synth_cells,49579
+rtx_port,timed_endpoints,70988
+rtx_port,wire_length_um,545563

@@ -2,36 +2,36 @@
 
 rtx_port is one Interlaken retransmit exerciser port of a network-processor test ASIC. It sends bursts from a script toward the device under test over eight 25.78 Gb/s lanes behind an external PCS, keeps the last 512 beats for retransmission, replays from any burst that the device requests, injects faults on an exact lane and burst, and checks and captures the device's stream. It is built flat on ASAP7 with the seven-layer stack (M1 to M7) at 1.0 GHz, with about 56,000 placed cells (513 of them spare cells) and 11 SRAM macros, each clocked only in the cycles in which it is accessed.
 
-![Routed rtx_port, run 28](doc/layout.png)
+![Routed rtx_port, run 32](doc/layout.png)
 
-The picture shows the routed layout of run 28 (release 1.3) without the power grid: the macro row along the north edge (script RAM at the west end, four slot columns of buffer macros with the flag pair in the middle), the transmit logic below it, and the receive and capture logic in the east 30%. The second picture, from the same run, marks the 19 clusters of spare cells (gates blue, inverters and buffers yellow, flip-flops green, ties magenta) and the revision ties (red rings).
+The picture shows the routed layout of run 32 (release 1.3) without the power grid: the macro row along the north edge (script RAM at the west end, four slot columns of buffer macros with the flag pair in the middle), the transmit logic below it, and the receive and capture logic in the east 30%. The second picture, from the same run, marks the 19 clusters of spare cells (gates blue, inverters and buffers yellow, flip-flops green, ties magenta) and the revision ties (red rings).
 
-![Spare cells and revision ties, run 28](doc/spares.png)
+![Spare cells and revision ties, run 32](doc/spares.png)
 
-**Status: release 1.3 is signed off at commit d943bad (run 30).** Release 1.3 clocks each SRAM macro only in the cycles in which it is read or written, through a clock gate of its own at the macro, and reads `REVISION` 0x01030000. It is a new layout of every layer, made by `make` from rtl/ with the spare cells and revision ties laid in the flow, on the floorplan of release 1.2. On the workload the macros take 72.93 mW against 91.1 mW in release 1.2.1 (73.0 mW predicted from the access rates), and the block 100.1 mW against 118.3 mW. From a fresh clone of d943bad, `make signoff` and `make release` give SIGNOFF PASS with every own step passed. The first release run of 1.3 (3a68060, run 28) failed one own check, the comparison of the hand-off timing models with the flat block, because the router that writes the models timed two inputs of one gate on the hold path of `cap_ready` as switching together, which the sign-off timer does not; the models are now written with the router timing each input on its own (run 29). Releases 1.0 to 1.2.1 were signed off and are listed under Release. One target of release 1.3 is missed and listed below: branch coverage is 0.002 points under release 1.2.1's.
+**Status: release 1.3 is signed off at commit ba872ee (run 32).** Release 1.3 clocks each SRAM macro only in the cycles in which it is read or written, through a clock gate of its own at the macro, gives 15 more clock gates to idle registers that load under a condition, and reads `REVISION` 0x01030000. It is a new layout of every layer, made by `make` from rtl/ with the spare cells and revision ties laid in the flow, on the floorplan of release 1.2. On the workload the macros take 72.94 mW against 91.1 mW in release 1.2.1 (73.0 mW predicted from the access rates), the standard cells 26.89 mW against 27.22 mW, and the block 99.8 mW against 118.3 mW. From a fresh clone of ba872ee, `make signoff` and `make release` give SIGNOFF PASS with every own step passed. Two earlier release commits of 1.3 stand in the Release section: 3a68060 (run 28) failed the comparison of the hand-off timing models with the flat block, since the router timed two inputs of one gate as switching together, which the sign-off timer does not (run 29); d943bad, with that mended, passed in run 30 without the register gates. Releases 1.0 to 1.2.1 were signed off and are listed under Release. One target of release 1.3 is missed and listed below: branch coverage is 0.02 points under release 1.2.1's.
 
 ## Targets
 
-Figures are from run 28 (release 1.3, commit 3a68060), which run 30 (commit d943bad, the signed-off release) repeated with the same final DEF and the same figures, with release 1.2.1 (runs 24 and 25) in brackets where they differ.
+Figures are from run 32 (release 1.3, commit ba872ee), with release 1.2.1 (runs 24 and 25) in brackets where they differ.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, uncertainty 30 ps | 1.0 GHz | setup slack +38.6 ps, TNS 0 (+24.0) |
-| Hold at every corner, uncertainty 10 ps | slack >= 0 | +4.9 ps at FF (+4.9) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, uncertainty 30 ps | 1.0 GHz | setup slack +60.2 ps, TNS 0 (+24.0) |
+| Hold at every corner, uncertainty 10 ps | slack >= 0 | +4.8 ps at FF (+4.9) |
 | Register-port clock, asynchronous | 100 MHz | met, crossings proved by the crossing check |
-| Scan shift mode | 100 MHz | setup +775.4 ps, hold +4.9 ps (+766.6, +4.9); 16 chains shift in the own simulation |
-| Full scan and clock gating | every flop but the 4 reset synchronizers and the 38 spare flip-flops | 16,884 scan flops in 16 chains; 375 clock gates, 11 of them on the macros (364) |
-| PCS, capture and register port budgets | 350 ps, 450 ps, 5 ns | met; port registers within 14.4 ps of the mean arrival |
-| Clock skew and slew (specification, Clock tree) | 50 ps; 80 ps on clock paths, 160 ps on data | skew 32.0 ps at SS (29.9); clock-path slew 64.6 ps at SS (62.7); data slew 141.9 ps at SS (158.2) |
+| Scan shift mode | 100 MHz | setup +761.7 ps, hold +4.8 ps (+766.6, +4.9); 16 chains shift in the own simulation |
+| Full scan and clock gating | every flop but the 4 reset synchronizers and the 38 spare flip-flops | 16,884 scan flops in 16 chains; 390 clock gates, 11 of them on the macros (364) |
+| PCS, capture and register port budgets | 350 ps, 450 ps, 5 ns | met; port registers within 15.0 ps of the mean arrival at SS in `func` (9.6) |
+| Clock skew and slew (specification, Clock tree) | 50 ps; 80 ps on clock paths, 160 ps on data | skew 31.2 ps at SS (29.9); clock-path slew 70.2 ps at SS (62.7); data slew 142.3 ps at SS (158.2) |
 | Outline | 4:1, 52% starting utilization, die area 32,500 to 32,560 um2 | die 360.72 x 90.18 um (4.000:1, 32,530 um2), 52.16% (run 02) |
 | Pin sides | as planned | held by checks/floorplan_targets.py in CI |
 | Layers | M1 to M7, no shape on M8, M9, V7, V8 | no net above M7; own GDS layer check passes |
-| Static IR drop, 6 mW per 256x64 and 3 mW per 256x34 | <= 2.5% per rail | VDD 1.22% (8.5 mV), VSS 1.18% (8.2 mV) (1.57%, 1.47%) (sign-off) |
-| SLVT share | <= 32% of cells | 3.1% (1,743 of 56,113) (4.6%) |
-| Macro power on the workload at TT (release 1.3 goal) | at most 78.0 mW | 72.93 mW (91.1), 73.0 mW predicted from the access rates |
-| Standard-cell power on the workload at TT (release 1.3 goal) | at most 28.3 mW | 27.17 mW (27.22) |
-| Placed cells (release 1.3 goal) | at most 56,513 with the spares | 56,113 (56,060) |
-| Spare cells | about 1% of the placed cells, within 32 um of every cell | 513 in 19 clusters, all free; at most 28.5 um from any standard cell to a spare of each kind (own check) |
+| Static IR drop, 6 mW per 256x64 and 3 mW per 256x34 | <= 2.5% per rail | VDD 1.21% (8.5 mV), VSS 1.18% (8.3 mV) (1.57%, 1.47%) (sign-off) |
+| SLVT share | <= 32% of cells | 3.6% (2,022 of 56,259) (4.6%) |
+| Macro power on the workload at TT (release 1.3 goal) | at most 78.0 mW | 72.94 mW (91.1), 73.0 mW predicted from the access rates |
+| Standard-cell power on the workload at TT (release 1.3 goal) | at most 28.3 mW | 26.89 mW (27.22) |
+| Placed cells (release 1.3 goal) | at most 56,513 with the spares | 56,259 (56,060) |
+| Spare cells | about 1% of the placed cells, within 32 um of every cell | 513 in 19 clusters, all free; at most 28.8 um from any standard cell to a spare of each kind (own check) |
 | Replay latency without contention | <= 14 cycles | 10 cycles (`bench_replay_cycles`) |
 | Sustained transmit and receive | >= 197 Gb/s | 248.2 and 248.2 Gb/s |
 | CRC24 over a full beat | one cycle | one beat a cycle in `crc24_beat`, met at 1.0 GHz |
@@ -39,16 +39,16 @@ Figures are from run 28 (release 1.3, commit 3a68060), which run 30 (commit d943
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, and the sign-off of releases 1.0 to 1.3 (release 1.3 in run 30). The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
+Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, the register gates of the idle registers with a load condition but one, and the sign-off of releases 1.0 to 1.3 (release 1.3 in run 32). The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
 
 Open, and listed where they stand:
 
-- The power census lists 45 ungated registers of 8 bits or more that hold their value in at least 90% of the workload's cycles (0.78 mW of clock-pin power). A trial gave the 21 of them with a load condition a gate and saved 0.98 mW, but the routed tree then spread its registers over 52.2 ps at SS, over the 50 ps limit, so release 1.3 leaves them ungated (Specification, Clock tree; run 26).
-- Branch coverage is 505 of 509 (99.21%, run 28) against 506 of 510 (99.22%) in release 1.2.1, 0.002 points under the target of release 1.3, which is release 1.2.1's figure or more. The same three lines and four branches are uncovered, and the release 1.3 RTL has one covered branch fewer; lines (1,405 of 1,408) and mutants (29 of 30, 19 of 20) are equal. With the register gates of the trial it was 495 of 499 (99.20%).
+- Of the 45 idle registers of 8 bits or more in the power census, those with a load condition are gated but the replay controller's `hold_count`: its gated branch came 10 ps after the latest register and took the clock skew to 52.2 ps, over the 50 ps limit (run 31). The rest have no load condition of their own, or the reasons that the Specification (Clock tree) gives. The 15 gates save 0.28 mW of standard-cell power, less than the 0.98 mW of the first trial's estimate, since the new tree took 479 more hold cells.
+- Branch coverage is 496 of 500 (99.20%, run 32) against 506 of 510 (99.22%) in release 1.2.1, 0.02 points under the target of release 1.3, which is release 1.2.1's figure or more. The same three lines and four branches are uncovered; the gate enables of release 1.3 take the place of 9 covered load branches, and the macro gates of one more. Lines are 1,421 of 1,424 (99.79%) and the mutants 29 of 30 and 19 of 20, equal to release 1.2.1's. Without the register gates it was 505 of 509 (99.21%, run 30). The bench is locked, so no test was added.
 - The placed design holds about 56,000 cells against the planned 50,000: slew repair buffers, the `scan_en` tree, hold buffers (most of them on the port inputs, which the minimum input delay of 0 needs), clock tree buffers, port buffers and 513 spare cells come on top of the synthesized logic, and FAULT_ENTRIES is already at its smallest setting. The specification states the size with its breakdown.
-- Every timing figure that touches the SRAM macros is an estimate, since their Liberty is typical only, and the macros are black boxes in the GDS, DRC and LVS, since the kit has only their abstracts. Each macro's Liberty power is 1.345 pJ at each clock edge and 0.13 mW of leakage, and the sign-off command adds the specification's declared figures on top, so of the 72.93 mW of macro power 60.0 mW are declared and do not follow the clock gates.
+- Every timing figure that touches the SRAM macros is an estimate, since their Liberty is typical only, and the macros are black boxes in the GDS, DRC and LVS, since the kit has only their abstracts. Each macro's Liberty power is 1.345 pJ at each clock edge and 0.13 mW of leakage, and the sign-off command adds the specification's declared figures on top, so of the 72.94 mW of macro power 60.0 mW are declared and do not follow the clock gates.
 - The workload holds no replay, so the buffer macros are only written there, and the power figure holds no replay read. In the replay run of the macro clock check each buffer macro of bank 0 is read 3,606 times and written 1,151 times, and of bank 1 read 5,384 and written 1,024 times, each access on a clock edge of its own and no edge without one (run 28); the power of a workload with replays was not measured.
-- Hold inside the block is met with the hold repair's 5 ps margin (+4.9 ps at FF, run 28), which the release keeps. The sign-off command's notes on closing report hold inside a block 4 to 6 ps worse in flat chip-level timing than alone, so a chip level that times the block flat may see inner hold paths near zero or below (Integration notes, Clocks and resets). Flat chip-level timing of the block was not tried.
+- Hold inside the block is met with the hold repair's 5 ps margin (+4.8 ps at FF, run 32), which the release keeps. The sign-off command's notes on closing report hold inside a block 4 to 6 ps worse in flat chip-level timing than alone, so a chip level that times the block flat may see inner hold paths near zero or below (Integration notes, Clocks and resets). Flat chip-level timing of the block was not tried.
 - The kit has one set of RC rules, so the slow and fast corners share it, and the two SPEF views are the same extraction.
 - The clock tree's trunk nets are routed with double spacing, but the DEF leaves the rule out, because the sign-off command reads the DEF with the kit's nine-layer technology and refuses a rule without M8 and M9 (ODB-0387). The wires are as routed, and the sign-off routing check judges them by the default rules.
 - The hand-off IR report and the sign-off command solve the grid differently at the macros, so their figures differ by up to 10%. The sign-off command's figure is the judged one.
@@ -69,7 +69,9 @@ Release 1.2.1 is signed off at commit b26a4b1, which changes only the sign-off c
 
 Release 1.3 was first built at commit 3a68060, laid out from rtl/ on every layer (run 28). From a fresh clone with an empty build folder, `.ci/run` passed (6 of 6 steps, 515 s), `make signoff` gave `SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with `signoff: 1 of 14 steps failed` (1,816 s), and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 1 of 14 steps failed` (1,492 s). The failed step in both is the hand-off views, whose timing models give `cap_ready` 5.6, 4.2 and 3.7 ps less hold slack than the flat block at SS, TT and FF, over the check's 2 ps; every other own step passed. That commit is not signed off. Its figures are in the target table above: 72.93 mW of macro power (goal at most 78.0), 27.17 mW of standard-cell power (at most 28.3), 56,113 placed cells (at most 56,513), setup +38.6 ps and hold +4.9 ps. The record is that of run 28, and the trials that set the flow are in run 26.
 
-Release 1.3 is signed off at commit d943bad, which changes against 3a68060 only the writing of the hand-off timing models, with the router timing each input of a gate on its own as the sign-off timer does (run 29), the empty tb/pending and documents. From a fresh clone of d943bad with an empty build folder, in one pass at that commit (run 30), `.ci/run` passed (6 of 6 steps, 465 s), `make signoff` gave `SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with `signoff: 0 of 14 steps failed` (1,945 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 14 steps failed` (1,401 s). The timing models give every port within 0.6 ps of the flat block at SS, TT and FF. The final DEF's sha256 (1ba0fa5f...) is that of run 28, and so are its figures: 72.93 mW of macro power (goal at most 78.0; 73.0 mW predicted), 27.17 mW of standard-cell power (at most 28.3), 56,113 placed cells (at most 56,513), setup +38.6 ps and hold +4.9 ps. Nothing stands in tb/pending. The records are those of runs 28 (figures, with release 1.2.1 beside them), 29 and 30.
+Release 1.3 was next signed off at commit d943bad, which changes against 3a68060 only the writing of the hand-off timing models, with the router timing each input of a gate on its own as the sign-off timer does (run 29), the empty tb/pending and documents. From a fresh clone of d943bad with an empty build folder, in one pass at that commit (run 30), `.ci/run` passed (6 of 6 steps, 465 s), `make signoff` gave `SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with `signoff: 0 of 14 steps failed` (1,945 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 14 steps failed` (1,401 s). The timing models give every port within 0.6 ps of the flat block at SS, TT and FF. The final DEF's sha256 (1ba0fa5f...) is that of run 28, and so are its figures: 72.93 mW of macro power (goal at most 78.0; 73.0 mW predicted), 27.17 mW of standard-cell power (at most 28.3), 56,113 placed cells (at most 56,513), setup +38.6 ps and hold +4.9 ps. Nothing stands in tb/pending. The records are those of runs 28 (figures, with release 1.2.1 beside them), 29 and 30. It has no register gates beyond those of release 1.2.1.
+
+Release 1.3 is commit ba872ee, which adds to d943bad the clock gates of the idle registers that load under a condition (15 gates; run 31) and nothing else. From a fresh clone of ba872ee with an empty build folder, in one pass at that commit (run 32), `.ci/run` passed (6 of 6 steps, 477 s), `make signoff` gave `SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with `signoff: 0 of 14 steps failed` (1,885 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 14 steps failed` (1,413 s). Its figures are those of the target table: 72.94 mW of macro power (goal at most 78.0; 73.0 mW predicted), 26.89 mW of standard-cell power (at most 28.3), 56,259 placed cells (at most 56,513), setup +60.2 ps and hold +4.8 ps; the timing models give every port within 0.7 ps of the flat block. Nothing stands in tb/pending. The record is that of run 32, with release 1.2.1 and run 30 beside it figure by figure.
 
 Each release is rebuilt from its commit in a clone with history beside this one, for example `git worktree add ../rtx_port-1.2.1 b26a4b1` and `make signoff` in it; release 1.2.1's own `make start` rebuilds release 1.2 from 5fc39df in its build folder.
 
