@@ -29,7 +29,8 @@ SETUP_REPAIR_OPTIONS ?=
 # the sign-off command's extraction of the routed stage, on which the hold ECO repairs
 ECO_PARASITICS = $(BACKEND_DIR)/eco_parasitics/parasitics
 
-BACKEND_VARIABLES = FAST_LIBS CLOCK_WIRE_LAYER RCX_RULES SHIFT_SDC_FILE HOLD_REPAIR_OPTIONS SETUP_REPAIR_OPTIONS ECO_PARASITICS
+BACKEND_VARIABLES = FAST_LIBS CLOCK_WIRE_LAYER RCX_RULES SHIFT_SDC_FILE HOLD_REPAIR_OPTIONS SETUP_REPAIR_OPTIONS ECO_PARASITICS \
+  OPENROAD OPENROAD_THREADS
 BACKEND_ENV = $(call environment,$(filter-out REPORTS_DIR,$(FLOW_VARIABLES)) $(BACKEND_VARIABLES)) \
   REPORTS_DIR='$(BACKEND_DIR)/reports'
 
@@ -54,6 +55,9 @@ $(BACKEND_STAGES:%=$(BACKEND_DIR)/%.odb): $(BACKEND_DIR)/%.odb: $(BACKEND_DIR)/%
 	$(call backend_stage,$*)
 
 $(BACKEND_DIR)/11_eco.stamp: $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
+
+# the final stage writes the released parasitics with the sign-off extractor
+$(BACKEND_DIR)/final.stamp: flow/extract.tcl
 
 $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef &: $(BACKEND_DIR)/10_route_detail.odb
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D layout=$(BACKEND_DIR)/10_route_detail_signoff --only parasitics \
