@@ -6,13 +6,13 @@ Integration notes
 Changes in release 1.3
 ----------------------
 
-Release 1.3 (commit ba872ee, signed off in run 32) is a new layout of every layer, on the outline, pins, macro row and power grid plan of release 1.2. The block's ports, timing budgets and programmer-visible registers are those of release 1.2.1 but ``REVISION``. For the chip it changes these things:
+Release 1.3 (commit 80aece9, signed off in run 33) is a new layout of every layer, on the outline, pins, macro row and power grid plan of release 1.2. The block's ports, timing budgets and programmer-visible registers are those of release 1.2.1 but ``REVISION``. For the chip it changes these things:
 
-- Each macro's clock stops in the cycles in which it is not accessed (Specification, Macro clock gates). On the workload the macros take 72.9 mW in place of 91.1 mW, and with the register gates of release 1.3 (Specification, Clock tree) the block takes 99.8 mW in place of 118.3 mW, so the four ports of the test ASIC take 73.8 mW less (run 32). Of the macro figure, 60.0 mW are the specification's declared powers for the IR analysis, which do not change with the activity.
+- Each macro's clock stops in the cycles in which it is not accessed (Specification, Macro clock gates). On the workload the macros take 72.9 mW in place of 91.1 mW, and with the register gates of release 1.3 (Specification, Clock tree) the block takes 99.8 mW in place of 118.3 mW, so the four ports of the test ASIC take 73.8 mW less (runs 32 and 33). Of the macro figure, 60.0 mW are the specification's declared powers for the IR analysis, which do not change with the activity.
 - ``REVISION`` reads 0x01030000 (major 1, minor 3, metal revision 0). Every revision bit is on its ``TIELOx1`` again.
-- The 513 spare cells lie in the 19 clusters of release 1.2, all of them free: a metal-only change of release 1.3 starts from the full set. Every standard cell is at most 28.8 um from a spare of each kind (run 32).
+- The 513 spare cells lie in the 19 clusters of release 1.2, all of them free: a metal-only change of release 1.3 starts from the full set. Every standard cell is at most 28.8 um from a spare of each kind (runs 32 and 33).
 - Every view is new and must replace the release 1.2.1 views together. The timing models, netlist, parasitics and GDS are those of the new layout.
-- The timing models are written with the router timing each input of a gate on its own, as the sign-off timer does, and give every port's setup and hold slack within 0.7 ps of the flat block at SS, TT and FF (run 32). The chip level is to time them with a timer that does the same. One that times inputs carrying one signal as switching together reads less hold at some ports: on the first release 1.3 layout ``cap_ready`` then had 76.5 ps in place of 82.2 ps at SS (run 28), still far above the limit.
+- The timing models are written with the router timing each input of a gate on its own, as the sign-off timer does, and give every port's setup and hold slack within 0.6 ps of the flat block at SS, TT and FF (run 33). The parasitics and the models come from the sign-off extractor's reading of the final DEF. The chip level is to time them with a timer that does the same. One that times inputs carrying one signal as switching together reads less hold at some ports: on the first release 1.3 layout ``cap_ready`` then had 76.5 ps in place of 82.2 ps at SS (run 28), still far above the limit.
 
 Changes in release 1.2.1
 ------------------------
@@ -39,7 +39,7 @@ A fix found after tape-out can be made in the metal layers alone. It is drawn on
 Views
 -----
 
-``make handoff`` builds the views below into ``build/handoff/`` from the final database of the released layout (``RELEASE_DIR``, by default ``build/eco``, the metal-only change of release 1.2.1 on the release 1.2 layout in ``build/start``), after the whole flow from a clean checkout.
+``make handoff`` builds the views below into ``build/handoff/`` from the final database of the released layout (``RELEASE_DIR``, by default ``build/pnr``, the full flow's layout of ``rtl/``; release 1.2.1's commit builds its metal-only change in ``build/eco``), after the whole flow from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ Views
      - the final netlist, without taps and fill
    * - Parasitics
      - ``rtx_port_SS.spef``, ``rtx_port_FF.spef``
-     - the final extraction
+     - the final DEF extracted by the sign-off extractor (OpenROAD's, with the platform's rules)
    * - Constraints, one file for each mode
      - ``rtx_port_func.sdc``, ``rtx_port_shift.sdc``
      - the mode's constraints with the sourced files written in place
@@ -124,7 +124,7 @@ Clocks and resets
 
 ``clk`` runs at 1.0 GHz and ``reg_clk`` at 100 MHz, asynchronous to each other. In the shift mode both run at 100 MHz. ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and must each be held for at least 80 ns. Each clock has its own tree inside the block, so the chip level delivers each clock to its port and balances the block's insertion delay below against its own registers.
 
-.. list-table:: Clock insertion delay at the register clock pins, mode ``func``, run 32 (own clock-tree check, midway between early and late, derates included)
+.. list-table:: Clock insertion delay at the register clock pins, mode ``func``, run 33 (own clock-tree check on the released parasitics, midway between early and late, derates included)
    :header-rows: 1
 
    * - Clock
@@ -133,32 +133,32 @@ Clocks and resets
      - Skew (ps)
    * - ``clk``
      - SS
-     - 350.3 / 362.9 / 381.6
-     - 31.2
+     - 352.7 / 364.7 / 386.2
+     - 33.5
    * - ``clk``
      - TT
-     - 259.2 / 269.1 / 283.6
-     - 24.4
+     - 261.3 / 271.3 / 287.8
+     - 26.5
    * - ``clk``
      - FF
-     - 206.4 / 215.7 / 227.2
-     - 20.8
+     - 208.7 / 218.1 / 231.3
+     - 22.7
    * - ``reg_clk``
      - SS
-     - 151.3 / 155.3 / 156.1
-     - 4.7
+     - 156.9 / 159.4 / 160.1
+     - 3.2
    * - ``reg_clk``
      - TT
-     - 112.0 / 115.7 / 116.4
-     - 4.4
+     - 117.5 / 120.1 / 121.2
+     - 3.7
    * - ``reg_clk``
      - FF
-     - 89.5 / 92.8 / 93.4
+     - 94.6 / 97.2 / 98.4
      - 3.9
 
-From release 1.3 each macro is clocked through its own clock gate, an ``ICGx8DC`` beside the macro's clock pin, and the macros are clocked within 6.8 ps of the registers' mean arrival of ``clk`` at SS (run 32). The skew limit is 50 ps, and the registers of ``clk`` spread over 31.2 ps at SS. Both constraint files limit the slew on every clock-path pin to 80 ps and on every data pin to 160 ps, and the worst clock-path slew of run 32 is 70.2 ps at SS, the worst data slew 142.3 ps. Of the 16,884 scan flip-flops, most are clocked through the block's 390 clock gates, 11 of which clock the macros. ``reg_clk`` reaches its registers 155.3 ps after its port at SS, as in release 1.2.1 (154.8 ps, run 25), and the chip level balances it to the figures above. The tree's trunk nets are routed with double spacing on M4 to M7. The DEF leaves that rule out, because a reader that loads the kit's nine-layer technology refuses a rule without M8 and M9, so the wires in the DEF and the GDS are as routed and the database alone holds the rule.
+From release 1.3 each macro is clocked through its own clock gate, an ``ICGx8DC`` beside the macro's clock pin, and the macros are clocked within 6.0 ps of the registers' mean arrival of ``clk`` at SS (run 33). The skew limit is 50 ps, and the registers of ``clk`` spread over 33.5 ps at SS. Both constraint files limit the slew on every clock-path pin to 80 ps and on every data pin to 160 ps, and the worst clock-path slew of run 33 is 72.4 ps at SS, the worst data slew 142.3 ps. Of the 16,884 scan flip-flops, most are clocked through the block's 390 clock gates, 11 of which clock the macros. ``reg_clk`` reaches its registers 159.4 ps after its port at SS, about as in release 1.2.1 (154.8 ps, run 25), and the chip level balances it to the figures above. The tree's trunk nets are routed with double spacing on M4 to M7. The DEF leaves that rule out, because a reader that loads the kit's nine-layer technology refuses a rule without M8 and M9, so the wires in the DEF and the GDS are as routed and the database alone holds the rule.
 
-Hold inside the block is met with the 5 ps margin of its hold repair: the worst hold slack is +4.8 ps at FF in the functional mode and +4.8 ps in the shift mode (run 32). The timing models hold no path inside the block, so a chip level that times through them does not see these paths. The sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat chip-level timing than in the block alone. A chip level that times the block flat, with its netlist and SPEF, should therefore expect its worst inner hold paths near zero or below and judge them there; this was not tried for ``rtx_port``.
+Hold inside the block is met with the 5 ps margin of its hold repair: the worst hold slack is +4.8 ps at FF in the functional mode and +4.8 ps in the shift mode (runs 32 and 33). The timing models hold no path inside the block, so a chip level that times through them does not see these paths. The sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat chip-level timing than in the block alone. A chip level that times the block flat, with its netlist and SPEF, should therefore expect its worst inner hold paths near zero or below and judge them there; this was not tried for ``rtx_port``.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -196,7 +196,7 @@ Hold inside the block is met with the 5 ps margin of its hold repair: the worst 
      - bounded to 1 ns, no hold
      - as ``func``
 
-Every budget is counted from the clock arrival at one register's clock pin, the one whose arrival lies nearest the mean of its clock at every corner. Both modes use the same pins, which the flat constraint files name as ``-reference_pin``: ``u_burst_encoder.delayed_data[108]$_DFF_P_/CLK`` for ``clk`` and ``u_reg_port.host_wdata[6]$_DFFE_PP_/CLK`` for ``reg_clk`` (run 32). ``cap_ready`` reaches the capture output register's clock-gate enable in the same cycle and so needs its full budget at the chip level. A minimum input delay of 0 against the mean arrival costs the inputs about 50 ps of hold at FF inside the block, which two delay cells behind each input port already pay. The block's ports have no buffers of their own. Each input meets one cell, a delay cell on 274 of the 332 inputs and a buffer on the rest, and each output is driven by one inverter or buffer, an ``INVx1`` on 429 of the 613 outputs (run 28). 108 ports that would otherwise meet logic or several cells have a buffer (run 28; 28 in release 1.1). The block is signed off with every input driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF, under the 160 ps slew limit at SS. A chip-level load above 4 fF, or a wire that an ``INVx1`` cannot drive within that limit, needs a buffer at the chip level.
+Every budget is counted from the clock arrival at one register's clock pin, the one whose arrival lies nearest the mean of its clock at every corner. Both modes use the same pins, which the flat constraint files name as ``-reference_pin``: ``u_replay_controller.g_table[118].value[12]$_DFF_P_/CLK`` for ``clk`` and ``u_reg_port.reg_rdata[20]$_DFFE_PP_/CLK`` for ``reg_clk`` (run 33). ``cap_ready`` reaches the capture output register's clock-gate enable in the same cycle and so needs its full budget at the chip level. A minimum input delay of 0 against the mean arrival costs the inputs about 50 ps of hold at FF inside the block, which two delay cells behind each input port already pay. The block's ports have no buffers of their own. Each input meets one cell, a delay cell on 274 of the 332 inputs and a buffer on the rest, and each output is driven by one inverter or buffer, an ``INVx1`` on 429 of the 613 outputs (run 28). 108 ports that would otherwise meet logic or several cells have a buffer (run 28; 28 in release 1.1). The block is signed off with every input driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF, under the 160 ps slew limit at SS. A chip-level load above 4 fF, or a wire that an ``INVx1`` cannot drive within that limit, needs a buffer at the chip level.
 
 .. list-table:: Crossings
    :header-rows: 1

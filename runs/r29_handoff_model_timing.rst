@@ -52,7 +52,7 @@ The handoff-liberty row leaves ``tb/pending``. A chip level that times with inpu
 Timing at the macro pins
 ------------------------
 
-The same build folder, read at the pins of each of the 11 macros, where the gate in front of each macro's clock moves its clock edge: the worst setup slack at SS and hold slack at FF at the address, chip enable, write enable and write data pins, on the paths that start at the read data pins, and at the gate's enable (``ENA``). "Placed" is the database after the clock tree (``8_cts.odb``) timed by the router on placement estimates with propagated clocks, before the hold repair of the global-route stage; "routed" is the sign-off timer on the hand-off netlist, SPEF and ``rtx_port_func.sdc``. Each figure is the worst over the 11 macros, in ps:
+The same build folder, read at the pins of each of the 11 macros, where the gate in front of each macro's clock moves its clock edge: the worst setup slack at SS and hold slack at FF at the address, chip enable, write enable and write data pins, on the paths that start at the read data pins, and at the gate's enable (``ENA``). "Placed" is the database after the clock tree (``8_cts.odb``) timed by the router on placement estimates with propagated clocks, before the hold repair of the global-route stage; "routed" is the sign-off timer on the hand-off netlist, SPEF and ``rtx_port_func.sdc``; that SPEF is the router's extraction, which release 1.3 handed off until run 33. Each figure is the worst over the 11 macros, in ps:
 
 ::
 

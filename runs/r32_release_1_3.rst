@@ -23,7 +23,7 @@ Every own step passed, the hand-off model comparison at every corner within 0.7 
     arc: FF setup worst difference   -0.4 ps at pcs_tx_data[13] (flat 502.6, model 502.2)
     arc: FF hold  worst difference    0.1 ps at pcs_tx_data[13] (flat 91.2, model 91.3)
 
-``runs/signoff.csv`` holds this run's figures, and ``doc/layout.png`` and ``doc/spares.png`` are drawn from its final DEF.
+``runs/signoff.csv`` holds this run's figures, and ``doc/layout.png`` and ``doc/spares.png`` are drawn from its final DEF. The hand-off SPEF of this run, and so its timing models, its own clock-tree check (31.2 ps of skew) and its power census, came from the router's extraction; run 33 releases the sign-off extractor's in its place, on the same layout.
 
 Figures
 -------

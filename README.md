@@ -8,11 +8,11 @@ The picture shows the routed layout of run 32 (release 1.3) without the power gr
 
 ![Spare cells and revision ties, run 32](doc/spares.png)
 
-**Status: release 1.3 is signed off at commit ba872ee (run 32).** Release 1.3 clocks each SRAM macro only in the cycles in which it is read or written, through a clock gate of its own at the macro, gives 15 more clock gates to idle registers that load under a condition, and reads `REVISION` 0x01030000. It is a new layout of every layer, made by `make` from rtl/ with the spare cells and revision ties laid in the flow, on the floorplan of release 1.2. On the workload the macros take 72.94 mW against 91.1 mW in release 1.2.1 (73.0 mW predicted from the access rates), the standard cells 26.89 mW against 27.22 mW, and the block 99.8 mW against 118.3 mW. From a fresh clone of ba872ee, `make signoff` and `make release` give SIGNOFF PASS with every own step passed. Two earlier release commits of 1.3 stand in the Release section: 3a68060 (run 28) failed the comparison of the hand-off timing models with the flat block, since the router timed two inputs of one gate as switching together, which the sign-off timer does not (run 29); d943bad, with that mended, passed in run 30 without the register gates. Releases 1.0 to 1.2.1 were signed off and are listed under Release. One target of release 1.3 is missed and listed below: branch coverage is 0.02 points under release 1.2.1's.
+**Status: release 1.3 is signed off at commit 80aece9 (run 33).** Release 1.3 clocks each SRAM macro only in the cycles in which it is read or written, through a clock gate of its own at the macro, gives 15 more clock gates to idle registers that load under a condition, and reads `REVISION` 0x01030000. It is a new layout of every layer, made by `make` from rtl/ with the spare cells and revision ties laid in the flow, on the floorplan of release 1.2. On the workload the macros take 72.94 mW against 91.1 mW in release 1.2.1 (73.0 mW predicted from the access rates), the standard cells 26.89 mW against 27.22 mW, and the block 99.8 mW against 118.3 mW. From a fresh clone of 80aece9, `make signoff` and `make release` give SIGNOFF PASS with every own step passed. Three earlier release commits of 1.3 stand in the Release section: 3a68060 (run 28) failed the comparison of the hand-off timing models with the flat block, since the router timed two inputs of one gate as switching together, which the sign-off timer does not (run 29); d943bad, with that mended, passed in run 30 without the register gates; ba872ee, with them, passed in run 32, but its views carried the router's extraction in place of the sign-off extractor's, which 80aece9 mends (run 33). Releases 1.0 to 1.2.1 were signed off and are listed under Release. One target of release 1.3 is missed and listed below: branch coverage is 0.02 points under release 1.2.1's.
 
 ## Targets
 
-Figures are from run 32 (release 1.3, commit ba872ee), with release 1.2.1 (runs 24 and 25) in brackets where they differ.
+Figures are from run 33 (release 1.3, commit 80aece9), whose layout and sign-off figures are those of run 32 (commit ba872ee), with release 1.2.1 (runs 24 and 25) in brackets where they differ.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -22,7 +22,7 @@ Figures are from run 32 (release 1.3, commit ba872ee), with release 1.2.1 (runs 
 | Scan shift mode | 100 MHz | setup +761.7 ps, hold +4.8 ps (+766.6, +4.9); 16 chains shift in the own simulation |
 | Full scan and clock gating | every flop but the 4 reset synchronizers and the 38 spare flip-flops | 16,884 scan flops in 16 chains; 390 clock gates, 11 of them on the macros (364) |
 | PCS, capture and register port budgets | 350 ps, 450 ps, 5 ns | met; port registers within 15.0 ps of the mean arrival at SS in `func` (9.6) |
-| Clock skew and slew (specification, Clock tree) | 50 ps; 80 ps on clock paths, 160 ps on data | skew 31.2 ps at SS (29.9); clock-path slew 70.2 ps at SS (62.7); data slew 142.3 ps at SS (158.2) |
+| Clock skew and slew (specification, Clock tree) | 50 ps; 80 ps on clock paths, 160 ps on data | skew 33.5 ps at SS (29.9); clock-path slew 72.4 ps at SS (62.7); data slew 142.3 ps at SS (158.2) |
 | Outline | 4:1, 52% starting utilization, die area 32,500 to 32,560 um2 | die 360.72 x 90.18 um (4.000:1, 32,530 um2), 52.16% (run 02) |
 | Pin sides | as planned | held by checks/floorplan_targets.py in CI |
 | Layers | M1 to M7, no shape on M8, M9, V7, V8 | no net above M7; own GDS layer check passes |
@@ -39,7 +39,7 @@ Figures are from run 32 (release 1.3, commit ba872ee), with release 1.2.1 (runs 
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, the register gates of the idle registers with a load condition but one, and the sign-off of releases 1.0 to 1.3 (release 1.3 in run 32). The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
+Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, the register gates of the idle registers with a load condition but one, and the sign-off of releases 1.0 to 1.3 (release 1.3 in run 33). The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
 
 Open, and listed where they stand:
 
@@ -71,7 +71,9 @@ Release 1.3 was first built at commit 3a68060, laid out from rtl/ on every layer
 
 Release 1.3 was next signed off at commit d943bad, which changes against 3a68060 only the writing of the hand-off timing models, with the router timing each input of a gate on its own as the sign-off timer does (run 29), the empty tb/pending and documents. From a fresh clone of d943bad with an empty build folder, in one pass at that commit (run 30), `.ci/run` passed (6 of 6 steps, 465 s), `make signoff` gave `SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with `signoff: 0 of 14 steps failed` (1,945 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 14 steps failed` (1,401 s). The timing models give every port within 0.6 ps of the flat block at SS, TT and FF. The final DEF's sha256 (1ba0fa5f...) is that of run 28, and so are its figures: 72.93 mW of macro power (goal at most 78.0; 73.0 mW predicted), 27.17 mW of standard-cell power (at most 28.3), 56,113 placed cells (at most 56,513), setup +38.6 ps and hold +4.9 ps. Nothing stands in tb/pending. The records are those of runs 28 (figures, with release 1.2.1 beside them), 29 and 30. It has no register gates beyond those of release 1.2.1.
 
-Release 1.3 is commit ba872ee, which adds to d943bad the clock gates of the idle registers that load under a condition (15 gates; run 31) and nothing else. From a fresh clone of ba872ee with an empty build folder, in one pass at that commit (run 32), `.ci/run` passed (6 of 6 steps, 477 s), `make signoff` gave `SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with `signoff: 0 of 14 steps failed` (1,885 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 14 steps failed` (1,413 s). Its figures are those of the target table: 72.94 mW of macro power (goal at most 78.0; 73.0 mW predicted), 26.89 mW of standard-cell power (at most 28.3), 56,259 placed cells (at most 56,513), setup +60.2 ps and hold +4.8 ps; the timing models give every port within 0.7 ps of the flat block. Nothing stands in tb/pending. The record is that of run 32, with release 1.2.1 and run 30 beside it figure by figure.
+Release 1.3 was then signed off at commit ba872ee, which adds to d943bad the clock gates of the idle registers that load under a condition (15 gates; run 31) and nothing else. From a fresh clone of ba872ee with an empty build folder, in one pass at that commit (run 32), `.ci/run` passed (6 of 6 steps, 477 s), `make signoff` gave `SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with `signoff: 0 of 14 steps failed` (1,885 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 14 steps failed` (1,413 s). Its figures are those of the target table: 72.94 mW of macro power (goal at most 78.0; 73.0 mW predicted), 26.89 mW of standard-cell power (at most 28.3), 56,259 placed cells (at most 56,513), setup +60.2 ps and hold +4.8 ps; the timing models give every port within 0.7 ps of the flat block. Nothing stands in tb/pending. The record is that of run 32, with release 1.2.1 and run 30 beside it figure by figure. Its hand-off SPEF, and the models and own checks read on it, were the router's extraction, which gave 1.4 ps less hold than the sign-off command (run 33).
+
+Release 1.3 is commit 80aece9, which changes against ba872ee only the final stage's released parasitics, now written by the sign-off extractor on the final DEF, and the tools README. From a fresh clone of 80aece9 with an empty build folder, in one pass at that commit (run 33), `.ci/run` passed (6 of 6 steps, 492 s), `make signoff` gave `SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with `signoff: 0 of 14 steps failed` (2,120 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 14 steps failed` (1,562 s). The final DEF (77449c4b...) and every sign-off figure are run 32's; the own clock-tree check now reads the sign-off extractor's parasitics and gives 33.5 ps of skew at SS, the sign-off command's figure, and the timing models give every port within 0.6 ps of the flat block. Nothing stands in tb/pending. The record is that of run 33, with the figures of run 32.
 
 Each release is rebuilt from its commit in a clone with history beside this one, for example `git worktree add ../rtx_port-1.2.1 b26a4b1` and `make signoff` in it; release 1.2.1's own `make start` rebuilds release 1.2 from 5fc39df in its build folder.
 
@@ -89,7 +91,7 @@ It runs the bench, coverage and mutants through `signoff`, the flow through plac
 | `make synth` | synthesis into build/synth |
 | `make place` | floorplan, scan swap, macros, pins, taps, grid and placement into build/pnr |
 | `make picture` | layout pictures of the grid and the placement |
-| `make final gds` | the layout in build/pnr: clock trees with the macro gates at their macros, routing, the sign-off command's extraction of the routed stage and the hold ECO on it, fill and the GDS |
+| `make final gds` | the layout in build/pnr: clock trees with the macro gates at their macros, routing, the sign-off command's extraction of the routed stage and the hold ECO on it, fill, the released parasitics from the sign-off extractor, and the GDS |
 | `make census` | the buffers that the layout added, by the net each serves, and the hold buffers by stage, mode and path kind |
 | `make power-census` | standard-cell power by group and unit, macro power, and the flip-flops behind each clock gate, with the sign-off run's activity |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, flat SDC, scan description and IR report into build/handoff, with their checks |
