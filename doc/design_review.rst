@@ -210,13 +210,13 @@ The plan was reviewed against the requirements before any design work (findings 
      - high
      - The clock-tree stage gives each macro's gate the x8 cell of its flavour (``ICGx8DC``), places it just outside the macro's pin edge beside the clock pin, hangs it with its ``BUFx8`` leaf on the tree net that brings the macro pin behind the gate nearest the registers' mean, with a lead of 40 to 250 ps, and stops where no tree net qualifies.
      - ``cts:`` lines of each macro's arrival, the project's clock-tree check at every corner and mode, and the sign-off clocks and electrical checks
-     - fixed in the flow; see the release 1.3 record
+     - fixed in the flow; see the release 1.3 records (runs 32 and 33)
    * - 34
      - The enable's setup budget shrinks and the plan gives no figure. ``ENA`` is checked at the gate's ``CLK``, which the clock reaches one gate delay before the macro pin that stands at the registers' mean, so the path from ``tx_advance`` through the AND to the five gates of a bank loses that delay (about 70 ps with an x8 gate) against the former ``ce_in`` path, in a block whose worst setup slack was 45 to 52 ps.
      - medium
      - The Specification (Clock tree) states the budget, and the placed and routed timing at the gates' ``ENA`` pins and the macros' inputs is read in the release record.
      - timing at ``*u_clock_gate*/ENA`` at SS after the tree and on the sign-off extraction
-     - see the release 1.3 record
+     - see the release 1.3 records (runs 32 and 33)
    * - 35
      - The release 1.2.1 model holds ``REVISION_VALUE`` 0x01020001, and the bench compares ``REVISION`` after every reset, so every run fails on the new value 0x01030000.
      - medium
@@ -234,16 +234,16 @@ The plan was reviewed against the requirements before any design work (findings 
      - low
      - The project's own check (``make check-macro-clocks``) runs the locked bench's workload, reset and replay runs with a monitor on every macro and fails on an edge without an access or an access without an edge while ``scan_en`` is 0. Its self-test sees a copy with one gate enabled a cycle late fail.
      - ``make check-macro-clocks`` and its self-test on the RTL and on the final netlist
-     - see the release 1.3 record
+     - see the release 1.3 records (runs 32 and 33)
    * - 38
      - Gating further registers where an enable already exists changes the RTL beyond ``REVISION``, with no list of the registers for review, coverage and mutants.
      - low
      - The power census lists every register without a clock gate with its share of held cycles, and the release record names each one that gets a gate and the reason for each that does not. No port or programmer-visible register changes.
      - power census of the release 1.3 layout
-     - see the release 1.3 record
+     - fixed: the Specification (Clock tree) names the 15 gates, the registers behind existing gates and the reason for each ungated register, ``hold_count`` included (run 31); coverage and mutants in the run 32 record
    * - 39
      - The power check reads the whole workload run, script load and drain included, while the prediction assumes steady traffic, so the two can differ by the idle share of the run.
      - low
      - The prediction takes each macro's access rate over the same whole run, as the project's macro clock check counts it.
      - the rate table of ``make check-macro-clocks`` against the per-macro power of the sign-off run
-     - see the release 1.3 record
+     - see the release 1.3 records (runs 32 and 33)
