@@ -52,7 +52,7 @@ module csr #(
   localparam int INDEX_BITS = $clog2(FAULT_ENTRIES);
   localparam logic [31:0] ID_VALUE = 32'h494C4B52;
   localparam logic [7:0]  REVISION_MAJOR = 8'd1;
-  localparam logic [7:0]  REVISION_MINOR = 8'd3;
+  localparam logic [7:0]  REVISION_MINOR = 8'd4;
   localparam logic [3:0]  REVISION_METAL = 4'd0;
 
   // register addresses
