@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -40,6 +40,6 @@ set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata* reg_er
 set_input_delay 0 -clock reg_clk [get_ports {scan_in[0]}]
 set_input_delay 0 -clock clk [get_ports [lmap chain {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} { format {scan_in[%d]} $chain }]]
 # scan_in only reaches SI pins, which scan_en deselects in this mode, so it is bounded like the resets and not budgeted
-set_max_delay -ignore_clock_latency 1000 -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 833 -from [get_ports scan_in*]
 # scan_in holds still in the functional mode, so there is no hold relation to check
 set_false_path -hold -from [get_ports scan_in*]

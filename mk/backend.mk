@@ -17,8 +17,8 @@ EMPTY_GDS_CELLS = fakeram.*
 CELL_GDS = $(foreach vt,$(VT_ORDER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-# Skew limit of the clock check, in ps: 5% of the core period, which keeps every register within the
-# distance from the mean arrival that sign-off allows registers at ports on this kit.
+# Skew limit of the clock check, in ps, held at release 1.3's 50 ps in the 833 ps grade. Sign-off holds
+# the registers at ports to 5% of the period (41.65 ps) from the mean arrival in its own clocks check.
 CLOCK_SKEW_LIMIT ?= 50
 
 SHIFT_SDC_FILE = constraints/shift.sdc

@@ -91,9 +91,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 workload = "test=workload"
 
-# release 1.3: the macro clocks stop in the cycles without an access, so the macros' power on the
-# workload falls from release 1.2.1's 91.1 mW; the standard cells keep release 1.2's goal, and the
-# cell count release 1.2's ceiling of 56,000 plus the 513 spares
+# release 1.4, the 1.2 GHz grade: the period of the grade; the macros keep release 1.3's goal, which
+# covers its access rates at 1.2 times the edges (about 75.3 mW); the standard cells take release
+# 1.3's 28.3 mW scaled by the clock; the cell count leaves room for the faster grade's repair
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 [[goal]]
 figure = "macro_power_mw"
 max = 78.0
@@ -101,8 +105,8 @@ max = 78.0
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 28.3
+max = 34.0
 
 [[goal]]
 figure = "placed_cells"
-max = 56513
+max = 58000
