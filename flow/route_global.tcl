@@ -25,6 +25,7 @@ global_route -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
 timing_reports $reports/${stage}_timing_before_repair.rpt
 slack_summary route_global
+setup_census $reports/${stage}_setup_census_before_repair.tsv 50
 
 # Nets repaired to the 160 ps limit on these wires ended up to 161 ps on the extracted layout
 # (release 1.3 trial), and 37 pins of release 1.2.1 lay between 150 and 160 ps, so the repair keeps
@@ -45,6 +46,7 @@ repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_OPTIONS)
 added_cells $reports/${stage}_hold_func.txt $before
 timing_reports $reports/${stage}_timing.rpt
 slack_summary route_global
+setup_census $reports/${stage}_setup_census.tsv 50
 cell_breakdown route_global " after the func repair"
 
 # Hold in the shift mode too, where scan_in has the hold check that func leaves out. The mode

@@ -145,3 +145,71 @@ proc find_macros {} {
   }
   return [dict create script [lindex $script 0] data $data flags $flags]
 }
+
+# Setup endpoints under a slack at SS, with the kind and unit of each end, the logic depth and the
+# split of the path's delay between cells and wires, one line each for the class tables of the run
+# records (flow/path_classes.py).
+proc setup_census {file limit} {
+  set out [open $file w]
+  puts $out "slack_ps\tstartpoint\tendpoint\tstart_kind\tend_kind\tstart_unit\tend_unit\tlogic_cells\tbuffers\tcell_ps\tnet_ps"
+  foreach path_end [find_timing_paths -path_delay max -slack_max $limit -group_path_count 1000000 -endpoint_path_count 1] {
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    set points [get_property $path_end points]
+    set logic 0
+    set buffers 0
+    set cell_delay 0.0
+    set net_delay 0.0
+    set previous ""
+    foreach point $points {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne ""} {
+        lassign $previous previous_pin previous_arrival
+        set step [expr {$arrival - $previous_arrival}]
+        if {![get_property $pin is_port] && ![get_property $previous_pin is_port]
+            && [get_property $pin direction] eq "output"
+            && [get_full_name [get_cells -of_objects $pin]] eq [get_full_name [get_cells -of_objects $previous_pin]]} {
+          set cell_delay [expr {$cell_delay + $step}]
+          if {[regexp {^(BUF|HB|INV)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            incr buffers
+          } else {
+            incr logic
+          }
+        } else {
+          set net_delay [expr {$net_delay + $step}]
+        }
+      }
+      set previous [list $pin $arrival]
+    }
+    set kinds {}
+    set units {}
+    foreach object [list $start $end] {
+      set name [get_full_name $object]
+      if {[get_property $object is_port]} {
+        lappend kinds port
+        lappend units port
+        continue
+      }
+      set master [get_property [get_cells -of_objects $object] ref_name]
+      if {[string match fakeram* $master]} {
+        lappend kinds macro
+      } elseif {[string match ICG* $master]} {
+        lappend kinds gate
+      } else {
+        lappend kinds register
+      }
+      if {![regexp {^(u_[a-z_]+)} $name -> unit]} {
+        set unit top
+      }
+      lappend units $unit
+    }
+    # the launch arc of a register or macro is clock to output, not logic
+    if {![get_property $start is_port] && $logic > 0} {
+      incr logic -1
+    }
+    puts $out [format "%.1f\t%s\t%s\t%s\t%s\t%s\t%s\t%d\t%d\t%.1f\t%.1f" [get_property $path_end slack] \
+      [get_full_name $start] [get_full_name $end] {*}$kinds {*}$units $logic $buffers $cell_delay $net_delay]
+  }
+  close $out
+}
