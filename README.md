@@ -57,25 +57,23 @@ Open, and listed where they stand:
 
 ## Release
 
-Release 1.0 is commit 0e44f5d. From a fresh clone with an empty build folder, `.ci/run` passed (5 of 5 steps, 356 s), `make signoff` gave SIGNOFF PASS with 0 of 8 own steps failed (1,480 s), `make handoff` found every view up to date, and `make release`, which runs `signoff run signoff/rtx_port.toml --release`, gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 8 steps failed` (1,284 s). Its figures are those of run 13 in the before-and-after table of the run 17 record, and run 13 rebuilt it from an empty folder at commit 979faa9, which adds only documents to it. The record of its release run is that of run 12.
+Every release below was built from a fresh clone with an empty build folder. The full verdict lines, the times, what each release changed and the cause of each failure are given in [doc/release_notes.rst](doc/release_notes.rst).
 
-Release 1.1 is commit 40b28d1. From a fresh clone with an empty build folder, `.ci/run` passed (5 of 5 steps, 513 s), `make signoff` gave SIGNOFF PASS with the release 1.1 goals and 0 of 8 own steps failed (2,185 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 8 steps failed` (1,535 s). Its figures are those of runs 17 and 18: 55,452 placed cells against 61,538, and 27.2 mW of standard-cell power against 31.4 mW. Nothing stands in tb/pending. The record is that of run 18. Run 19 rebuilt its final layout from 40b28d1 in a fresh clone.
+| Commit | Release | Run | Verdicts of `make signoff` and `make release` | Figures that the release changed |
+|---|---|---|---|---|
+| 0e44f5d | 1.0 | 12 | SIGNOFF PASS; 0 of 8 steps failed<br>SIGNOFF PASS, 29 passed; 0 of 8 steps failed | first release, 61,538 placed cells and 31.4 mW of standard-cell power (run 13) |
+| 40b28d1 | 1.1 | 18 | SIGNOFF PASS; 0 of 8 steps failed<br>SIGNOFF PASS, 29 passed; 0 of 8 steps failed | 55,452 placed cells (61,538), 27.2 mW of standard-cell power (31.4) |
+| 5fc39df | 1.2 | 22 | SIGNOFF PASS, 29 passed; 0 of 12 steps failed<br>SIGNOFF PASS, 30 passed; 0 of 12 steps failed | change on the release 1.1 layout with 513 spares, 56,060 placed cells, 27.22 mW of standard-cell power, setup +24.0 ps, hold +4.9 ps |
+| 7212aa5 | 1.2.1, failed | 24 | SIGNOFF OPEN, 28 passed; 1 of 16 steps failed (at 33fc3c7)<br>SIGNOFF FAIL, 29 passed; 1 of 16 steps failed | metal-only change on the release 1.2 layout, 10 spares wired, masks V1 to V6 and M2 to M7. Not signed off, because the `M1` item of the frozen check stands open |
+| b26a4b1 | 1.2.1 | 25 | SIGNOFF PASS, 29 passed; 0 of 17 steps failed<br>SIGNOFF PASS, 30 passed; 0 of 17 steps failed | layout of 7212aa5, frozen check 9 of 9 with the change's 34 nets excepted |
+| 3a68060 | 1.3, failed | 28 | SIGNOFF PASS, 28 passed; 1 of 14 steps failed<br>SIGNOFF PASS, 29 passed; 1 of 14 steps failed | new layout of every layer, 56,113 placed cells, 72.93 mW of macro and 27.17 mW of standard-cell power, setup +38.6 ps, hold +4.9 ps. Not signed off, because the hand-off timing models give `cap_ready` up to 5.6 ps less hold slack than the flat block |
+| d943bad | 1.3 | 30 | SIGNOFF PASS, 28 passed; 0 of 14 steps failed<br>SIGNOFF PASS, 29 passed; 0 of 14 steps failed | layout of 3a68060, hand-off models within 0.6 ps of the flat block |
+| ba872ee | 1.3 | 32 | SIGNOFF PASS, 28 passed; 0 of 14 steps failed<br>SIGNOFF PASS, 29 passed; 0 of 14 steps failed | 15 register gates, 56,259 placed cells, 72.94 mW of macro and 26.89 mW of standard-cell power, setup +60.2 ps, hold +4.8 ps |
+| 80aece9 | 1.3 | 33 | SIGNOFF PASS, 28 passed; 0 of 14 steps failed<br>SIGNOFF PASS, 29 passed; 0 of 14 steps failed | layout of ba872ee with the released parasitics from the sign-off extractor, own clock skew 33.5 ps |
 
-Release 1.2 is commit 5fc39df, the engineering change of run 21 on the release 1.1 layout. From a fresh clone with an empty build folder, `.ci/run` passed (6 of 6 steps, 473 s), `make signoff` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` with the release 1.2 goals and `signoff: 0 of 12 steps failed` (2,279 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 30 passed; not applicable: antenna, rebuilt, levels, faults` with `release: 0 of 12 steps failed` (1,430 s). The `[frozen]` check passed on placement, clock tree, pins, outline and ports against the release 1.1 layout. Its figures are those of run 21: 56,060 placed cells with 513 spares (goal at most 56,513), 27.22 mW of standard-cell power (at most 28.3), setup +24.0 ps and hold +4.9 ps. Nothing stands in tb/pending. The record is that of run 22.
+Releases 1.2.1 and 1.3 were built at more than one commit, and the last row of each is the release.
 
-Release 1.2.1 is commit 7212aa5, the metal-only change of runs 23 and 24 on the release 1.2 layout. From a fresh clone of 33fc3c7 with an empty build folder, `.ci/run` passed (6 of 6 steps, 461 s), and `make signoff` rebuilt the release 1.2 layout from its commit with the release 1.2 final DEF's sha256 and gave `SIGNOFF OPEN rtx_port (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record` with `signoff: 1 of 16 steps failed` (2,858 s). The failed step was the known-output simulation of the synthesized netlist, whose netlist a makefile line expanded empty; 7212aa5 mends that line alone, and in the same clone moved to it the step passed, `make handoff` found every view up to date, and `make release` gave `SIGNOFF FAIL rtx_port (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults` with `release: 1 of 16 steps failed` (1,647 s). The release bars leave nothing open, so the `M1` tool row fails there, and the one failed step is the sign-off run; every own step passed. That commit is not signed off: the `M1` item of the `[frozen]` check stands open as a tool row in tb/pending, with the mask comparison in its place. Its figures are those of run 24: 56,060 placed cells, none added, removed, moved or resized, 10 spares wired, 27.22 mW of standard-cell power, setup +24.0 ps and hold +4.9 ps, masks V1 to V6 and M2 to M7. The record is that of run 24.
-
-Release 1.2.1 is signed off at commit b26a4b1, which changes only the sign-off configuration, the DEF comparison and documents against 7212aa5. From a fresh clone of b26a4b1 with an empty build folder, in one pass at that commit (run 25), `.ci/run` passed (6 of 6 steps, 467 s), `make signoff` rebuilt the release 1.2 layout with its final DEF's sha256 and gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` with `signoff: 0 of 17 steps failed` (2,956 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 30 passed; not applicable: antenna, rebuilt, levels, faults` with `release: 0 of 17 steps failed` (1,775 s). The final DEF's sha256 (c36fb1e8...) is that of run 24, and `runs/signoff.csv` is unchanged. The `[frozen]` check passed 9 of 9 items with the 34 nets of the change's V1 vias in `except`; its figures `cells_added 1` and `cells_removed 1` are the revision tie pair of bit 0, whose `TIEHIx1` is connected only in the final layout and whose `TIELOx1` only in the start. Nothing stands in tb/pending. The record is that of run 25.
-
-Release 1.3 was first built at commit 3a68060, laid out from rtl/ on every layer (run 28). From a fresh clone with an empty build folder, `.ci/run` passed (6 of 6 steps, 515 s), `make signoff` gave `SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with `signoff: 1 of 14 steps failed` (1,816 s), and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 1 of 14 steps failed` (1,492 s). The failed step in both is the hand-off views, whose timing models give `cap_ready` 5.6, 4.2 and 3.7 ps less hold slack than the flat block at SS, TT and FF, over the check's 2 ps; every other own step passed. That commit is not signed off. Its figures are in the target table above: 72.93 mW of macro power (goal at most 78.0), 27.17 mW of standard-cell power (at most 28.3), 56,113 placed cells (at most 56,513), setup +38.6 ps and hold +4.9 ps. The record is that of run 28, and the trials that set the flow are in run 26.
-
-Release 1.3 was next signed off at commit d943bad, which changes against 3a68060 only the writing of the hand-off timing models, with the router timing each input of a gate on its own as the sign-off timer does (run 29), the empty tb/pending and documents. From a fresh clone of d943bad with an empty build folder, in one pass at that commit (run 30), `.ci/run` passed (6 of 6 steps, 465 s), `make signoff` gave `SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with `signoff: 0 of 14 steps failed` (1,945 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 14 steps failed` (1,401 s). The timing models give every port within 0.6 ps of the flat block at SS, TT and FF. The final DEF's sha256 (1ba0fa5f...) is that of run 28, and so are its figures: 72.93 mW of macro power (goal at most 78.0; 73.0 mW predicted), 27.17 mW of standard-cell power (at most 28.3), 56,113 placed cells (at most 56,513), setup +38.6 ps and hold +4.9 ps. Nothing stands in tb/pending. The records are those of runs 28 (figures, with release 1.2.1 beside them), 29 and 30. It has no register gates beyond those of release 1.2.1.
-
-Release 1.3 was then signed off at commit ba872ee, which adds to d943bad the clock gates of the idle registers that load under a condition (15 gates; run 31) and nothing else. From a fresh clone of ba872ee with an empty build folder, in one pass at that commit (run 32), `.ci/run` passed (6 of 6 steps, 477 s), `make signoff` gave `SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with `signoff: 0 of 14 steps failed` (1,885 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 14 steps failed` (1,413 s). Its figures are those of the target table: 72.94 mW of macro power (goal at most 78.0; 73.0 mW predicted), 26.89 mW of standard-cell power (at most 28.3), 56,259 placed cells (at most 56,513), setup +60.2 ps and hold +4.8 ps; the timing models give every port within 0.7 ps of the flat block. Nothing stands in tb/pending. The record is that of run 32, with release 1.2.1 and run 30 beside it figure by figure. Its hand-off SPEF, and the models and own checks read on it, were the router's extraction, which gave 1.4 ps less hold than the sign-off command (run 33).
-
-Release 1.3 is commit 80aece9, which changes against ba872ee only the final stage's released parasitics, now written by the sign-off extractor on the final DEF, and the tools README. From a fresh clone of 80aece9 with an empty build folder, in one pass at that commit (run 33), `.ci/run` passed (6 of 6 steps, 492 s), `make signoff` gave `SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with `signoff: 0 of 14 steps failed` (2,120 s), `make handoff` found every view up to date, and `make release` gave `SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `release: 0 of 14 steps failed` (1,562 s). The final DEF (77449c4b...) and every sign-off figure are run 32's; the own clock-tree check now reads the sign-off extractor's parasitics and gives 33.5 ps of skew at SS, the sign-off command's figure, and the timing models give every port within 0.6 ps of the flat block. Nothing stands in tb/pending. The record is that of run 33, with the figures of run 32.
-
-Each release is rebuilt from its commit in a clone with history beside this one, for example `git worktree add ../rtx_port-1.2.1 b26a4b1` and `make signoff` in it; release 1.2.1's own `make start` rebuilds release 1.2 from 5fc39df in its build folder.
+Each release is rebuilt from its commit in a clone with history beside this one, for example `git worktree add ../rtx_port-1.3 80aece9` for release 1.3 or `git worktree add ../rtx_port-1.2.1 b26a4b1` for release 1.2.1, and `make signoff` in it. Release 1.2.1's own `make start` rebuilds release 1.2 from 5fc39df in its build folder.
 
 ## Building and testing
 
@@ -131,5 +129,6 @@ The project needs `signoff` (the sign-off command, version 1.6d), the team's syn
 - [doc/protocol_models.rst](doc/protocol_models.rst): the Murphi models and the rules they settled
 - [doc/test_plan.rst](doc/test_plan.rst): the testbench and its runs
 - [doc/design_review.rst](doc/design_review.rst): review findings, fixes and their tests
+- [doc/release_notes.rst](doc/release_notes.rst): the commits, runs, verdicts and figures of the releases
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [runs/index.rst](runs/index.rst): the run table and records
