@@ -194,7 +194,9 @@ set small_buffers [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUF
 set_dont_use $small_buffers
 repair_design
 unset_dont_use $small_buffers
+setup_census $reports/${stage}_setup_census_before_repair.tsv 50
 repair_timing -setup
+setup_census $reports/${stage}_setup_census.tsv 50
 
 # The spares join after the repairs, which have no work on them, and before the cells take legal
 # places. Ahead of the repairs they changed the repairs' choices, though no timed path reaches them.
