@@ -107,8 +107,9 @@ def simulate(arguments, sources, plusargs, work):
     work.mkdir(parents=True, exist_ok=True)
     files = work / "files.f"
     files.write_text("\n".join(sources) + "\n")
+    # the core clock's period goes last, as the sign-off command adds it to every run
     command = arguments.simulator.format(files=shlex.quote(str(files.resolve())), top=arguments.bench_top,
-                                         plusargs=plusargs)
+                                         plusargs=f"{plusargs} +period_ns={arguments.period_ns}")
     log = work / "simulation.log"
     start = time.monotonic()
     with open(log, "w") as handle:
@@ -210,6 +211,10 @@ def bench_setup(arguments):
     if not bench.get("files") or not bench.get("top"):
         raise Failure(f"{arguments.design} names no bench")
     arguments.bench_top = bench["top"]
+    clocks = design.get("clocks") or []
+    if not clocks or not clocks[0].get("period_ns"):
+        raise Failure(f"{arguments.design} gives no period for its first clock")
+    arguments.period_ns = clocks[0]["period_ns"]
     for plusargs in arguments.run:
         if plusargs not in (bench.get("plusargs") or []):
             raise Failure(f"the run '{plusargs}' is not a run of the bench in {arguments.design}")

@@ -2,7 +2,7 @@
 
 module known_outputs_tb;
 
-  localparam realtime CORE_PERIOD = 1.0;
+  localparam realtime CORE_PERIOD = 0.833;
   localparam realtime REGISTER_PERIOD = 10.0;
   localparam realtime RESET_LENGTH = 80.0;
   localparam int IDLE_CYCLES = 300;
