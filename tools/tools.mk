@@ -82,3 +82,43 @@ define handoff_session
 @grep -E '^handoff:' $(HANDOFF_DIR)/logs/$(1).log || true
 @cat $(HANDOFF_DIR)/logs/$(1).time
 endef
+
+# the hold path from one port at SS, gate by gate, in the sign-off timer and in laypnr, by default
+# and with its inputs timed one by one
+DIAGNOSIS_PORT ?= cap_ready
+DIAGNOSIS_TIMERS = signoff router router_one_by_one
+diagnosis_label_signoff = sign-off timer
+diagnosis_label_router = router, default
+diagnosis_label_router_one_by_one = router, inputs one by one
+diagnosis_command_signoff = $(STA) -threads $(STA_THREADS) -no_init -no_splash -exit
+diagnosis_command_router = $(PNR) -threads $(PNR_THREADS) -no_init -exit
+diagnosis_command_router_one_by_one = $(diagnosis_command_router)
+diagnosis_inputs_router_one_by_one = one by one
+diagnosis_work = $(RELEASE_DIR)/logs/model_diagnosis
+diagnosis_settings = DESIGN_TOP=$(DESIGN_TOP) DIAGNOSIS_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' DIAGNOSIS_NETLIST=$(call view,.v) \
+  DIAGNOSIS_SPEF=$(call view,_SS.spef) DIAGNOSIS_SDC=$(HANDOFF_DIR)/work/timing_model.sdc DIAGNOSIS_PORT=$(DIAGNOSIS_PORT) \
+  HANDOFF_MODEL_SCRIPT=$(HANDOFF_MODEL_SCRIPT)
+
+# one timer's session: $(1) names it
+define diagnosis_session
+@$(diagnosis_settings) DIAGNOSIS_TIMER='$(diagnosis_label_$(1))' DIAGNOSIS_INPUTS='$(diagnosis_inputs_$(1))' DIAGNOSIS_OUTPUT=$(diagnosis_work)/$(1).txt \
+  DIAGNOSIS_STAGES=$(diagnosis_work)/$(1).tsv $(diagnosis_command_$(1)) tools/model_diagnosis.tcl > $(diagnosis_work)/$(1).log 2>&1 \
+  || { tail -n 3 $(diagnosis_work)/$(1).log; exit 1; }
+@grep '^diagnosis:' $(diagnosis_work)/$(1).log
+
+endef
+
+.PHONY: model-diagnosis
+model-diagnosis: $$(call view,.v) $$(call view,_SS.spef) $$(HANDOFF_DIR)/work/timing_model.sdc tools/model_diagnosis.tcl \
+    $(HANDOFF_MODEL_SCRIPT) $$(PLATFORM_DONE)
+	@rm -rf $(diagnosis_work)
+	@mkdir -p $(diagnosis_work) $(RELEASE_DIR)/reports
+	$(foreach timer,$(DIAGNOSIS_TIMERS),$(call diagnosis_session,$(timer)))
+	@for timer in $(filter-out signoff,$(DIAGNOSIS_TIMERS)); do \
+	  cmp -s <(cut -f 1,2 $(diagnosis_work)/signoff.tsv) <(cut -f 1,2 $(diagnosis_work)/$$timer.tsv) \
+	    || { echo "diagnosis: $$timer takes another path than the sign-off timer"; exit 1; }; \
+	done
+	@{ printf 'stage\tcell'; printf '\t%s' $(foreach timer,$(DIAGNOSIS_TIMERS),'$(diagnosis_label_$(timer))'); echo; \
+	  paste $(diagnosis_work)/signoff.tsv $(foreach timer,$(filter-out signoff,$(DIAGNOSIS_TIMERS)),<(cut -f 3 $(diagnosis_work)/$(timer).tsv)); \
+	  echo; cat $(foreach timer,$(DIAGNOSIS_TIMERS),$(diagnosis_work)/$(timer).txt); } > $(RELEASE_DIR)/reports/model_diagnosis.rpt
+	@sed '/^$$/q' $(RELEASE_DIR)/reports/model_diagnosis.rpt
