@@ -22,6 +22,8 @@ The two timers agree on the clock paths and on every data stage of the path but 
 
 (a) the path's arrival is 451.87 ps in both. The early figures of the path carry the 5% early derate.
 
+Both tables come from ``make model-diagnosis`` (``tools/model_diagnosis.tcl``), which times the hold path from ``cap_ready`` in the sign-off timer and in the router, by default and with its inputs one by one, and gives each gate's delay on the path and its arcs.
+
 By default the router times the inputs of a gate that carry one signal as switching together, and so gives such a gate a shorter early delay: ``_084343_``'s inputs ``A2`` and ``B2`` carry ``_019166_`` and its buffered copy. The sign-off timer, which also times the chip level, times each input on its own. With the router set to do the same (``time_as_signoff_timer`` in the tools' model script), its path equals the sign-off timer's to 0.01 ps. The difference of run 28 therefore lay in that one setting of the router's timer, not in the views, the parasitics or the model writer.
 
 The models again
@@ -63,5 +65,7 @@ The same build folder, read at the pins of each of the 11 macros, where the gate
     routed, hold FF       12.1     16.9       5.9       6.2      175.0     111.1
 
 (a) the script RAM's read data, which the sequencer decodes in the same cycle (Specification, Clock tree); the buffer macros' read data have 508.5 ps (placed) and 533.6 ps (routed) or more. (b) the flag macro of bank 0, before the hold repair; every data pin of every macro meets the 5 ps hold margin once routed.
+
+The routed rows come from ``make macro-pins`` (``flow/macro_pins.tcl``), whose report gives every macro's row. The placed rows were read by the router on the database and have no make target.
 
 Setup at the macros is 393 ps or more at every input and 88.6 ps on the script RAM's read path, and the gates' enables keep 274 ps of setup and 111 ps of hold, so the gate's delay in front of the macro clock costs no path its limit. The tightest hold at a macro, 5.9 ps at the script RAM's write enable, is the hold repair's 5 ps margin.

@@ -30,6 +30,8 @@ The sign-off timer on layout A's netlist and extraction, each register's clock a
     clkbuf_leaf_88_clk/Y                         22     432.6     436.8
     clkbuf_leaf_99_clk/Y (earliest leaf)          .     394.9        .
 
+The arrivals come from ``make clock-arrivals`` (``flow/clock_arrivals.tcl``), whose listing gives each register's arrival and the driver of its clock pin, and whose report gives the spread of each clock gate's branch. Layout A's build folder is not kept, so these figures cannot be read again.
+
 ``_017897_`` is the gated clock of the replay controller's ``hold_count`` (16 bits). Its branch is clocked 10.0 ps after the latest other register, and without it the same tree spreads its registers over 42.2 ps. Every other gated branch lies inside the spread of the free leaves.
 
 Layout B: 15 gates, hold_count on the free clock

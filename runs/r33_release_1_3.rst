@@ -15,7 +15,7 @@ Commit 80aece9, cloned into an empty folder beside the checkout, in one pass: ``
 Why the change
 --------------
 
-Release 1.2's change released OpenROAD's extraction (run 20: the router's extractor spreads a long wire's coupling along it and clocked the macros 6 to 12 ps early). When release 1.3 made the full flow the default build, its final stage, that of release 1.1, went back to the router's extraction, and so did the hand-off SPEF, the timing models written from it, the clock-tree check and the power census. On run 32's layout the sign-off timer reading the hand-off netlist, SPEF and ``rtx_port_func.sdc`` gave a worst hold slack of +3.35 ps at FF, where the sign-off command gives +4.77 ps on its own extraction of the same DEF, and 3.6 ps of hold at a flag macro's write data (from ``written_flags[26]`` behind ``u_write_gate``). Both are met, but the views did not time the block as its sign-off does.
+Release 1.2's change released OpenROAD's extraction (run 20: the router's extractor spreads a long wire's coupling along it and clocked the macros 6 to 12 ps early). When release 1.3 made the full flow the default build, its final stage, that of release 1.1, went back to the router's extraction, and so did the hand-off SPEF, the timing models written from it, the clock-tree check and the power census. On run 32's layout the sign-off timer reading the hand-off netlist, SPEF and ``rtx_port_func.sdc`` gave a worst hold slack of +3.35 ps at FF, where the sign-off command gives +4.77 ps on its own extraction of the same DEF, and 3.6 ps of hold at a flag macro's write data (from ``written_flags[26]`` behind ``u_write_gate``, by ``make macro-pins`` on run 32's views). Both are met, but the views did not time the block as its sign-off does.
 
 What the run shows
 ------------------
@@ -56,5 +56,7 @@ As in run 29, the worst setup slack at SS and hold slack at FF over the 11 macro
     routed, hold FF        9.5     25.2      17.4    4.8 (c)     177.5     116.0
 
 (a) the script RAM's read data into the sequencer, the block's worst setup path (the sign-off command's +60.2 ps); the buffer macros' read data have 504.1 ps or more once routed. (b) before the hold repair. (c) the script RAM's write data, the block's worst hold end at FF (sign-off: +4.8 ps). The gates keep 271 ps of setup and 116 ps of hold at their enables.
+
+The routed rows come from ``make macro-pins`` (``flow/macro_pins.tcl``), which writes every macro's row to ``reports/macro_pins.rpt`` in the release folder. The placed rows were read by the router on the database and have no make target.
 
 The figures of the run 32 record stand for release 1.3 but the own clock-tree check's, which are the ones above: skew 33.5 ps, clock-path slew 72.4 ps, macros within 6.0 ps of the registers' mean at SS. Nothing stands in ``tb/pending``.
