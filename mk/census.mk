@@ -30,5 +30,21 @@ power-census: $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.spef flow/power_census
 	  || { tail -n 20 $(POWER_CENSUS_DIR).log; exit 1; }
 	$(PYTHON) flow/power_census.py --tables $(POWER_CENSUS_DIR) --report $(SIGNOFF_OUT)/report.json
 
+# The power check and the census again with the activity of the bench's replay run, beside the
+# workload's, for the replay claim of the Specification (Power)
+REPLAY_POWER_OUT = $(BUILD)/signoff/replay_power
+REPLAY_POWER_CENSUS_DIR = $(BACKEND_DIR)/reports/power_replay
+
+.PHONY: replay-power
+replay-power: $(RELEASE_DIR)/final.def $(RELEASE_DIR)/final.v $(RELEASE_DIR)/final.gds
+	@mkdir -p $(BACKEND_DIR)/logs
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D layout=$(RELEASE_DIR)/final -D power_run=test=replay --only power \
+	  --out $(REPLAY_POWER_OUT) > $(BACKEND_DIR)/logs/replay_power.log 2>&1 \
+	  || { tail -n 20 $(BACKEND_DIR)/logs/replay_power.log; exit 1; }
+	@grep -E '^(PASS|FAIL|ERROR) |^figures:' $(BACKEND_DIR)/logs/replay_power.log
+	@grep -q '^PASS  power' $(BACKEND_DIR)/logs/replay_power.log || { echo "replay power: no passed power check"; exit 1; }
+	@mkdir -p $(REPLAY_POWER_CENSUS_DIR)
+	$(MAKE) --no-print-directory power-census SIGNOFF_OUT=$(REPLAY_POWER_OUT) POWER_CENSUS_DIR=$(REPLAY_POWER_CENSUS_DIR)
+
 # keep the including makefile's default goal
 .DEFAULT_GOAL := $(census_saved_goal)

@@ -1,10 +1,12 @@
 include = "signoff/rtx_port.limits.toml"
 design = "design.json"
 
-# the layout under sign-off, release 1.3: rtl/ laid out on every layer by the flow; the hold ECO has
+# the layout under sign-off, release 1.4: rtl/ laid out on every layer by the flow at 833 ps; the hold ECO has
 # the parasitics of the routed stage before it extracted here
 [vars]
 layout = "build/pnr/final"
+# the bench run whose activity the power check reads; make replay-power gives it the replay run
+power_run = "test=workload"
 
 [files]
 synth = "build/synth/rtx_port.v"
@@ -89,7 +91,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so in the RTL scan_in is unread and scan_out is tied low"
 
 [power]
-workload = "test=workload"
+workload = "$power_run"
 
 # release 1.4, the 1.2 GHz grade: the period of the grade; the macros keep release 1.3's goal, which
 # covers its access rates at 1.2 times the edges (about 75.3 mW); the standard cells take release
