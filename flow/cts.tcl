@@ -113,6 +113,21 @@ proc clock_of_net {net} {
   error "no clock starts at net [$net getName]"
 }
 
+# worst slew at SS over the loads of a clock net
+proc net_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
 proc distance {from to} {
   lassign $from from_x from_y
   lassign $to to_x to_y
@@ -147,6 +162,7 @@ set macro_buffer [[ord::get_db] findMaster BUFx8$flavour]
 # Within 80 um every macro came within 8 ps of it.
 set reach [dbu 80]
 set feeds {}
+set fed_nets {}
 set count 0
 foreach entry $macro_clocks {
   lassign $entry iterm net macro_pin
@@ -216,9 +232,32 @@ foreach entry $macro_clocks {
   $input disconnect
   $input connect $best
   lappend feeds [list $macro_pin $target]
+  lappend fed_nets $best
 }
 
+# A feed adds a leaf buffer and its wire to a tree net that was sized without them. In run 35 three
+# feeds shared one leaf net with seven other loads, and its far loads reached 102 ps of slew at SS on
+# these wires and 91 ps once routed, over the 80 ps clock-path limit. These wires read the slew of such
+# a net about a tenth above the route, so a fed net whose loads pass 80 ps here takes the next larger
+# tree buffer as its driver, until they meet that.
+set feed_slew_limit 80
 estimate_parasitics -placement
+foreach net [lsort -unique $fed_nets] {
+  set driver [[clock_driver $net] getInst]
+  while {[set slew [net_load_slew $net]] > $feed_slew_limit} {
+    set size [lsearch -exact $tree_buffers [[$driver getMaster] getName]]
+    if {$size < 0 || $size == [llength $tree_buffers] - 1} {
+      error [format "clock net %s has %.1f ps of slew with its feeds and no larger driver than %s" \
+        [$net getName] $slew [[$driver getMaster] getName]]
+    }
+    set larger [lindex $tree_buffers [expr {$size + 1}]]
+    puts [format "cts: %s at %.1f ps of slew with its feeds, driver %s from %s to %s" [$net getName] $slew \
+      [$driver getName] [[$driver getMaster] getName] $larger]
+    $driver swapMaster [[ord::get_db] findMaster $larger]
+    estimate_parasitics -placement
+  }
+}
+
 foreach entry $feeds {
   lassign $entry iterm target
   puts [format "cts: %s clocked at %.1f ps at SS, the registers' mean is %.1f ps" [[$iterm getInst] getName] \
