@@ -19,7 +19,7 @@ Ports
      - 1
      - in
      - 
-     - Core clock, 1.0 GHz
+     - Core clock, 1.2 GHz (833 ps)
    * - ``rst_n``
      - 1
      - in
@@ -342,7 +342,7 @@ Register port
 
 An access follows the four-phase handshake. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. The block performs the access in the core and raises ``reg_ack`` with ``reg_rdata`` and ``reg_error``. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host keeps ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is 1, and starts no new access until ``reg_ack`` is 0. ``reg_rdata`` and ``reg_error`` are valid while ``reg_ack`` is 1, and ``reg_rdata`` is 0 for a write or a failed access.
 
-An access is launched at the second rising edge of ``reg_clk`` at which ``reg_req`` is 1. The core answers at the seventh rising edge of ``clk`` after the launch, or at the eleventh for a write of 1 or 2 to ``SCRIPT_CMD`` that does not fail, and ``reg_ack`` rises at the fourth rising edge of ``reg_clk`` after the answer. Seven ``clk`` cycles are shorter than one ``reg_clk`` cycle, so an access takes six rising edges of ``reg_clk`` from the rise of ``reg_req``, and a script command six or seven, as the phase between the clocks falls. These counts hold where the input of a synchronizer does not change within the setup and hold window of its first flip-flop. Where it does, each of the two crossings can take one edge of its receiving clock more.
+An access is launched at the second rising edge of ``reg_clk`` at which ``reg_req`` is 1. The core answers at the seventh rising edge of ``clk`` after the launch, or at the eleventh for a write of 1 or 2 to ``SCRIPT_CMD`` that does not fail, and ``reg_ack`` rises at the fourth rising edge of ``reg_clk`` after the answer. Seven ``clk`` cycles are shorter than one ``reg_clk`` cycle, so an access takes six rising edges of ``reg_clk`` from the rise of ``reg_req``. At 833 ps eleven ``clk`` cycles (9.2 ns) are shorter than one ``reg_clk`` cycle too, so a script command also takes six. These counts hold where the input of a synchronizer does not change within the setup and hold window of its first flip-flop. Where it does, each of the two crossings can take one edge of its receiving clock more.
 
 An access to an address that the map does not list, a write to a read-only register, and a script memory access while the sequencer is busy fail with ``reg_error`` and have no effect. A register write and an event of the core that change one register in the same cycle are resolved as the map says.
 
@@ -386,7 +386,7 @@ Addresses are in 32-bit words. Counters are 32 bits, wrap, start at 0 after a co
    * - 0x006
      - ``REVISION``
      - RO
-     - Bits 31:24 major revision (1), bits 23:16 minor revision (3), bits 3:0 metal revision (0). Bits 15:4 are 0, so the register reads 0x01030000
+     - Bits 31:24 major revision (1), bits 23:16 minor revision (4), bits 3:0 metal revision (0). Bits 15:4 are 0, so the register reads 0x01040000
    * - 0x008
      - ``SCRIPT_ADDR``
      - RW

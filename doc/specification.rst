@@ -10,7 +10,7 @@ Data flow
 
 The transmit side reads burst descriptors from script memory, fills their payload from per-slot PRBS31 generators, encodes bursts and control words, records every beat in the retransmit buffer and stripes the beats onto the lanes. The receive side checks the device's stream, extracts its flow-control calendar and retransmit requests, and exports bursts to the capture engine.
 
-The PCS interface moves one beat of four 64-bit words each way in each cycle, 256 Gb/s against the 197 Gb/s that eight lanes carry after 64b/67b coding (8 x 25.78 x 64 / 67). The PCS therefore takes a transfer in at most 77% of cycles at the lane rate.
+The PCS interface moves one beat of four 64-bit words each way in each cycle, 256 Gb/s against the 197 Gb/s that eight lanes carry after 64b/67b coding (8 x 25.78 x 64 / 67). The PCS therefore takes a transfer in at most 77% of cycles at the lane rate with the core at 1.0 GHz, and in at most 64% at 1.2 GHz (release 1.4).
 
 .. list-table:: Units
    :header-rows: 1
@@ -113,7 +113,7 @@ Clocks, resets and modes
      - Mode ``shift``
    * - Core
      - ``clk``
-     - 1.0 ns
+     - 0.833 ns (1.2 GHz; 1.0 ns up to release 1.3)
      - 10 ns
    * - Register port
      - ``reg_clk``
@@ -122,7 +122,7 @@ Clocks, resets and modes
 
 Both clocks take 30 ps of setup and 10 ps of hold uncertainty and 5% OCV derates on cells and nets. The macros have only a typical Liberty view, so their cell delays take a 10% derate, and figures that rest on them are estimates. The functional mode is ``func``. The shift mode is ``shift``, with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 100 MHz from the tester. Capture uses the functional clocks and is not a timed mode of this block.
 
-Each domain has its own reset, asserted asynchronously and released by ``reset_sync``. All other flip-flops reset synchronously, because ASAP7's scan flip-flops have no asynchronous reset. The synchronized core reset is registered once for each region (control, source, replay, output, receive, capture, handshake), so that its fan-out meets 1 GHz. Each reset is carried into the other domain by ``sync_bit``, two flip-flops of the receiving clock that pass both edges, so that no flip-flop of a running domain sees an asynchronous edge. These four synchronizers are the only flip-flops without scan.
+Each domain has its own reset, asserted asynchronously and released by ``reset_sync``. All other flip-flops reset synchronously, because ASAP7's scan flip-flops have no asynchronous reset. The synchronized core reset is registered once for each region (control, source, replay, output, receive, capture, handshake), so that its fan-out meets the core clock. Each reset is carried into the other domain by ``sync_bit``, two flip-flops of the receiving clock that pass both edges, so that no flip-flop of a running domain sees an asynchronous edge. These four synchronizers are the only flip-flops without scan.
 
 The crossings are the register request toggle (``sync_bit`` into ``clk``), the acknowledge toggle (``sync_bit`` into ``reg_clk``), the address, write data, read data and error, which the handshake holds stable while they are sampled (qualified), and the two reset copies. Nothing else crosses.
 
@@ -131,7 +131,7 @@ The minimum reset length of 8 ``reg_clk`` cycles (80 ns) is set by the slowest c
 Clock tree
 ~~~~~~~~~~
 
-Each clock has its own tree of ``BUFx4`` to ``BUFx12`` buffers on M4 to M7, built after placement. Clock skew, the spread of the register clock arrivals of one clock at one corner, is at most 50 ps, which is 5% of the core period. The tree builder is given 30 ps, so that routing and the macro leaves keep inside the limit.
+Each clock has its own tree of ``BUFx4`` to ``BUFx12`` buffers on M4 to M7, built after placement. Clock skew, the spread of the register clock arrivals of one clock at one corner, is at most 50 ps, 5% of the 1.0 ns period of the releases up to 1.3, and the 1.2 GHz grade keeps that limit. The registers at ports are held closer by sign-off, to 5% of the period from the mean arrival (41.65 ps at 833 ps). The tree builder is given 30 ps, so that routing and the macro leaves keep inside the limit.
 
 From release 1.3 each macro is clocked through a clock gate of its own, in its SRAM wrapper (Macro clock gates). The gates' clock pins are taken off the clock net before the tree is built, so that the tree builder makes no separate macro tree. Each gate then gets a ``BUFx8`` leaf buffer beside it, fed from the tree net that brings the macro's clock pin, behind the gate, nearest the registers' mean arrival at SS, because a leaf wire that runs out to a macro clocks it up to 100 ps late. The gate is the ``ICGx8DC`` cell of its flavour and stands just outside the macro's pin edge beside the clock pin, since an ``ICGx1`` would give about 385 ps of slew into the 25 fF clock pin at SS. Up to release 1.2.1 the macros' clock pins had the ``BUFx8`` leaf buffer alone.
 
@@ -212,7 +212,7 @@ The buffer makes one access in each advancing cycle, so one bank is clocked and 
 
 The gates' test enable is ``scan_en``, as for every other gate of the block. In shift mode every macro is clocked on every shift edge with the enables that the chains shift through, so the macros' contents are lost after a shift, as before release 1.3. The timer passes no clock through a gate whose test enable is held at 1 by case analysis, so in ``shift`` the macro clock pins are untimed, like the registers behind the other gates. Capture runs with ``scan_en`` at 0 and gates the macros as in the functional mode.
 
-The enable is checked for setup at the gate's clock pin. The tree clocks that pin about one gate delay before the macro pin, which stands at the registers' mean, so the enable's budget is one period less that delay, the 30 ps of uncertainty and the gate's setup time: about 840 ps at SS from the two flip-flops through the AND gate. The enable's hold is checked at the same early pin and is easier than the hold of ``ce_in`` at the macro.
+The enable is checked for setup at the gate's clock pin. The tree clocks that pin about one gate delay before the macro pin, which stands at the registers' mean, so the enable's budget is one period less that delay, the 30 ps of uncertainty and the gate's setup time: about 840 ps at SS at 1.0 ns and about 673 ps at 833 ps, from the two flip-flops through the AND gate. The enable's hold is checked at the same early pin and is easier than the hold of ``ce_in`` at the macro.
 
 Hold is repaired once, after global routing, whose clock estimate follows the routes. The repair uses the delay cells (``HB1xp67`` to ``HB4xp67``) and pads only the ends under a margin of 5 ps, the largest drop from that estimate to the extracted figure seen in run 05. The routed design is then extracted by the sign-off command, and the ends that routing took under the same margin on that extraction are repaired and routed again (the hold ECO). The flow's own extraction clocks the macros up to 12 ps earlier than the sign-off extraction, so the ECO reads the latter. A port input needs 40 to 55 ps of delay against the minimum input delay of 0, which two delay cells give.
 
@@ -259,9 +259,11 @@ The retransmit buffer is single-ported, so the access stage makes exactly one ac
 
 The limit is 14 cycles. The margin of four cycles is kept for a split of the table lookup or of the finishing stage where placed timing needs it, and the Interface document states the latency that the design has.
 
+The 1.2 GHz grade (release 1.4) runs this pipeline unchanged. At 833 ps the first layout's failing endpoints were all cell delay, in the request verdict, the window walk, the script RAM's read path, the source stall and the register read multiplexer, and the setup repairs of placement and global route closed them by sizing and threshold voltage (run 34). No stage was split, so the replay latency stays at 10 cycles and the four-cycle margin is still unused.
+
 CRC24 closes in one cycle by splitting the update. The data terms of each word position are computed a stage ahead from the beat alone. The loop then holds only the 24-bit state, ``S' = M^k * S xor D``, where k counts the words since the last control word in the beat, and a control word restarts the state. The encoder and the receive checker share one ``crc24_beat`` module.
 
-The capture port needs at most 0.77 beats a cycle at the lane rate. ``cap_ready`` drives the output register's clock-gate enable directly, because a registered ready would halve the rate, and a two-entry skid lets the FIFO pop from a registered copy.
+The capture port needs at most 0.77 beats a cycle at the lane rate at 1.0 GHz, and 0.64 at 1.2 GHz. ``cap_ready`` drives the output register's clock-gate enable directly, because a registered ready would halve the rate, and a two-entry skid lets the FIFO pop from a registered copy.
 
 Memories
 --------
