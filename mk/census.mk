@@ -30,6 +30,11 @@ power-census: $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.spef flow/power_census
 	  || { tail -n 20 $(POWER_CENSUS_DIR).log; exit 1; }
 	$(PYTHON) flow/power_census.py --tables $(POWER_CENSUS_DIR) --report $(SIGNOFF_OUT)/report.json
 
+# placed cells by class, as the Specification's size table gives them
+.PHONY: cell-classes
+cell-classes: $(RELEASE_DIR)/final.def flow/cell_classes.py
+	$(PYTHON) flow/cell_classes.py $<
+
 # The power check and the census again with the activity of the bench's replay run, beside the
 # workload's, for the replay claim of the Specification (Power)
 REPLAY_POWER_OUT = $(BUILD)/signoff/replay_power
