@@ -348,5 +348,35 @@ One row for each run that decided something. Timing is at the SS corner in mode 
      - 0
      - 11,007 (sign-off cell area)
      - 49,579 synthesized, 56,259 placed (513 spares)
+   * - 34
+     - 4b702be with ``clk`` at 833 ps, development clone
+     - first trial at 833 ps: 207 endpoints failing at placement before the setup repair (WNS -109.3), 6 at global route (-15.3), closed by sizing and threshold voltage; sign-off slack, electrical, clocks, power, IR and corners on the final layout
+     - +26.6
+     - 0
+     - +5.2 (FF)
+     - 0
+     - not run
+     - 11,146 (flow, final)
+     - 50,049 synthesized, 57,786 placed
+   * - 35
+     - 908be3b, fresh clone
+     - release 1.4 RTL, make signoff: SIGNOFF FAIL on the locked bench's capture run at 833 ps (bench, coverage, mutants, gate-level runs) and the own clock-tree check (91.4 ps of clock-path slew on one leaf net with three macro feeds); tree fix tried on the same placement (+18.2 ps, 66.3 ps of clock-path slew)
+     - +37.3
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 11,023 (sign-off cell area)
+     - 49,924 synthesized, 56,335 placed (513 spares)
+   * - 36
+     - c3df2b4, fresh clone
+     - release 1.4: ci, make signoff (SIGNOFF OPEN on the four tb/pending rows of the locked capture run, 0 of 14 own steps failed), handoff, make release (SIGNOFF FAIL at the release bars on the same four checks, 1 of 14 steps failed); make bench-phase with the capture run at seed 2
+     - +18.2
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 11,044 (sign-off cell area)
+     - 49,924 synthesized, 56,360 placed (513 spares)
 
-DRC counts markers outside the rules that stock ASAP7 blocks also break (31,081 such markers in run 04, not judged). Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_hold_causes.rst``, ``r06_placer_repair.rst``, ``r07_macro_clock_leaves.rst``, ``r08_closure_signoff.rst``, ``r11_fresh_signoff.rst``, ``r12_release.rst``, ``r13_release_1_0_census.rst``, ``r14_recovery_trials.rst``, ``r15_release_1_1_signoff.rst``, ``r17_release_1_1_signoff.rst``, ``r18_release_1_1.rst``, ``r19_release_1_1_start.rst``, ``r20_extraction_correlation.rst``, ``r21_release_1_2_signoff.rst``, ``r22_release_1_2.rst``, ``r23_release_1_2_1_change.rst``, ``r24_release_1_2_1.rst``, ``r25_release_1_2_1_signoff.rst``, ``r26_release_1_3_trials.rst``, ``r28_release_1_3.rst``, ``r29_handoff_model_timing.rst``, ``r30_release_1_3.rst``, ``r31_register_gates.rst``, ``r32_release_1_3.rst``, ``r33_release_1_3.rst``. Figures marked flow come from the flow's own timing of its extraction, the others from the sign-off command.
+DRC counts markers outside the rules that stock ASAP7 blocks also break (31,081 such markers in run 04, not judged). Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_hold_causes.rst``, ``r06_placer_repair.rst``, ``r07_macro_clock_leaves.rst``, ``r08_closure_signoff.rst``, ``r11_fresh_signoff.rst``, ``r12_release.rst``, ``r13_release_1_0_census.rst``, ``r14_recovery_trials.rst``, ``r15_release_1_1_signoff.rst``, ``r17_release_1_1_signoff.rst``, ``r18_release_1_1.rst``, ``r19_release_1_1_start.rst``, ``r20_extraction_correlation.rst``, ``r21_release_1_2_signoff.rst``, ``r22_release_1_2.rst``, ``r23_release_1_2_1_change.rst``, ``r24_release_1_2_1.rst``, ``r25_release_1_2_1_signoff.rst``, ``r26_release_1_3_trials.rst``, ``r28_release_1_3.rst``, ``r29_handoff_model_timing.rst``, ``r30_release_1_3.rst``, ``r31_register_gates.rst``, ``r32_release_1_3.rst``, ``r33_release_1_3.rst``, ``r34_first_trial_833.rst``, ``r35_signoff_833.rst``, ``r36_release_1_4.rst``. Figures marked flow come from the flow's own timing of its extraction, the others from the sign-off command.

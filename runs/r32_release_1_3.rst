@@ -28,7 +28,7 @@ Every own step passed, the hand-off model comparison at every corner within 0.7 
 Figures
 -------
 
-Release 1.3 as signed off in run 30 (no register gates; its layout is run 28's) beside this run, and release 1.2.1:
+Release 1.3 as signed off in run 30 (no register gates; its layout is run 28's) beside this run, and release 1.2.1. The placed cells by class come from ``make cell-classes`` (``flow/cell_classes.py``) on each final DEF, and the macros' distance from the registers' mean from the project's clock-tree check:
 
 .. list-table::
    :header-rows: 1

@@ -89,4 +89,56 @@ The project's clock-tree check failed on the slew limit of the clock paths:
 
 All 11 pins are loads of one leaf net, ``clknet_leaf_12_clk``, driven by a ``BUFx6f`` under the macro row. The macro feed search had put the leaf buffers of three macros on it, each up to 64 um from the driver, beside its seven other loads. On the tree stage's wires its far loads read 101.8 ps. The sign-off command's clocks check judges the register clock pins at TT (41.8 ps) and does not see these pins.
 
-The fix is in the tree stage: after the feeds are placed, each net that took one is checked at SS, and one whose loads pass 80 ps on the stage's wires gets the next larger tree buffer as its driver until they meet that. Run 36 records the layout that follows.
+The fix is in the tree stage (commit ba6c244): after the feeds are placed, each net that took one is checked at SS, and one whose loads pass 80 ps on the stage's wires gets the next larger tree buffer as its driver until they meet that. A first form of the fix, which passed over any feed net that the new feed would take past 70 ps, clocked two macros 23 and 29 ps after the registers' mean, and was dropped.
+
+The fix on run 35's placement
+-----------------------------
+
+The same build folder from the tree stage on, with the fix (development clone of c3df2b4, eight threads):
+
+::
+
+    cts: clknet_5_0__f_clk at 85.7 ps of slew with its feeds, driver clkbuf_5_0__f_clk from BUFx8_ASAP7_75t_L to BUFx12_ASAP7_75t_L
+    cts: clknet_leaf_12_clk at 101.7 ps of slew with its feeds, driver clkbuf_leaf_12_clk from BUFx6f_ASAP7_75t_L to BUFx8_ASAP7_75t_L
+    cts: clknet_leaf_12_clk at 87.9 ps of slew with its feeds, driver clkbuf_leaf_12_clk from BUFx8_ASAP7_75t_L to BUFx12_ASAP7_75t_L
+    route_global: setup WNS 9.0 ps at SS, TNS 0.0 ps, hold WNS 5.2 ps at FF and 12.2 ps at SS
+    route_global: overflow 0, usage 22.38% of the adjusted tracks
+    
+The macros stand 8.7 ps before to 5.1 ps after the registers' mean at the tree stage. The project's clock-tree check then passed on the routed layout, and the sign-off command passed slack, electrical, clocks and corners:
+
+::
+
+    | func  | SS | clk     |     16839 |     11 |   353.4 |   363.6 |   381.4 |   28.0 |   80.2 |     14.4 |
+    | func | SS | 80 | 20413 | 66.3 | macro_clock_039692/A | 0 |
+    PASS
+    figures: period_ns=0.833 setup_slack_ns=0.018242 hold_slack_ns=0.004751
+
+.. list-table:: Run 35 and its tree fix
+   :header-rows: 1
+
+   * - Figure
+     - Run 35
+     - With the fix
+   * - Worst clock-path slew at SS, own check
+     - 91.4 ps (11 pins over 80 ps)
+     - 66.3 ps
+   * - Clock skew at SS, own check
+     - 33.8 ps
+     - 28.0 ps
+   * - Setup at SS, sign-off
+     - +37.3 ps
+     - +18.2 ps
+   * - Hold at FF, sign-off
+     - +4.9 ps
+     - +4.8 ps
+   * - Endpoints under 50 ps at SS
+     - 11
+     - 5
+   * - Placed cells
+     - 56,335
+     - 56,360
+   * - SLVT share
+     - 6.0%
+     - 5.6%
+
+The worst setup end with the fix is ``cap_ready`` into ``u_capture_port.skid_count[1]`` (+18.2 ps): behind the 450 ps input delay, an inverter, an ``AO22x2``, two ``FAx1`` stages, an ``AND2x2`` and a 52 ps hold delay cell that the port's minimum input delay of 0 calls for. The register is clocked at 334.8 ps early against 389.2 ps late at the reference pin. The lane striper and the script RAM's read path follow at +47.5 and +48.5 ps. The release run (run 36) builds this layout from an empty folder.
