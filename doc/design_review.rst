@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, a reading of the closed design gave finding 15, a reading of the changes of release 1.1 (clock gates, ports without buffers, hold repair) gave findings 16 to 18, a reading of the plan of release 1.2 (the revision register and spare cells as an ECO) gave findings 19 to 28, a reading of the plan of release 1.2.1 (a metal-only change on spare cells) gave findings 29 to 31, the release run of release 1.2.1 gave finding 32, a reading of the plan of release 1.3 (macro clocks stopped by clock gates) gave findings 33 to 39, and a reading of the plan of release 1.4 (the release 1.3 design at 833 ps) gave findings 40 to 49. Each finding is a failing case worked through the plan step by step. The fixes of findings 1 to 15 are in the Specification and the Interface documents, each with a directed test in the top-level testbench (Test plan), and the later findings name the run or check that shows their fix. The status column gives the result of the release sign-off run (run 12), and for findings 16 to 18, 19 to 28, 29 to 31 and 32 that of runs 17, 21, 23 and 25.
+The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, a reading of the closed design gave finding 15, a reading of the changes of release 1.1 (clock gates, ports without buffers, hold repair) gave findings 16 to 18, a reading of the plan of release 1.2 (the revision register and spare cells as an ECO) gave findings 19 to 28, a reading of the plan of release 1.2.1 (a metal-only change on spare cells) gave findings 29 to 31, the release run of release 1.2.1 gave finding 32, a reading of the plan of release 1.3 (macro clocks stopped by clock gates) gave findings 33 to 39, a reading of the plan of release 1.4 (the release 1.3 design at 833 ps) gave findings 40 to 49, and its first sign-off run gave findings 50 and 51. Each finding is a failing case worked through the plan step by step. The fixes of findings 1 to 15 are in the Specification and the Interface documents, each with a directed test in the top-level testbench (Test plan), and the later findings name the run or check that shows their fix. The status column gives the result of the release sign-off run (run 12), and for findings 16 to 18, 19 to 28, 29 to 31 and 32 that of runs 17, 21, 23 and 25.
 
 .. list-table::
    :header-rows: 1
@@ -252,49 +252,49 @@ The plan was reviewed against the requirements before any design work (findings 
      - high
      - A new layout of every layer at 833 ps, with synthesis and the setup repairs of placement and global route working at the grade's period, and the failing endpoints listed by class before any change (run 34).
      - run 34, the first trial; sign-off slack at SS in the release run
-     - fixed without an RTL change: sizing and threshold voltage closed every class (run 34: +26.6 ps at sign-off)
+     - fixed without an RTL change: sizing and threshold voltage closed every class (run 34: +26.6 ps at sign-off; run 36: +18.2 ps)
    * - 41
      - The script RAM's read path into ``fetch_address``: 833 - 30 - 34.2 - 18.2 - 239.8 = 510.8 ps are left for the logic after the macro, which took 617.6 ps in run 33.
      - high
      - Proposed: count the loop down and compare with zero, and compute the address increments in parallel (carry select). Taken: the flow's sizing and threshold voltage at 833 ps, since the class is cell delay (10.5 logic cells, 10% of the delay in wires).
      - sign-off setup at SS on ``fetch_address`` and ``predict_target``
-     - met at +33.7 ps (run 34); the RTL change was not made
+     - met at +33.7 ps (run 34) and +48.5 ps (run 36); the RTL change was not made
    * - 42
      - The encoder's one-cycle CRC24 loop, -57.7 ps state to state and -83.9 ps terms to state at 833 ps, while the receive checker's copy of the same module keeps +128.2 ps.
      - high
      - The loop stays in one cycle, as the requirements ask. Its cells are sized for the grade by the setup repairs; no region or placement constraint was needed.
      - sign-off setup at SS on ``u_burst_encoder.u_crc24_beat``; the bench's replay and receive runs
-     - met at +39.0 ps (run 34)
+     - met at +39.0 ps (run 34) and +70.2 ps (run 36)
    * - 43
      - The request verdict (the checker's CRC24 compare gated with the candidate) into the enable of ``u_request_seq_gate``, -105.1 ps at 833 ps, and into ``rx_request_seq``, -73.9 ps.
      - high
      - Proposed: enable the gate from a registered term, register the compare's other operand a cycle ahead, or split the stage (``REPLAY_LATENCY`` 11). Taken: sizing at 833 ps, which met both ends, so the gate and the latency of 10 cycles stay.
      - sign-off setup at SS on the enable and on ``rx_request_seq``; ``bench_replay_cycles``
-     - met at +28.4 ps and +32.2 ps (run 34); replay latency 10 cycles
+     - met at +28.4 ps and +32.2 ps (run 34) and at +55.9 ps and +65.8 ps (run 36); replay latency 10 cycles
    * - 44
      - Control-word finishing in the striper, ``page_count`` and the calendar registers into ``stage_word``, -106.4 ps at 833 ps, and the four-cycle latency margin shared with finding 43.
      - high
      - Proposed: register the calendar fields and their CRC24 term a cycle ahead. Taken: sizing at 833 ps, with no stage split, so the margin stays unused.
      - sign-off setup at SS on ``u_lane_striper.g_slot[*].stage_word``; the bench's flow and replay runs
-     - met at +32.6 ps (run 34)
+     - met at +32.6 ps (run 34) and +47.5 ps (run 36)
    * - 45
      - ``cap_ready`` behind its 450 ps input delay into the capture output gate's enable: 146.1 - 166.7 = -20.6 ps at 833 ps, and a later gate clock is bounded by sign-off's 41.65 ps rule on port registers.
      - high
      - The enable logic in front of the gate is sized for the grade by the setup repairs; the port budget, the gate and the registered skid path stay.
      - sign-off setup at SS on the enable and on ``skid_count``; sign-off clocks on port registers
-     - met at +38.6 ps, and ``cap_ready`` to ``skid_count`` at +26.6 ps (run 34)
+     - met at +38.6 ps, and ``cap_ready`` to ``skid_count`` at +26.6 ps (run 34); +60.2 ps and +18.2 ps in run 36, the latter the block's worst end
    * - 46
      - A configuration left with ``clk`` at 1.0 ns in ``design.json`` passes sign-off against an 833 ps constraint file, because the specification's ``period_ns`` of 1.0 is the longest allowed period, while the bench, the gate-level runs and the power workload run at 1 GHz.
      - medium
      - ``design.json`` gives ``clk`` 0.833 ns, and a goal holds ``period_ns`` to at most 0.833. The project's own bench runs (macro clock check, known outputs) take the same period.
      - sign-off goals; the workload's throughput (about 297.9 Gb/s at 833 ps against 248.2 Gb/s at 1 ns)
-     - fixed in the configuration
+     - fixed in the configuration (run 36: 297.9 and 298.0 Gb/s)
    * - 47
      - The standard-cell power goal of 28.3 mW fails at 1.2 times the switching: 26.846 x 1.2 + 0.046 = 32.26 mW before any repair. The macros take about 75.2 mW against 78.0 mW.
      - medium
      - The release 1.4 goal is 34.0 mW, release 1.3's 28.3 mW scaled by the clock; the macro goal of 78.0 mW stays. The Specification (Power) gives 0.13 + 3.23 x r mW for each macro at 1.2 GHz.
      - sign-off power on the workload at 833 ps
-     - met: 32.08 mW and 74.88 mW in run 34
+     - met: 32.08 mW and 74.88 mW in run 34, 32.50 mW and 74.87 mW in run 36
    * - 48
      - The crossing and reset bounds of 1000 ps give "one core period" as their reason, which is 1.2 periods at 833 ps and false in the shift mode, and the Specification's 50 ps skew limit is "5% of the core period", which is 41.65 ps at 833 ps.
      - low
@@ -307,3 +307,15 @@ The plan was reviewed against the requirements before any design work (findings 
      - The Specification, Interface and Integration notes restate the figures for 833 ps. The bench is locked, so its lane-rate runs stay as they are and now run above the lane rate; the Test plan says so.
      - reading of the documents against the release 1.4 figures
      - fixed in the documents; the bench pattern stands as written
+   * - 50
+     - In run 35 the macro feed search put the leaf buffers of three macros on one leaf net, driven by a ``BUFx6f`` with seven other loads, and its far loads reached 91.4 ps of clock-path slew at SS once routed, over the 80 ps limit. The sign-off command's clocks check, which judges register clock pins at TT, passed it.
+     - medium
+     - The tree stage checks each net that takes a feed at SS and steps its driver up through the tree buffers until its loads meet 80 ps on the stage's wires.
+     - the project's clock-tree check at every corner and mode
+     - fixed: 66.3 ps at SS (run 36)
+   * - 51
+     - The locked bench's capture run places the eighth beat of its nine ``capture_full`` trials from the rise of ``reg_req``, so the offsets it reaches follow the phase of ``reg_clk`` against ``clk``. At 833 ps with seed 1 one trial slips a cycle and the offset -1 is never reached, and the bench's own check of that fails; coverage and mutants, which need every run to pass, cannot run.
+     - high
+     - None in the design, whose cycle behaviour is release 1.3's: the bench is locked. The run and the checks that depend on it stand in ``tb/pending``, and ``make bench-phase`` measures them with the run at seed 2.
+     - the sign-off bench, coverage, mutant and gate-level checks; ``make bench-phase``
+     - open: release 1.4 is not signed off (run 36)

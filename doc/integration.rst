@@ -3,6 +3,18 @@ Integration notes
 
 ``rtx_port`` is delivered as a hardened block for the test ASIC, which places four copies. These notes give what the chip level needs to place, connect, time and test it.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 (commit c3df2b4, run 36) is the 1.2 GHz grade of release 1.3: the same function, ports, port budgets in picoseconds, floorplan, macro row, pins and power grid plan, with ``clk`` at 833 ps, laid out anew on every layer. It is not signed off, because one run of the locked testbench fails a check of its own at 833 ps (Test plan, Release 1.4); every check of the layout passes. For the chip it changes these things:
+
+- ``clk`` runs at up to 1.2 GHz (833 ps) in the functional mode. The crossings and raw resets are bounded by 833 ps. ``reg_clk`` and the shift mode stay at 100 MHz.
+- The block takes 107.4 mW on the workload at 1.2 GHz against 99.8 mW at 1.0 GHz (run 36): 74.9 mW in the macros, 60.0 mW of it the specification's declared powers, and 32.5 mW in the standard cells. The four ports of the test ASIC take 429.4 mW, 30.1 mW more than release 1.3's.
+- ``REVISION`` reads 0x01040000 (major 1, minor 4, metal revision 0). Every revision bit is on its ``TIELOx1``.
+- Every view is new and must replace the release 1.3 views together. The timing models are written at 833 ps and give every port's setup and hold slack within 0.7 ps of the flat block at SS, TT and FF (run 36).
+- The reference pins of the port budgets are ``u_burst_encoder.delayed_ctrl[0]$_DFF_P_/CLK`` for ``clk`` and ``u_reg_port.reg_reset$_DFF_P_/CLK`` for ``reg_clk``, and the clock insertion delays are those of the table in Clocks and resets.
+- The 513 spare cells lie in the 19 clusters of release 1.3, all of them free, and every standard cell is at most 28.7 um from a spare of each kind (run 36).
+
 Changes in release 1.3
 ----------------------
 
@@ -122,9 +134,9 @@ The block is a 4:1 rectangle. Its south long edge faces the PCS and carries ``pc
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.0 GHz and ``reg_clk`` at 100 MHz, asynchronous to each other. In the shift mode both run at 100 MHz. ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and must each be held for at least 80 ns. Each clock has its own tree inside the block, so the chip level delivers each clock to its port and balances the block's insertion delay below against its own registers.
+``clk`` runs at 1.2 GHz (833 ps) from release 1.4, at 1.0 GHz up to release 1.3, and ``reg_clk`` at 100 MHz, asynchronous to each other. In the shift mode both run at 100 MHz. ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and must each be held for at least 80 ns. Each clock has its own tree inside the block, so the chip level delivers each clock to its port and balances the block's insertion delay below against its own registers.
 
-.. list-table:: Clock insertion delay at the register clock pins, mode ``func``, run 33 (own clock-tree check on the released parasitics, midway between early and late, derates included)
+.. list-table:: Clock insertion delay at the register clock pins, mode ``func``, run 36 (own clock-tree check on the released parasitics, midway between early and late, derates included)
    :header-rows: 1
 
    * - Clock
@@ -133,32 +145,32 @@ Clocks and resets
      - Skew (ps)
    * - ``clk``
      - SS
-     - 352.7 / 364.7 / 386.2
-     - 33.5
+     - 353.4 / 363.6 / 381.4
+     - 28.0
    * - ``clk``
      - TT
-     - 261.3 / 271.3 / 287.8
-     - 26.5
+     - 258.6 / 268.5 / 281.4
+     - 22.7
    * - ``clk``
      - FF
-     - 208.7 / 218.1 / 231.3
-     - 22.7
+     - 204.9 / 213.9 / 224.7
+     - 19.7
    * - ``reg_clk``
      - SS
-     - 156.9 / 159.4 / 160.1
-     - 3.2
+     - 141.7 / 144.0 / 145.1
+     - 3.5
    * - ``reg_clk``
      - TT
-     - 117.5 / 120.1 / 121.2
-     - 3.7
+     - 104.2 / 107.6 / 109.1
+     - 4.9
    * - ``reg_clk``
      - FF
-     - 94.6 / 97.2 / 98.4
-     - 3.9
+     - 82.9 / 86.8 / 88.4
+     - 5.6
 
-From release 1.3 each macro is clocked through its own clock gate, an ``ICGx8DC`` beside the macro's clock pin, and the macros are clocked within 6.0 ps of the registers' mean arrival of ``clk`` at SS (run 33). The skew limit is 50 ps, and the registers of ``clk`` spread over 33.5 ps at SS. Both constraint files limit the slew on every clock-path pin to 80 ps and on every data pin to 160 ps, and the worst clock-path slew of run 33 is 72.4 ps at SS, the worst data slew 142.3 ps. Of the 16,884 scan flip-flops, most are clocked through the block's 390 clock gates, 11 of which clock the macros. ``reg_clk`` reaches its registers 159.4 ps after its port at SS, about as in release 1.2.1 (154.8 ps, run 25), and the chip level balances it to the figures above. The tree's trunk nets are routed with double spacing on M4 to M7. The DEF leaves that rule out, because a reader that loads the kit's nine-layer technology refuses a rule without M8 and M9, so the wires in the DEF and the GDS are as routed and the database alone holds the rule.
+From release 1.3 each macro is clocked through its own clock gate, an ``ICGx8DC`` beside the macro's clock pin, and in release 1.4 the macros are clocked within 14.4 ps of the registers' mean arrival of ``clk`` at SS (run 36; 6.0 ps in release 1.3). The skew limit is 50 ps, and the registers of ``clk`` spread over 28.0 ps at SS. Both constraint files limit the slew on every clock-path pin to 80 ps and on every data pin to 160 ps, and the worst clock-path slew of run 36 is 66.3 ps at SS, the worst data slew 131.0 ps. Of the 16,884 scan flip-flops, most are clocked through the block's 390 clock gates, 11 of which clock the macros. ``reg_clk`` reaches its registers 144.0 ps after its port at SS (159.4 ps in release 1.3), and the chip level balances it to the figures above. The tree's trunk nets are routed with double spacing on M4 to M7. The DEF leaves that rule out, because a reader that loads the kit's nine-layer technology refuses a rule without M8 and M9, so the wires in the DEF and the GDS are as routed and the database alone holds the rule.
 
-Hold inside the block is met with the 5 ps margin of its hold repair: the worst hold slack is +4.8 ps at FF in the functional mode and +4.8 ps in the shift mode (runs 32 and 33). The timing models hold no path inside the block, so a chip level that times through them does not see these paths. The sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat chip-level timing than in the block alone. A chip level that times the block flat, with its netlist and SPEF, should therefore expect its worst inner hold paths near zero or below and judge them there; this was not tried for ``rtx_port``.
+Hold inside the block is met with the 5 ps margin of its hold repair: the worst hold slack is +4.8 ps at FF in the functional mode and +4.8 ps in the shift mode (run 36, as in runs 32 and 33). The timing models hold no path inside the block, so a chip level that times through them does not see these paths. The sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat chip-level timing than in the block alone. A chip level that times the block flat, with its netlist and SPEF, should therefore expect its worst inner hold paths near zero or below and judge them there; this was not tried for ``rtx_port``.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -181,11 +193,11 @@ Hold inside the block is met with the 5 ps margin of its hold repair: the worst 
      - 4 ns max, 0 min
    * - ``scan_in[0]``, ``scan_out[0]``
      - ``reg_clk``
-     - ``scan_in`` bounded to 1 ns with no hold check, ``scan_out`` at 0
+     - ``scan_in`` bounded to 833 ps with no hold check, ``scan_out`` at 0
      - 4 ns max, 0 min
    * - ``scan_in[1..15]``, ``scan_out[1..15]``
      - ``clk``
-     - ``scan_in`` bounded to 1 ns with no hold check, ``scan_out`` at 0
+     - ``scan_in`` bounded to 833 ps with no hold check, ``scan_out`` at 0
      - 4 ns max, 0 min
    * - ``scan_en``, ``scan_mode``
      - both
@@ -193,10 +205,10 @@ Hold inside the block is met with the 5 ps margin of its hold repair: the worst 
      - held at 1, 4 ns max against each clock
    * - ``rst_n``, ``reg_rst_n``
      - own domain
-     - bounded to 1 ns, no hold
+     - bounded to 833 ps, no hold
      - as ``func``
 
-Every budget is counted from the clock arrival at one register's clock pin, the one whose arrival lies nearest the mean of its clock at every corner. Both modes use the same pins, which the flat constraint files name as ``-reference_pin``: ``u_replay_controller.g_table[118].value[12]$_DFF_P_/CLK`` for ``clk`` and ``u_reg_port.reg_rdata[20]$_DFFE_PP_/CLK`` for ``reg_clk`` (run 33). ``cap_ready`` reaches the capture output register's clock-gate enable in the same cycle and so needs its full budget at the chip level. A minimum input delay of 0 against the mean arrival costs the inputs about 50 ps of hold at FF inside the block, which two delay cells behind each input port already pay. The block's ports have no buffers of their own. Each input meets one cell, a delay cell on 274 of the 332 inputs and a buffer on the rest, and each output is driven by one inverter or buffer, an ``INVx1`` on 429 of the 613 outputs (run 28). 108 ports that would otherwise meet logic or several cells have a buffer (run 28; 28 in release 1.1). The block is signed off with every input driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF, under the 160 ps slew limit at SS. A chip-level load above 4 fF, or a wire that an ``INVx1`` cannot drive within that limit, needs a buffer at the chip level.
+Every budget is counted from the clock arrival at one register's clock pin, the one whose arrival lies nearest the mean of its clock at every corner. Both modes use the same pins, which the flat constraint files name as ``-reference_pin``: ``u_burst_encoder.delayed_ctrl[0]$_DFF_P_/CLK`` for ``clk`` and ``u_reg_port.reg_reset$_DFF_P_/CLK`` for ``reg_clk`` (run 36; release 1.3 used ``u_replay_controller.g_table[118].value[12]$_DFF_P_/CLK`` and ``u_reg_port.reg_rdata[20]$_DFFE_PP_/CLK``). ``cap_ready`` reaches the capture output register's clock-gate enable in the same cycle and so needs its full budget at the chip level. A minimum input delay of 0 against the mean arrival costs the inputs about 50 ps of hold at FF inside the block, which two delay cells behind each input port already pay. The block's ports have no buffers of their own. Each input meets one cell, a delay cell on 274 of the 332 inputs and a buffer on the rest, and each output is driven by one inverter or buffer, an ``INVx1`` on 429 of the 613 outputs (run 28). 108 ports that would otherwise meet logic or several cells have a buffer (run 28; 28 in release 1.1). The block is signed off with every input driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF, under the 160 ps slew limit at SS. A chip-level load above 4 fF, or a wire that an ``INVx1`` cannot drive within that limit, needs a buffer at the chip level.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -223,7 +235,7 @@ Every budget is counted from the clock arrival at one register's clock pin, the 
      - own domain
      - asynchronous assertion, release through ``reset_sync``
 
-Each crossing path carries ``set_max_delay -ignore_clock_latency`` of one core period with its hold check removed, and the chip level needs no constraint of its own between the two clocks.
+Each crossing path carries ``set_max_delay -ignore_clock_latency`` of the functional core period (833 ps from release 1.4, in both modes) with its hold check removed, and the chip level needs no constraint of its own between the two clocks.
 
 These estimates and limits stay with the views:
 

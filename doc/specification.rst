@@ -1,7 +1,7 @@
 Specification
 =============
 
-``rtx_port`` is one Interlaken retransmit exerciser port of the network-processor test ASIC, which carries four of them. It emulates a chip-to-chip Interlaken link with the retransmit extension toward the device under test: 8 lanes at 25.78 Gb/s behind an external PCS that owns 64b/67b coding and lane framing. The block is built on ASAP7 with the seven-layer stack (M1 to M7), runs its core at 1.0 GHz, and holds about 55,500 placed standard cells (planned as 50,000, see Data flow) and 11 SRAM macros. It is implemented and signed off flat, as one level.
+``rtx_port`` is one Interlaken retransmit exerciser port of the network-processor test ASIC, which carries four of them. It emulates a chip-to-chip Interlaken link with the retransmit extension toward the device under test: 8 lanes at 25.78 Gb/s behind an external PCS that owns 64b/67b coding and lane framing. The block is built on ASAP7 with the seven-layer stack (M1 to M7), runs its core at 1.2 GHz (833 ps) from release 1.4 and at 1.0 GHz before, and holds about 56,400 placed standard cells (planned as 50,000, see Data flow) and 11 SRAM macros. It is implemented and signed off flat, as one level.
 
 What is visible at the ports and registers is defined in the Interface document. This document is the plan: units, clocks, resets, pipeline, memories, floorplan, power grid and test.
 
@@ -67,7 +67,7 @@ The PCS interface moves one beat of four 64-bit words each way in each cycle, 25
 
 ``FAULT_ENTRIES`` sets the number of fault entries, from 8 to 32. It is the one parameter that moves area much, and it is set once from the first synthesis so that the placed design comes nearest to 50,000 cells.
 
-The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8, the smallest setting. The planned size of 50,000 placed cells is exceeded by about 12%, because slew repair, the clock tree, hold repair and the enable tree add about 6,000 cells to the synthesized netlist, and the spare cells add 513. The figures below are those of run 32 (release 1.3, laid out from ``rtl/`` by the flow), with release 1.2 (run 21, the ECO on the release 1.1 layout) in brackets. A smaller placed count would still leave 8 entries the nearest setting.
+The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8, the smallest setting. The planned size of 50,000 placed cells is exceeded by about 12%, because slew repair, the clock tree, hold repair and the enable tree add about 6,000 cells to the synthesized netlist, and the spare cells add 513. The figures below are those of run 36 (release 1.4, laid out from ``rtl/`` by the flow at 833 ps), with release 1.3 (run 32) in brackets where they differ, as ``make cell-classes`` (``flow/cell_classes.py``) counts them on the final DEF. A smaller placed count would still leave 8 entries the nearest setting.
 
 .. list-table::
    :header-rows: 1
@@ -75,29 +75,29 @@ The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8
    * - Cells
      - Count
    * - Logic of the synthesized netlist, after sizing
-     - 32,104 (32,330)
+     - 32,801 (32,104)
    * - Flip-flops
      - 16,892
    * - Clock gates, 11 of them on the macros
-     - 390 (364)
-   * - Slew repair buffers, for the 160 ps data slew limit
-     - 3,284 (3,202)
+     - 390
+   * - Slew and timing repair buffers, for the 160 ps data slew limit and setup
+     - 3,017 (3,284)
    * - ``scan_en`` tree: 256 leaves and 16 branches
      - 272
    * - Hold buffers, the hold ECO's included
-     - 1,382 (871)
+     - 1,054 (1,382)
    * - Clock tree buffers, macro leaves included
-     - 1,349 (1,324)
+     - 1,345 (1,349)
    * - Port buffers, at ports that would otherwise meet logic
-     - 26 (28)
+     - 29 (26)
    * - Ties of the synthesized netlist and of its repairs
-     - 39 (33)
+     - 39
    * - Revision ties
      - 8
    * - Spare cells, 19 clusters of 27
      - 513
    * - Placed cells
-     - 56,259 (56,060, with 210 cells of the release 1.2 ECO's changed cones and 21 of its timing stage)
+     - 56,360 (56,259)
    * - Taps, besides
      - 3,998
 
@@ -293,36 +293,75 @@ The macros have typical-only Liberty (clock to output 218 ps) and abstract views
 Power
 -----
 
-The block's power on the workload is dominated by the macros. Each macro's Liberty model takes 1.345 pJ at each clock edge, rising and falling, and 0.129 mW of leakage, so a macro clocked on every cycle at 1 GHz takes 2.69 mW at its clock pin and about 2.82 mW in all (run 13). The specification's declared powers for the IR analysis, 6 mW for each 256x64 and 3 mW for each 256x34 macro (60.0 mW for the eleven), come on top in the sign-off figure. Up to release 1.2.1 every macro was clocked on every cycle, which gave 91.1 mW of macro power.
+The block's power on the workload is dominated by the macros. Each macro's Liberty model takes 1.345 pJ at each clock edge, rising and falling, and 0.129 mW of leakage, so a macro clocked on every cycle takes 2.69 mW at its clock pin at 1.0 GHz and 3.23 mW at 1.2 GHz, and about 2.82 and 3.36 mW in all (run 13). The specification's declared powers for the IR analysis, 6 mW for each 256x64 and 3 mW for each 256x34 macro (60.0 mW for the eleven), come on top in the sign-off figure and do not change with the clock. Up to release 1.2.1 every macro was clocked on every cycle, which gave 91.1 mW of macro power.
 
-From release 1.3 a macro takes clock power only in the cycles in which it is accessed (Macro clock gates), so its power is 0.13 mW + 2.69 mW x r, where r is its share of clocked cycles. The project's macro clock check counts each macro's edges over the whole workload run, the same window that the sign-off power figure reads:
+From release 1.3 a macro takes clock power only in the cycles in which it is accessed (Macro clock gates), so its power is 0.13 mW + 3.23 mW x r at 1.2 GHz (2.69 mW x r at 1.0 GHz), where r is its share of clocked cycles. The project's macro clock check counts each macro's edges over the whole workload run, the same window that the sign-off power figure reads. The workload runs for a fixed time, and its script load on ``reg_clk`` takes more core cycles at 833 ps, so its rates are slightly lower than at 1.0 ns:
 
-.. list-table:: Macro access rates and expected power on the workload
+.. list-table:: Macro access rates and power on the workload at 833 ps (run 36)
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 32 10 12 16 16 14
 
    * - Macros
      - Count
      - Rate
-     - Liberty power each (mW)
+     - Liberty power each, expected (mW)
+     - Liberty power each, measured (mW)
      - Declared each (mW)
    * - ``g_bank[0]`` data and flags
      - 4 + 1
-     - 0.427
-     - 1.28
+     - 0.417
+     - 1.47
+     - 1.466 to 1.475
      - 6 and 3
    * - ``g_bank[1]`` data and flags
      - 4 + 1
-     - 0.423
-     - 1.27
+     - 0.412
+     - 1.46
+     - 1.451 to 1.458
      - 6 and 3
    * - ``u_script_ram``
      - 1
-     - 0.033
-     - 0.22
+     - 0.032
+     - 0.23
+     - 0.234
      - 6
 
-The workload writes one beat in each advancing cycle and holds no replay, so the banks' rates add up to the share of advancing cycles (85%), and the script RAM is read only to fetch descriptors. The expected macro power is 60.0 + 12.9 = 73.0 mW, against the goal of at most 78.0 mW. A replay read takes the place of a write in the same cycle, so replays do not change the sum. The eleven gates are ``ICGx8DC`` cells clocked on every cycle, whose own power is counted with the standard cells' clock power. The sign-off power check of run 32 measures 72.94 mW for the macros, 12.94 mW of it from Liberty (1.26 to 1.28 mW for each buffer macro and 0.22 mW for the script RAM), and 26.89 mW for the standard cells (clock 5.06, sequential 12.04, combinational 9.79), against 91.1 and 27.22 mW in release 1.2.1; without the register gates of the Clock tree section it measured 72.93 and 27.17 mW (run 28).
+The workload writes one beat in each advancing cycle and holds no replay, so the banks' rates add up to the share of advancing cycles (83% at 833 ps, 85% at 1.0 ns), and the script RAM is read only to fetch descriptors. The expected macro power at 833 ps is 60.0 + 14.9 = 74.9 mW, and the sign-off power check of run 36 measures 74.87 mW, against the goal of at most 78.0 mW. The eleven gates are ``ICGx8DC`` cells clocked on every cycle, whose own power is counted with the standard cells' clock power.
+
+.. list-table:: Power on the workload at TT by the sign-off power check (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.3, 1.0 GHz (run 32)
+     - Release 1.4, 1.2 GHz (run 36)
+   * - Macros, declared
+     - 60.00
+     - 60.00
+   * - Macros, Liberty
+     - 12.94
+     - 14.87
+   * - Standard cells, clock
+     - 5.06
+     - 6.46
+   * - Standard cells, sequential
+     - 12.04
+     - 14.38
+   * - Standard cells, combinational
+     - 9.79
+     - 11.65
+   * - Standard cells
+     - 26.89
+     - 32.50
+   * - Block
+     - 99.83
+     - 107.36
+   * - Energy per cycle (pJ)
+     - 99.8
+     - 89.4
+
+The standard cells take 1.21 times release 1.3's power, a little more than the clock's 1.2, because the setup repairs at 833 ps gave more cells a larger drive or a lower threshold voltage (SLVT 5.6% against 3.6%). Their goal of at most 34.0 mW is release 1.3's 28.3 mW scaled by the clock. In release 1.2.1 the macros took 91.1 mW and the standard cells 27.22 mW, and release 1.3 without the register gates of the Clock tree section measured 72.93 and 27.17 mW (run 28).
+
+A replay read takes the place of a write in the same cycle, because the buffer makes exactly one access in each advancing cycle (Pipeline), so replays leave the macro power as it is at a given share of advancing cycles. The workload holds no replay, so ``make replay-power`` runs the sign-off power check and the power census on the bench's replay run as well (run 36). There the buffer macros of bank 0 are clocked in 14.0% of the cycles, half of them reads, and those of bank 1 in 18.8%, 63% of them reads, and each takes 0.451 and 0.607 mW at its clock pin, 3.22 and 3.23 mW per unit of rate, as the workload's writes take (3.23 mW). A replayed read therefore costs a macro what a write costs. The replay run is a short directed test with long idle stretches, so its totals (66.73 mW for the macros, 6.73 mW of it from Liberty, and 14.19 mW for the standard cells, against 74.87 and 32.50 mW on the workload) say nothing of a loaded link.
 
 Floorplan
 ---------
@@ -446,3 +485,27 @@ Sign-off
      - ``tx_gbps`` and ``rx_gbps`` (sustained workload, at least 197), ``replay_cycles`` (replay without contention, at most 14)
 
 The block is signed off as one flat level, so flat timing across a hierarchy does not apply to it.
+
+.. list-table:: Worst slack of release 1.4 at 833 ps by mode and corner, sign-off command (run 36; release 1.3 at 1000 ps, run 33, in brackets)
+   :header-rows: 1
+
+   * - Mode and check
+     - SS
+     - TT
+     - FF
+   * - ``func`` setup
+     - +18.2 ps (+60.2)
+     - +127.2 ps (+245.4)
+     - +184.2 ps (+324.2)
+   * - ``func`` hold
+     - +18.0 ps (+20.4)
+     - +10.4 ps (+12.6)
+     - +4.8 ps (+4.8)
+   * - ``shift`` setup
+     - +535.6 ps (+761.7)
+     - +632.1 ps (+838.7)
+     - +686.2 ps (+880.7)
+   * - ``shift`` hold
+     - +15.3 ps (+20.4)
+     - +10.4 ps (+12.6)
+     - +4.8 ps (+4.8)

@@ -285,3 +285,21 @@ Release 1.3 clocks each macro through its own clock gate (Specification, Macro c
 The bench cannot see the macro clocks, because it may not look inside the design, and a late gate does not always reach the ports: a copy of the RTL with the flag macros' enables registered once before their gates passes the workload run and fails only ``resets`` and ``replay``. The project's own check ``checks/macro_clocks.py`` (``make check-macro-clocks``) therefore runs the bench's ``workload``, ``resets`` (seed 3) and ``replay`` runs with ``tests/macro_clock_monitor.sv`` bound to every fakeram model, on the RTL and on the released netlist. With ``scan_en`` at 0 and after the first reset, it fails on a macro clock edge while ``ce_in`` is 0 (a wasted edge), on a ``clk`` edge with ``ce_in`` at 1 that the macro clock does not follow (a lost access), on a second macro edge in one cycle, on an edge away from a ``clk`` edge, on an unknown enable or clock, and on a run that does not end in ``BENCH PASS``. It counts each macro's edges, reads and writes over the workload run, which give the access rates of the Specification (Power). Its self-test copies the RTL with the script RAM's enable registered once before its gate, and the check must fail on it: 5 wasted edges and 6 lost accesses in the workload run, 54 and 72 in ``resets``, 13 and 19 in ``replay``. The bench fails all three runs of that copy as well.
 
 In run 28 the bench passed 11 of 11 runs on the release 1.3 RTL (248.2 and 248.2 Gb/s, replay 10 cycles), and every gate-level run passed on the synthesized and the final netlist. Coverage is 1,405 of 1,408 lines (99.79%) and 505 of 509 branches (99.21%), the same three lines and four branches uncovered as in release 1.2.1, with one covered branch fewer, and the mutants are caught as in release 1.2.1 (29 of 30, 19 of 20). The macro clock check passed on the RTL and the final netlist with the rates of the Specification (Power). Run 30, the release run of commit d943bad, repeated the bench, coverage, mutants and gate-level runs with the same results, and the macro clock check and its self-test passed again. With the register gates of commit ba872ee (run 32) the bench passed 11 of 11 runs (248.2 and 248.2 Gb/s, replay 10 cycles), every gate-level run passed, the mutants stayed at 29 of 30 and 19 of 20 with the same two survivors, and coverage is 1,421 of 1,424 lines (99.79%) and 496 of 500 branches (99.20%): the same three lines and four branches are uncovered, and the gates' enables take the place of 9 covered load branches. Branch coverage is thus 0.02 points under release 1.2.1's 99.22%, a miss of the release 1.3 target that stays listed; the locked bench cannot take a new test.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 1.2 GHz grade of release 1.3 and reads ``REVISION`` 0x01040000. The testbench of release 1.3 is locked and runs unchanged, and the one line of the reference model that changes is ``REVISION_VALUE``:
+
+.. code-block:: diff
+
+   -  localparam logic [31:0] REVISION_VALUE = {8'd1, 8'd3, 12'd0, 4'd0};
+   +  localparam logic [31:0] REVISION_VALUE = {8'd1, 8'd4, 12'd0, 4'd0};
+
+Every run takes ``+period_ns=0.833`` from ``design.json``, on the RTL and on the netlists, and the project's own benches follow: the macro clock check passes the same period to the locked bench, and the known-output bench clocks the core at 833 ps. The workload's throughput is counted in time, so it reads 297.9 and 298.0 Gb/s, 1.2 times the 248.2 Gb/s of release 1.3, and the replay latency stays at 10 cycles.
+
+The bench's lane-rate pattern, ``pcs_tx_ready`` repeating 1, 1, 1, 0, was the lane rate at 1.0 GHz. At 1.2 GHz the lanes need 64% of the cycles, so the runs that use that pattern now run about 1.17 times above the lane rate. The bench is locked and the pattern stays.
+
+At 833 ps the capture run fails one check of the bench's own, with seed 1 (run 35). Its nine ``capture_full`` trials place the eighth beat from the rise of ``reg_req``, and the phase of ``reg_clk`` against ``clk`` moves from trial to trial, so at this period one trial slips by a cycle and the eighth beat is never admitted in the cycle before the sampled cycle. Every ``STATUS`` value that the run reads matches the model. The same run passes at 1.0 ns, and at 833 ps with seeds 2 to 5, which start ``reg_clk`` at other phases. The run stays as the bench has it, a listed miss in ``tb/pending``, with the same test on the synthesized and final netlists. Coverage and mutants, which need every run to pass, cannot run in the sign-off configuration, and are listed too. ``make bench-phase`` runs the sign-off command's bench, coverage, mutant and gate-level checks with the capture run at seed 2 (``flow/bench_variant.py`` writes that copy of ``design.json``) and fails on any item but the rows of ``tb/pending``, which have nothing under them there. A copy of its log with one more failed run fails it.
+
+In run 36 the bench passed 10 of 11 runs on the release 1.4 RTL in the sign-off configuration (297.9 and 298.0 Gb/s, replay 10 cycles), and every gate-level run but the capture run passed on both netlists. With the capture run at seed 2 (``make bench-phase``) all 11 runs passed on the RTL and on both netlists, coverage is 99.79% of the lines and 496 of 500 branches (99.20%), the same three lines and four branches uncovered as in release 1.3, and the mutants are caught as in release 1.3 (29 of 30, 19 of 20, the same two survivors). The macro clock check and its self-test passed on the RTL and on the final netlist at 833 ps, with the access rates of the Specification (Power).

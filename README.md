@@ -1,54 +1,57 @@
 # rtx_port
 
-rtx_port is one Interlaken retransmit exerciser port of a network-processor test ASIC. It sends bursts from a script toward the device under test over eight 25.78 Gb/s lanes behind an external PCS, keeps the last 512 beats for retransmission, replays from any burst that the device requests, injects faults on an exact lane and burst, and checks and captures the device's stream. It is built flat on ASAP7 with the seven-layer stack (M1 to M7) at 1.0 GHz, with about 56,000 placed cells (513 of them spare cells) and 11 SRAM macros, each clocked only in the cycles in which it is accessed.
+rtx_port is one Interlaken retransmit exerciser port of a network-processor test ASIC. It sends bursts from a script toward the device under test over eight 25.78 Gb/s lanes behind an external PCS, keeps the last 512 beats for retransmission, replays from any burst that the device requests, injects faults on an exact lane and burst, and checks and captures the device's stream. It is built flat on ASAP7 with the seven-layer stack (M1 to M7), at 1.0 GHz up to release 1.3 and at 1.2 GHz in release 1.4, with about 56,000 placed cells (513 of them spare cells) and 11 SRAM macros, each clocked only in the cycles in which it is accessed.
 
-![Routed rtx_port, run 32](doc/layout.png)
+![Routed rtx_port, run 36](doc/layout.png)
 
-The picture shows the routed layout of run 32 (release 1.3) without the power grid: the macro row along the north edge (script RAM at the west end, four slot columns of buffer macros with the flag pair in the middle), the transmit logic below it, and the receive and capture logic in the east 30%. The second picture, from the same run, marks the 19 clusters of spare cells (gates blue, inverters and buffers yellow, flip-flops green, ties magenta) and the revision ties (red rings).
+The picture shows the routed layout of run 36 (release 1.4) without the power grid: the macro row along the north edge (script RAM at the west end, four slot columns of buffer macros with the flag pair in the middle), the transmit logic below it, and the receive and capture logic in the east 30%. The second picture, from the same run, marks the 19 clusters of spare cells (gates blue, inverters and buffers yellow, flip-flops green, ties magenta) and the revision ties (red rings).
 
-![Spare cells and revision ties, run 32](doc/spares.png)
+![Spare cells and revision ties, run 36](doc/spares.png)
 
-**Status: release 1.3 is signed off at commit 80aece9 (run 33).** Release 1.3 clocks each SRAM macro only in the cycles in which it is read or written, through a clock gate of its own at the macro, gives 15 more clock gates to idle registers that load under a condition, and reads `REVISION` 0x01030000. It is a new layout of every layer, made by `make` from rtl/ with the spare cells and revision ties laid in the flow, on the floorplan of release 1.2. On the workload the macros take 72.94 mW against 91.1 mW in release 1.2.1 (73.0 mW predicted from the access rates), the standard cells 26.89 mW against 27.22 mW, and the block 99.8 mW against 118.3 mW. From a fresh clone of 80aece9, `make signoff` and `make release` give SIGNOFF PASS with every own step passed. Three earlier release commits of 1.3 stand in the Release section: 3a68060 (run 28) failed the comparison of the hand-off timing models with the flat block, since the router timed two inputs of one gate as switching together, which the sign-off timer does not (run 29); d943bad, with that mended, passed in run 30 without the register gates; ba872ee, with them, passed in run 32, but its views carried the router's extraction in place of the sign-off extractor's, which 80aece9 mends (run 33). Releases 1.0 to 1.2.1 were signed off and are listed under Release. One target of release 1.3 is missed and listed below: branch coverage is 0.02 points under release 1.2.1's.
+**Status: release 1.4, the 1.2 GHz grade, is built at commit c3df2b4 (run 36) and is not signed off.** It is the function of release 1.3 with `clk` at 833 ps at SS, laid out anew on every layer on the release 1.3 floorplan, and reads `REVISION` 0x01040000. Every sign-off check of the layout passes: setup +18.2 ps at SS, hold +4.8 ps at FF, 74.87 mW of macro power and 32.50 mW of standard-cell power on the workload at 833 ps, 56,360 placed cells. One run of the locked testbench fails at 833 ps: the capture run's own check of where it placed a beat, which the phase of `reg_clk` against `clk` moves at this period (run 35). Every value that the run reads is correct, and the run passes at 1.0 ns and at 833 ps with other seeds. That run, its gate-level runs, coverage and mutants, which need every run to pass, stand in tb/pending, so `make signoff` gives SIGNOFF OPEN and `make release` fails on the release bars. With the capture run at seed 2 (`make bench-phase`) every bench, gate-level, coverage and mutant item passes at 833 ps. Release 1.3 is signed off at commit 80aece9 (run 33), and the Release section lists every release commit.
 
 ## Targets
 
-Figures are from run 33 (release 1.3, commit 80aece9), whose layout and sign-off figures are those of run 32 (commit ba872ee), with release 1.2.1 (runs 24 and 25) in brackets where they differ.
+Figures are from run 36 (release 1.4, commit c3df2b4), with release 1.3 (runs 32 and 33, commit 80aece9, at 1.0 GHz) in brackets where they differ.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, uncertainty 30 ps | 1.0 GHz | setup slack +60.2 ps, TNS 0 (+24.0) |
-| Hold at every corner, uncertainty 10 ps | slack >= 0 | +4.8 ps at FF (+4.9) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, uncertainty 30 ps | 1.2 GHz, 833 ps (release 1.4 goal; 1.0 GHz in the requirements) | setup slack +18.2 ps at 833 ps, TNS 0 (+60.2 ps at 1000 ps) |
+| Hold at every corner, uncertainty 10 ps | slack >= 0 | +4.8 ps at FF (+4.8) |
 | Register-port clock, asynchronous | 100 MHz | met, crossings proved by the crossing check |
-| Scan shift mode | 100 MHz | setup +761.7 ps, hold +4.8 ps (+766.6, +4.9); 16 chains shift in the own simulation |
-| Full scan and clock gating | every flop but the 4 reset synchronizers and the 38 spare flip-flops | 16,884 scan flops in 16 chains; 390 clock gates, 11 of them on the macros (364) |
-| PCS, capture and register port budgets | 350 ps, 450 ps, 5 ns | met; port registers within 15.0 ps of the mean arrival at SS in `func` (9.6) |
-| Clock skew and slew (specification, Clock tree) | 50 ps; 80 ps on clock paths, 160 ps on data | skew 33.5 ps at SS (29.9); clock-path slew 72.4 ps at SS (62.7); data slew 142.3 ps at SS (158.2) |
+| Scan shift mode | 100 MHz | setup +535.6 ps, hold +4.8 ps (+761.7, +4.8); 16 chains shift in the own simulation |
+| Full scan and clock gating | every flop but the 4 reset synchronizers and the 38 spare flip-flops | 16,884 scan flops in 16 chains; 390 clock gates, 11 of them on the macros |
+| PCS, capture and register port budgets | 350 ps, 450 ps, 5 ns | met; port registers within 11.9 ps of the mean arrival at SS in `func`, against 41.65 ps (15.0 ps) |
+| Clock skew and slew (specification, Clock tree) | 50 ps; 80 ps on clock paths, 160 ps on data | skew 28.0 ps at SS (33.5); clock-path slew 66.3 ps at SS (72.4); data slew 131.0 ps at SS (142.3) |
 | Outline | 4:1, 52% starting utilization, die area 32,500 to 32,560 um2 | die 360.72 x 90.18 um (4.000:1, 32,530 um2), 52.16% (run 02) |
 | Pin sides | as planned | held by checks/floorplan_targets.py in CI |
 | Layers | M1 to M7, no shape on M8, M9, V7, V8 | no net above M7; own GDS layer check passes |
-| Static IR drop, 6 mW per 256x64 and 3 mW per 256x34 | <= 2.5% per rail | VDD 1.21% (8.5 mV), VSS 1.18% (8.3 mV) (1.57%, 1.47%) (sign-off) |
-| SLVT share | <= 32% of cells | 3.6% (2,022 of 56,259) (4.6%) |
-| Macro power on the workload at TT (release 1.3 goal) | at most 78.0 mW | 72.94 mW (91.1), 73.0 mW predicted from the access rates |
-| Standard-cell power on the workload at TT (release 1.3 goal) | at most 28.3 mW | 26.89 mW (27.22) |
-| Placed cells (release 1.3 goal) | at most 56,513 with the spares | 56,259 (56,060) |
-| Spare cells | about 1% of the placed cells, within 32 um of every cell | 513 in 19 clusters, all free; at most 28.8 um from any standard cell to a spare of each kind (own check) |
+| Static IR drop, 6 mW per 256x64 and 3 mW per 256x34 | <= 2.5% per rail | VDD 1.25% (8.7 mV), VSS 1.21% (8.5 mV) (1.21%, 1.18%) (sign-off) |
+| SLVT share | <= 32% of cells | 5.6% (3,131 of 56,360) (3.6%) |
+| Macro power on the workload at TT (release 1.4 goal) | at most 78.0 mW | 74.87 mW (72.94 at 1.0 GHz), 74.9 mW predicted from the access rates |
+| Standard-cell power on the workload at TT (release 1.4 goal) | at most 34.0 mW | 32.50 mW (26.89 at 1.0 GHz) |
+| Placed cells (release 1.4 goal) | at most 58,000 with the spares | 56,360 (56,259) |
+| Spare cells | about 1% of the placed cells, within 32 um of every cell | 513 in 19 clusters, all free; at most 28.7 um from any standard cell to a spare of each kind (own check) |
 | Replay latency without contention | <= 14 cycles | 10 cycles (`bench_replay_cycles`) |
-| Sustained transmit and receive | >= 197 Gb/s | 248.2 and 248.2 Gb/s |
-| CRC24 over a full beat | one cycle | one beat a cycle in `crc24_beat`, met at 1.0 GHz |
+| Sustained transmit and receive | >= 197 Gb/s | 297.9 and 298.0 Gb/s at 833 ps (248.2 and 248.2 at 1 ns) |
+| CRC24 over a full beat | one cycle | one beat a cycle in `crc24_beat`, met at 833 ps |
+| Testbench, coverage and mutants | every run passes; coverage and mutants at the limits | open: the locked capture run fails at 833 ps with seed 1 (tb/pending); with it at seed 2, 11 of 11 runs, lines 99.79%, branches 99.20%, mutants 29 of 30 and 19 of 20 (`make bench-phase`) |
 | DRC, LVS, routing | no error | 0 judged markers, LVS clean, 0 router violations |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, the register gates of the idle registers with a load condition but one, and the sign-off of releases 1.0 to 1.3 (release 1.3 in run 33). The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
+Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, the register gates of the idle registers with a load condition but one, the sign-off of releases 1.0 to 1.3 (release 1.3 in run 33), and every layout check of release 1.4 at 833 ps (run 36). The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
 
 Open, and listed where they stand:
 
+- Release 1.4 is not signed off. The locked testbench's capture run fails at 833 ps with seed 1 on a check of its own placement: its nine `capture_full` trials are meant to admit the eighth beat in the cycle before the sampled cycle in one trial, and as the phase of `reg_clk` against `clk` drifts, one trial slips a cycle and that offset is never reached (run 35). Every `STATUS` value that it reads matches the model, and the run passes at 1.0 ns and at 833 ps with seeds 2 to 5. The run, its gate-level runs on both netlists, coverage and mutants stand in tb/pending. `make bench-phase` measures them with that run at seed 2, where every item passes (run 36); those are not sign-off figures.
+- The locked bench's lane-rate pattern (`pcs_tx_ready` in 3 cycles of 4) is the lane rate at 1.0 GHz and 1.17 times it at 1.2 GHz, so its lane-rate runs now run above the lane rate.
 - Of the 45 idle registers of 8 bits or more in the power census, those with a load condition are gated but the replay controller's `hold_count`: its gated branch came 10 ps after the latest register and took the clock skew to 52.2 ps, over the 50 ps limit (run 31). The rest have no load condition of their own, or the reasons that the Specification (Clock tree) gives. The 15 gates save 0.28 mW of standard-cell power, less than the 0.98 mW of the first trial's estimate, since the new tree took 479 more hold cells.
-- Branch coverage is 496 of 500 (99.20%, run 32) against 506 of 510 (99.22%) in release 1.2.1, 0.02 points under the target of release 1.3, which is release 1.2.1's figure or more. The same three lines and four branches are uncovered; the gate enables of release 1.3 take the place of 9 covered load branches, and the macro gates of one more. Lines are 1,421 of 1,424 (99.79%) and the mutants 29 of 30 and 19 of 20, equal to release 1.2.1's. Without the register gates it was 505 of 509 (99.21%, run 30). The bench is locked, so no test was added.
+- Branch coverage is 496 of 500 (99.20%, run 32, and the same with `make bench-phase` at 833 ps, run 36) against 506 of 510 (99.22%) in release 1.2.1, 0.02 points under the target of release 1.3, which was release 1.2.1's figure or more. The same three lines and four branches are uncovered; the gate enables of release 1.3 take the place of 9 covered load branches, and the macro gates of one more. Lines are 1,421 of 1,424 (99.79%) and the mutants 29 of 30 and 19 of 20, equal to release 1.2.1's. The bench is locked, so no test was added.
 - The placed design holds about 56,000 cells against the planned 50,000: slew repair buffers, the `scan_en` tree, hold buffers (most of them on the port inputs, which the minimum input delay of 0 needs), clock tree buffers, port buffers and 513 spare cells come on top of the synthesized logic, and FAULT_ENTRIES is already at its smallest setting. The specification states the size with its breakdown.
-- Every timing figure that touches the SRAM macros is an estimate, since their Liberty is typical only, and the macros are black boxes in the GDS, DRC and LVS, since the kit has only their abstracts. Each macro's Liberty power is 1.345 pJ at each clock edge and 0.13 mW of leakage, and the sign-off command adds the specification's declared figures on top, so of the 72.94 mW of macro power 60.0 mW are declared and do not follow the clock gates.
-- The workload holds no replay, so the buffer macros are only written there, and the power figure holds no replay read. In the replay run of the macro clock check each buffer macro of bank 0 is read 3,606 times and written 1,151 times, and of bank 1 read 5,384 and written 1,024 times, each access on a clock edge of its own and no edge without one (run 28); the power of a workload with replays was not measured.
-- Hold inside the block is met with the hold repair's 5 ps margin (+4.8 ps at FF, run 32), which the release keeps. The sign-off command's notes on closing report hold inside a block 4 to 6 ps worse in flat chip-level timing than alone, so a chip level that times the block flat may see inner hold paths near zero or below (Integration notes, Clocks and resets). Flat chip-level timing of the block was not tried.
+- Every timing figure that touches the SRAM macros is an estimate, since their Liberty is typical only, and the macros are black boxes in the GDS, DRC and LVS, since the kit has only their abstracts. Each macro's Liberty power is 1.345 pJ at each clock edge and 0.13 mW of leakage, and the sign-off command adds the specification's declared figures on top, so of the 74.87 mW of macro power 60.0 mW are declared and do not follow the clock gates.
+- The workload holds no replay. `make replay-power` runs the power check and census on the bench's replay run instead (run 36, Specification, Power). A replay read costs a macro what a write costs, so the macro power follows the share of accessed cycles, reads and writes alike.
+- Hold inside the block is met with the hold repair's 5 ps margin (+4.8 ps at FF, runs 32 and 36), which the release keeps. The sign-off command's notes on closing report hold inside a block 4 to 6 ps worse in flat chip-level timing than alone, so a chip level that times the block flat may see inner hold paths near zero or below (Integration notes, Clocks and resets). Flat chip-level timing of the block was not tried.
 - The kit has one set of RC rules, so the slow and fast corners share it, and the two SPEF views are the same extraction.
 - The clock tree's trunk nets are routed with double spacing, but the DEF leaves the rule out, because the sign-off command reads the DEF with the kit's nine-layer technology and refuses a rule without M8 and M9 (ODB-0387). The wires are as routed, and the sign-off routing check judges them by the default rules.
 - The hand-off IR report and the sign-off command solve the grid differently at the macros, so their figures differ by up to 10%. The sign-off command's figure is the judged one.
@@ -70,10 +73,11 @@ Every release below was built from a fresh clone with an empty build folder. The
 | d943bad | 1.3 | 30 | SIGNOFF PASS, 28 passed; 0 of 14 steps failed<br>SIGNOFF PASS, 29 passed; 0 of 14 steps failed | layout of 3a68060, hand-off models within 0.6 ps of the flat block |
 | ba872ee | 1.3 | 32 | SIGNOFF PASS, 28 passed; 0 of 14 steps failed<br>SIGNOFF PASS, 29 passed; 0 of 14 steps failed | 15 register gates, 56,259 placed cells, 72.94 mW of macro and 26.89 mW of standard-cell power, setup +60.2 ps, hold +4.8 ps |
 | 80aece9 | 1.3 | 33 | SIGNOFF PASS, 28 passed; 0 of 14 steps failed<br>SIGNOFF PASS, 29 passed; 0 of 14 steps failed | layout of ba872ee with the released parasitics from the sign-off extractor, own clock skew 33.5 ps |
+| c3df2b4 | 1.4, not signed off | 36 | SIGNOFF OPEN, 24 passed, open: bench, coverage, mutants, gatesim; 0 of 14 steps failed<br>SIGNOFF FAIL, 25 passed; 1 of 14 steps failed | 1.2 GHz grade, new layout of every layer: 833 ps, setup +18.2 ps, hold +4.8 ps, 74.87 mW of macro and 32.50 mW of standard-cell power, 56,360 placed cells, 297.9 and 298.0 Gb/s. Not signed off, because the locked bench's capture run fails one of its own checks at 833 ps (tb/pending) |
 
-Releases 1.2.1 and 1.3 were built at more than one commit, and the last row of each is the release.
+Releases 1.2.1 and 1.3 were built at more than one commit, and the last row of each is the release. Release 1.4 is built at one commit and is not signed off.
 
-Each release is rebuilt from its commit in a clone with history beside this one, for example `git worktree add ../rtx_port-1.3 80aece9` for release 1.3 or `git worktree add ../rtx_port-1.2.1 b26a4b1` for release 1.2.1, and `make signoff` in it. Release 1.2.1's own `make start` rebuilds release 1.2 from 5fc39df in its build folder.
+Each release is rebuilt from its commit in a clone with history beside this one, for example `git worktree add ../rtx_port-1.3 80aece9` for release 1.3 at 1.0 GHz or `git worktree add ../rtx_port-1.2.1 b26a4b1` for release 1.2.1, and `make signoff` in it. Release 1.2.1's own `make start` rebuilds release 1.2 from 5fc39df in its build folder.
 
 ## Building and testing
 
