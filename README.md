@@ -103,6 +103,9 @@ It runs the bench, coverage and mutants through `signoff`, the flow through plac
 | `make release` | the same with the sign-off command's release bars (`--release`) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
+| `make bench-phase` | the sign-off bench, coverage, mutant and gate-level checks with the locked capture run at seed 2, which fails with seed 1 at 833 ps (not a sign-off figure) |
+| `make replay-power` | the sign-off power check and the power census with the activity of the bench's replay run |
+| `make macro-pins`, `make clock-arrivals`, `make cell-classes` | timing at the macro pins, each register's clock arrival by clock-gate branch, and the placed cells by class, as the records give them |
 
 The project's own checks, which `make signoff` and `make release` run after the sign-off command: the scan shift simulation through all 16 chains and its self-test, the four-state known-output simulation on the RTL and the synthesized netlist and its self-test, the spare distance and revision tie checks on the final DEF and their self-tests, the macro clock check (no macro clock edge without an access and no access without an edge, on the RTL and the final netlist, with each macro's rate) and its self-test, the clock-tree check (skew, and the slew at every clock-tree pin at SS, TT and FF in both modes) and its self-test, the GDS layer check and its self-test, the SLVT and cell check and its self-test, and the hand-off views with their checks (abstract against the DEF, each corner's timing model against the block's flat timing within 2 ps, parasitics annotation, flat constraints against their sources, the scan trace's self-test and the IR limit).
 
@@ -117,7 +120,7 @@ The checks of the hand-off views, with what each leaves out (details in Integrat
 | `scan_description.rpt` | the chain trace on a cut chain and a loop, which it must refuse | the shift itself (the scan shift check) |
 | `ir.rpt`, `ir_limit.rpt` | each rail's drop from the router's solver with the workload's activity against 2.5%, beside the sign-off figure | current density |
 
-Release 1.2.1's metal-only change, with its `make start`, patch, comparison and mask check, is built from its commit b26a4b1; releases 1.0, 1.1 and 1.2 from 0e44f5d, 40b28d1 and 5fc39df, each with `git worktree add ../rtx_port-X COMMIT` and `make signoff` there.
+Release 1.2.1's metal-only change, with its `make start`, patch, comparison and mask check, is built from its commit b26a4b1; releases 1.0, 1.1, 1.2 and 1.3 from 0e44f5d, 40b28d1, 5fc39df and 80aece9, each with `git worktree add ../rtx_port-X COMMIT` and `make signoff` there.
 
 build/ is a link to a folder outside the checkout on the development machine, and an ordinary folder elsewhere.
 
