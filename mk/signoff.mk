@@ -35,27 +35,4 @@ check-cells-self-test: checks/cell_targets.py tests/cases/cells_good.def tests/c
     tests/cases/cells_no_components.def
 	$(PYTHON) checks/cell_targets.py --self-test
 
-# The locked bench's capture run misses one of its own offsets at 833 ps with seed 1 (tb/pending), and
-# coverage and mutants need every run to pass. The bench, coverage, mutants and gate-level runs are
-# therefore also measured with that run at seed 2, beside the sign-off run, which keeps seed 1.
-BENCH_PHASE_RUN = +test=capture
-BENCH_PHASE_SEED = 2
-BENCH_PHASE_DESIGN = $(BUILD)/checks/bench_phase/design.json
-BENCH_PHASE_OUT = $(BUILD)/signoff/bench_phase
-
-.PHONY: bench-phase
-bench-phase: $(RELEASE_DIR)/final.def $(RELEASE_DIR)/final.v $(RELEASE_DIR)/final.gds flow/bench_variant.py $(DESIGN_JSON)
-	$(PYTHON) flow/bench_variant.py --design $(DESIGN_JSON) --run '$(BENCH_PHASE_RUN)' --seed $(BENCH_PHASE_SEED) \
-	  --output $(BENCH_PHASE_DESIGN)
-	-$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D layout=$(RELEASE_DIR)/final -D design_description=$(BENCH_PHASE_DESIGN) \
-	  --only bench,coverage,mutants,gatesim --out $(BENCH_PHASE_OUT) > $(BUILD)/checks/bench_phase/signoff.log 2>&1
-	@grep -E '^(PASS|FAIL|ERROR|N/A) |^ +(fail|error) |^figures:|^SIGNOFF' $(BUILD)/checks/bench_phase/signoff.log
-	@# the rows of tb/pending have nothing under them here, and every other item must pass
-	@grep -q '^SIGNOFF ' $(BUILD)/checks/bench_phase/signoff.log || { echo "bench-phase: the run gave no verdict"; exit 1; }
-	@test $$(grep -cE '^(PASS|FAIL|ERROR) ' $(BUILD)/checks/bench_phase/signoff.log) -eq 4 \
-	  || { echo "bench-phase: not every one of the four checks ran"; exit 1; }
-	@! grep -E '^ +(fail|error) ' $(BUILD)/checks/bench_phase/signoff.log | grep -vE '^ +fail pending/' \
-	  || { echo "bench-phase: an item failed besides the pending rows"; exit 1; }
-	@echo "bench-phase: every item passed but the rows of tb/pending, which have nothing under them with seed $(BENCH_PHASE_SEED)"
-
 .DEFAULT_GOAL := $(signoff_saved_goal)

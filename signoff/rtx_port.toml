@@ -1,5 +1,5 @@
 include = "signoff/rtx_port.limits.toml"
-design = "$design_description"
+design = "design.json"
 
 # the layout under sign-off, release 1.4: rtl/ laid out on every layer by the flow at 833 ps; the hold ECO has
 # the parasitics of the routed stage before it extracted here
@@ -7,8 +7,6 @@ design = "$design_description"
 layout = "build/pnr/final"
 # the bench run whose activity the power check reads; make replay-power gives it the replay run
 power_run = "test=workload"
-# the design description; make bench-phase gives it a copy with the capture run at another seed
-design_description = "design.json"
 
 [files]
 synth = "build/synth/rtx_port.v"
