@@ -103,7 +103,6 @@ It runs the bench, coverage and mutants through `signoff`, the flow through plac
 | `make release` | the same with the sign-off command's release bars (`--release`) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
-| `make bench-phase` | the sign-off bench, coverage, mutant and gate-level checks with the locked capture run at seed 2, which fails with seed 1 at 833 ps (not a sign-off figure) |
 | `make replay-power` | the sign-off power check and the power census with the activity of the bench's replay run |
 | `make macro-pins`, `make clock-arrivals`, `make cell-classes` | timing at the macro pins, each register's clock arrival by clock-gate branch, and the placed cells by class, as the records give them |
 
