@@ -48,5 +48,24 @@ check-known-outputs-netlist: $$(KNOWN_OUTPUTS_NETLIST) $(CELL_MODELS) checks/kno
 check-known-outputs-self-test: checks/known_outputs.py tests/known_outputs_tb.sv
 	$(PYTHON) checks/known_outputs.py $(known_outputs_rtl) --self-test --work $(CHECK_DIR)/known_outputs/rtl
 
+# The bench's capture run at 0.8 to 1.0 ns with seeds 1 to 5, with the eighth-beat aiming off, with a
+# planted one-cycle shift of capture_full in STATUS, and on release 1.3's RTL (Test plan, Capture port).
+# It reads release 1.3 from git, so it needs the history; it is not part of make ci or make signoff.
+CAPTURE_REFERENCE ?= 80aece9
+CAPTURE_JOBS ?= 3
+CAPTURE_PERIODS ?= 0.8,0.833,0.9,1.0
+CAPTURE_SEEDS ?= 1,2,3,4,5
+
+.PHONY: capture-runs check-capture-runs-self-test
+capture-runs: checks/capture_runs.py $(RELEASE_DESIGN_JSON)
+	$(PYTHON) checks/capture_runs.py --design $(RELEASE_DESIGN_JSON) $(addprefix --model ,$(CLOCK_GATE_MODEL) $(TIE_MODELS)) \
+	  --simulator '$(SIM_RTL_COMMAND)' --reference $(CAPTURE_REFERENCE) --jobs $(CAPTURE_JOBS) \
+	  --periods $(CAPTURE_PERIODS) --seeds $(CAPTURE_SEEDS) --work $(CHECK_DIR)/capture_runs
+
+# the judgement of the runs on written logs: a pass without offset -1, a log without a verdict, a fault
+# run that fails a check of the bench's own, and the like must be refused
+check-capture-runs-self-test: checks/capture_runs.py
+	$(PYTHON) checks/capture_runs.py --self-test
+
 # keep the including makefile's default goal
 .DEFAULT_GOAL := $(checks_saved_goal)

@@ -62,4 +62,5 @@ flow-settings:
 	@echo "wrote $(PNR_DIR)/settings.txt"
 
 # the layout checks of the release, each on its own bad and good inputs
-ci-self-tests: check-cells-self-test check-spares-self-test check-revision-ties-self-test check-macro-clocks-self-test
+ci-self-tests: check-cells-self-test check-spares-self-test check-revision-ties-self-test check-macro-clocks-self-test \
+  check-capture-runs-self-test
