@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, a reading of the closed design gave finding 15, a reading of the changes of release 1.1 (clock gates, ports without buffers, hold repair) gave findings 16 to 18, a reading of the plan of release 1.2 (the revision register and spare cells as an ECO) gave findings 19 to 28, a reading of the plan of release 1.2.1 (a metal-only change on spare cells) gave findings 29 to 31, the release run of release 1.2.1 gave finding 32, a reading of the plan of release 1.3 (macro clocks stopped by clock gates) gave findings 33 to 39, a reading of the plan of release 1.4 (the release 1.3 design at 833 ps) gave findings 40 to 49, and its first sign-off run gave findings 50 and 51. Each finding is a failing case worked through the plan step by step. The fixes of findings 1 to 15 are in the Specification and the Interface documents, each with a directed test in the top-level testbench (Test plan), and the later findings name the run or check that shows their fix. The status column gives the result of the release sign-off run (run 12), and for findings 16 to 18, 19 to 28, 29 to 31 and 32 that of runs 17, 21, 23 and 25.
+The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, a reading of the closed design gave finding 15, a reading of the changes of release 1.1 (clock gates, ports without buffers, hold repair) gave findings 16 to 18, a reading of the plan of release 1.2 (the revision register and spare cells as an ECO) gave findings 19 to 28, a reading of the plan of release 1.2.1 (a metal-only change on spare cells) gave findings 29 to 31, the release run of release 1.2.1 gave finding 32, a reading of the plan of release 1.3 (macro clocks stopped by clock gates) gave findings 33 to 39, a reading of the plan of release 1.4 (the release 1.3 design at 833 ps) gave findings 40 to 49, its first sign-off run gave findings 50 and 51, and a sweep of the capture run over periods and seeds after the fix of finding 51 gave finding 52. Each finding is a failing case worked through the plan step by step. The fixes of findings 1 to 15 are in the Specification and the Interface documents, each with a directed test in the top-level testbench (Test plan), and the later findings name the run or check that shows their fix. The status column gives the result of the release sign-off run (run 12), and for findings 16 to 18, 19 to 28, 29 to 31 and 32 that of runs 17, 21, 23 and 25.
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +316,12 @@ The plan was reviewed against the requirements before any design work (findings 
    * - 51
      - The locked bench's capture run places the eighth beat of its nine ``capture_full`` trials from the rise of ``reg_req``, so the offsets it reaches follow the phase of ``reg_clk`` against ``clk``. At 833 ps with seed 1 one trial slips a cycle and the offset -1 is never reached, and the bench's own check of that fails; coverage and mutants, which need every run to pass, cannot run.
      - high
-     - None in the design, whose cycle behaviour is release 1.3's: the bench is locked. The run and the checks that depend on it stand in ``tb/pending``, and ``make bench-phase`` measures them with the run at seed 2.
-     - the sign-off bench, coverage, mutant and gate-level checks; ``make bench-phase``
-     - open: release 1.4 is not signed off (run 36)
+     - None in the design, whose cycle behaviour is release 1.3's. The tests file (commit 673ca7e) adds up to 8 trials after the nine while -1 or 0 is missing, each aimed at it with the slip that the earlier trials predict (Test plan, Release 1.4, Capture port); every check stays, and ``tb/pending`` is empty.
+     - ``make capture-runs``: 20 of 20 passes at 0.8 to 1.0 ns with seeds 1 to 5, a fail of the bench's check with the aiming off, STATUS failures only with a planted one-cycle shift, 5 of 5 on release 1.3's RTL; the sign-off bench, coverage, mutant and gate-level checks
+     - fixed: SIGNOFF PASS at commit 6f2c1ea (run 37)
+   * - 52
+     - Two more checks of the bench's own miss at some periods and seeds. Over 0.75 to 1.20 ns with seeds 1 to 11 (506 runs), the 40 random ``cap_ready`` trials of the ``capture`` run gave fewer than 4 full or 4 other reads in 24 runs, and the single ``cap_ready`` pulse of ``capture_full ready in the sampled cycle`` was placed one cycle off the sampled cycle in 3, which follows the phase of ``reg_clk`` against ``clk`` as finding 51 did. No failed check of those runs was a ``STATUS`` check, and neither miss happens at a period and seed that sign-off runs.
+     - low
+     - None: the tests file was open for the eighth-beat change alone. With the release 1.3 tests file the same checks missed in 22 and 3 of the same runs.
+     - the sweep of ``make capture-runs`` (run 37)
+     - open: the bench's

@@ -6,7 +6,7 @@ Integration notes
 Changes in release 1.4
 ----------------------
 
-Release 1.4 (commit c3df2b4, run 36) is the 1.2 GHz grade of release 1.3: the same function, ports, port budgets in picoseconds, floorplan, macro row, pins and power grid plan, with ``clk`` at 833 ps, laid out anew on every layer. It is not signed off, because one run of the locked testbench fails a check of its own at 833 ps (Test plan, Release 1.4); every check of the layout passes. For the chip it changes these things:
+Release 1.4 (commit 6f2c1ea, run 37) is the 1.2 GHz grade of release 1.3: the same function, ports, port budgets in picoseconds, floorplan, macro row, pins and power grid plan, with ``clk`` at 833 ps, laid out anew on every layer. Its layout is that of its first build, commit c3df2b4 (run 36), which was not signed off because one run of the testbench failed a check of its own at 833 ps; with that run's trials aimed (Test plan, Release 1.4, Capture port) the release is signed off, and the final DEF and every figure below are those of run 36. The hand-off views to take are those of commit 6f2c1ea. For the chip it changes these things:
 
 - ``clk`` runs at up to 1.2 GHz (833 ps) in the functional mode. The crossings and raw resets are bounded by 833 ps. ``reg_clk`` and the shift mode stay at 100 MHz.
 - The block takes 107.4 mW on the workload at 1.2 GHz against 99.8 mW at 1.0 GHz (run 36): 74.9 mW in the macros, 60.0 mW of it the specification's declared powers, and 32.5 mW in the standard cells. The four ports of the test ASIC take 429.4 mW, 30.1 mW more than release 1.3's.

@@ -79,7 +79,7 @@ Runs
      - 
      - 
    * - ``capture``
-     - The shortest bursts back to back at the lane rate and in every cycle with ``cap_ready`` high, ``cap_ready`` toggling every cycle, random gaps, a full capture FIFO with the drop count and flag, and capture disabled.
+     - The shortest bursts back to back at the lane rate and in every cycle with ``cap_ready`` high, ``cap_ready`` toggling every cycle, random gaps, a full capture FIFO with the drop count and flag, and capture disabled. ``STATUS.capture_full`` against the sampled cycle: an empty, a seven-beat and a full path, ``cap_ready`` high in one cycle around the sampled cycle, the admission latency of one take, the eighth beat admitted at offsets -5 to 3 from the sampled cycle with aimed trials until -1 and 0 are reached (Release 1.4, Capture port), and random ``cap_ready``.
      - 7, 8
      - 
    * - ``parity``
@@ -289,7 +289,7 @@ In run 28 the bench passed 11 of 11 runs on the release 1.3 RTL (248.2 and 248.2
 Release 1.4
 -----------
 
-Release 1.4 is the 1.2 GHz grade of release 1.3 and reads ``REVISION`` 0x01040000. The testbench of release 1.3 is locked and runs unchanged, and the one line of the reference model that changes is ``REVISION_VALUE``:
+Release 1.4 is the 1.2 GHz grade of release 1.3 and reads ``REVISION`` 0x01040000. The testbench of release 1.3 is locked but for the reference model and the tests file. The one line of the reference model that changes is ``REVISION_VALUE``, and the tests file changes in the eighth-beat trials of the capture run alone (below):
 
 .. code-block:: diff
 
@@ -300,6 +300,41 @@ Every run takes ``+period_ns=0.833`` from ``design.json``, on the RTL and on the
 
 The bench's lane-rate pattern, ``pcs_tx_ready`` repeating 1, 1, 1, 0, was the lane rate at 1.0 GHz. At 1.2 GHz the lanes need 64% of the cycles, so the runs that use that pattern now run about 1.17 times above the lane rate. The bench is locked and the pattern stays.
 
-At 833 ps the capture run fails one check of the bench's own, with seed 1 (run 35). Its nine ``capture_full`` trials place the eighth beat from the rise of ``reg_req``, and the phase of ``reg_clk`` against ``clk`` moves from trial to trial, so at this period one trial slips by a cycle and the eighth beat is never admitted in the cycle before the sampled cycle. Every ``STATUS`` value that the run reads matches the model. The same run passes at 1.0 ns, and at 833 ps with seeds 2 to 5, which start ``reg_clk`` at other phases. The run stays as the bench has it, a listed miss in ``tb/pending``, with the same test on the synthesized and final netlists. Coverage and mutants, which need every run to pass, cannot run in the sign-off configuration, and are listed too. ``make bench-phase`` runs the sign-off command's bench, coverage, mutant and gate-level checks with the capture run at seed 2 (``flow/bench_variant.py`` writes that copy of ``design.json``) and fails on any item but the rows of ``tb/pending``, which have nothing under them there. A copy of its log with one more failed run fails it.
+In run 36 the bench passed 10 of 11 runs on the release 1.4 RTL in the sign-off configuration (297.9 and 298.0 Gb/s, replay 10 cycles), and every gate-level run but the capture run passed on both netlists. The macro clock check and its self-test passed on the RTL and on the final netlist at 833 ps, with the access rates of the Specification (Power).
 
-In run 36 the bench passed 10 of 11 runs on the release 1.4 RTL in the sign-off configuration (297.9 and 298.0 Gb/s, replay 10 cycles), and every gate-level run but the capture run passed on both netlists. With the capture run at seed 2 (``make bench-phase``) all 11 runs passed on the RTL and on both netlists, coverage is 99.79% of the lines and 496 of 500 branches (99.20%), the same three lines and four branches uncovered as in release 1.3, and the mutants are caught as in release 1.3 (29 of 30, 19 of 20, the same two survivors). The macro clock check and its self-test passed on the RTL and on the final netlist at 833 ps, with the access rates of the Specification (Power).
+Capture port: the eighth-beat trials
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``capture`` run holds seven beats in the capture path, places the eighth, and reads ``STATUS``, whose bit 5, ``capture_full``, must give the path as it stood in the cycle that ends at the sixth ``clk`` edge of the read (Interface, Register map). The bench's own check asks that one trial admit the eighth beat in the cycle before that sampled cycle (offset -1, ``capture_full`` 1) and one in the sampled cycle (offset 0, ``capture_full`` 0), so that a shift of the sampled cycle by one either way fails a ``STATUS`` check.
+
+The nine trials request offsets -5 to 3. Each places the burst from the rise of ``reg_req``, with a lead that takes the ``reg_clk`` handshake as 1.5 periods of ``reg_clk``, so the offset seen is the one requested plus a slip of -1, 0 or 1 cycles that follows the phase of ``reg_clk`` against ``clk``. At 833 ps with seed 1 the trial that requests -1 sees -2, and in the release 1.3 tests file no trial reached -1 (run 35): the check failed at 0.8, 0.833 and 0.9 ns with seed 1, though every ``STATUS`` value matched the model.
+
+From release 1.4 (commit 673ca7e) the test adds trials after the nine while -1 or 0 has not been seen, up to ``EIGHTH_BEAT_EXTRA_TRIALS`` (8). Each is aimed at the missing offset with the slip that the earlier trials predict: the slip that most often followed the last trial's slip in the trials so far, or the last slip where none has or where two tie. The phase moves by about the same step from one trial to the next, so the slips either hold for many trials or alternate; a first form that aimed from the last slip alone aimed the wrong way in turn on an alternating run and needed 6 further trials at 0.8 ns with seed 3, where the prediction needs 1 (run 37 record). Every check and message of the test stays, the nine requested offsets stay, and the check that -1 and 0 were both reached follows the further trials and fails as before when the bound is spent. The log gives each trial's requested and seen offset, the offsets reached and the number of aimed trials. ``design.json`` keeps every run and seed of release 1.3, with the capture run at seed 1.
+
+``make capture-runs`` (``checks/capture_runs.py``) runs ``+test=capture`` on the RTL in four sets, each with its expectation, and ``make ci`` runs its self-test, which must refuse written logs of a pass without offset -1, a run without a verdict line, a fault run that fails a check of the bench's own, and the like. In run 37 (commit 1859237) all 28 runs met their expectation:
+
+.. list-table:: The capture run on the RTL (``make capture-runs``, run 37)
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Set
+     - Periods and seeds
+     - Result
+   * - release 1.4 RTL, aimed trials
+     - 0.8, 0.833, 0.9 and 1.0 ns, seeds 1 to 5
+     - 20 of 20 BENCH PASS, every run reaching -1 and 0, with 0 to 2 aimed trials (2 at 0.833 ns with seed 1)
+   * - aiming off (``EIGHTH_BEAT_EXTRA_TRIALS`` = 0)
+     - 0.833 ns, seed 1
+     - BENCH FAIL on the one check ``bench: the eighth beat was never admitted in the cycle before the sampled cycle or in it`` (cycle 25934, as in run 35), offsets -5 -4 -3 -2 0 1 2 3
+   * - planted fault: ``capture_full`` registered one cycle late into ``STATUS`` in a scratch copy of ``rtl/csr.sv``
+     - 0.833 and 1.0 ns, seed 1
+     - BENCH FAIL with 11 and 10 failed checks, every one a ``STATUS capture_full`` check and none of the bench's own, 2 of them in the eighth-beat trials (offset -1 read 0)
+   * - release 1.3 RTL (commit 80aece9) with this tests file
+     - 1.0 ns, seeds 1 to 5
+     - 5 of 5 BENCH PASS, with 0 or 1 aimed trial
+
+At 0.833 ns with seed 1 the planted fault is caught in the eighth-beat trials only through an aimed trial, since none of the nine reaches -1 there.
+
+A sweep of the same target over 0.75 to 1.20 ns in steps of 10 ps with seeds 1 to 11 (``make capture-runs CAPTURE_PERIODS=$(seq -s, 0.75 0.01 1.20) CAPTURE_SEEDS=$(seq -s, 1 11)``, 506 aimed runs, run 37) reached -1 and 0 in every run, with at most 4 aimed trials (328 runs needed none, 138 one, 32 two, 6 three, 2 four). The release 1.3 tests file, run on the same RTL and points outside the make targets, missed -1 or 0 in 178 of the 506. The sweep found two other checks of the bench's own that miss at periods and seeds that sign-off does not run, where no failed check was a ``STATUS`` check: the random ``cap_ready`` trials gave fewer than 4 full or 4 other reads of 40 in 24 runs (22 with the release 1.3 tests file), and the ``cap_ready`` pulse of ``capture_full ready in the sampled cycle`` was placed one cycle off the sampled cycle in 3 (3 with the release 1.3 tests file). The tests file is open for the eighth-beat change alone, so both stay as they are and are listed (Design review, finding 52).
+
+In run 37, the release run of commit 6f2c1ea, the bench passed 11 of 11 runs on the RTL (297.9 and 298.0 Gb/s, replay 10 cycles), and every gate-level run passed on both netlists. Coverage is 1,421 of 1,424 lines (99.79%) and 496 of 500 branches (99.20%), the same three lines and four branches uncovered as in release 1.3, and the mutants are caught as in release 1.3 (29 of 30, 19 of 20, the same two survivors). The macro clock check and its self-test passed on the RTL and on the final netlist at 833 ps.

@@ -8,11 +8,11 @@ The picture shows the routed layout of run 36 (release 1.4) without the power gr
 
 ![Spare cells and revision ties, run 36](doc/spares.png)
 
-**Status: release 1.4, the 1.2 GHz grade, is built at commit c3df2b4 (run 36) and is not signed off.** It is the function of release 1.3 with `clk` at 833 ps at SS, laid out anew on every layer on the release 1.3 floorplan, and reads `REVISION` 0x01040000. Every sign-off check of the layout passes: setup +18.2 ps at SS, hold +4.8 ps at FF, 74.87 mW of macro power and 32.50 mW of standard-cell power on the workload at 833 ps, 56,360 placed cells. One run of the locked testbench fails at 833 ps: the capture run's own check of where it placed a beat, which the phase of `reg_clk` against `clk` moves at this period (run 35). Every value that the run reads is correct, and the run passes at 1.0 ns and at 833 ps with other seeds. That run, its gate-level runs, coverage and mutants, which need every run to pass, stand in tb/pending, so `make signoff` gives SIGNOFF OPEN and `make release` fails on the release bars. With the capture run at seed 2 (`make bench-phase`) every bench, gate-level, coverage and mutant item passes at 833 ps. Release 1.3 is signed off at commit 80aece9 (run 33), and the Release section lists every release commit.
+**Status: release 1.4, the 1.2 GHz grade, is signed off at commit 6f2c1ea (run 37).** It is the function of release 1.3 with `clk` at 833 ps at SS, laid out anew on every layer on the release 1.3 floorplan, and reads `REVISION` 0x01040000: setup +18.2 ps at SS, hold +4.8 ps at FF, 74.87 mW of macro power and 32.50 mW of standard-cell power on the workload at 833 ps, 56,360 placed cells. Its first build, commit c3df2b4 (run 36), has the same layout and was not signed off, because one check of the testbench's own in the capture run fails at 833 ps with seed 1. The capture run's eighth-beat trials are now aimed from the slip that the earlier trials measured (Test plan, Release 1.4, Capture port), tb/pending is empty, and `make signoff` and `make release` give SIGNOFF PASS with no own step failed. Release 1.3 is signed off at commit 80aece9 (run 33), and the Release section lists every release commit.
 
 ## Targets
 
-Figures are from run 36 (release 1.4, commit c3df2b4), with release 1.3 (runs 32 and 33, commit 80aece9, at 1.0 GHz) in brackets where they differ.
+Figures are from run 37 (release 1.4, commit 6f2c1ea), whose layout and sign-off figures are those of run 36 (commit c3df2b4, the same final DEF), with release 1.3 (runs 32 and 33, commit 80aece9, at 1.0 GHz) in brackets where they differ.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -35,19 +35,19 @@ Figures are from run 36 (release 1.4, commit c3df2b4), with release 1.3 (runs 32
 | Replay latency without contention | <= 14 cycles | 10 cycles (`bench_replay_cycles`) |
 | Sustained transmit and receive | >= 197 Gb/s | 297.9 and 298.0 Gb/s at 833 ps (248.2 and 248.2 at 1 ns) |
 | CRC24 over a full beat | one cycle | one beat a cycle in `crc24_beat`, met at 833 ps |
-| Testbench, coverage and mutants | every run passes; coverage and mutants at the limits | open: the locked capture run fails at 833 ps with seed 1 (tb/pending); with it at seed 2, 11 of 11 runs, lines 99.79%, branches 99.20%, mutants 29 of 30 and 19 of 20 (`make bench-phase`) |
+| Testbench, coverage and mutants | every run passes; coverage and mutants at the limits | 11 of 11 runs on the RTL and every gate-level run on both netlists; lines 99.79%, branches 99.20% (496 of 500), mutants 29 of 30 and 19 of 20; tb/pending empty (run 37) |
 | DRC, LVS, routing | no error | 0 judged markers, LVS clean, 0 router violations |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, the register gates of the idle registers with a load condition but one, the sign-off of releases 1.0 to 1.3 (release 1.3 in run 33), and every layout check of release 1.4 at 833 ps (run 36). The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
+Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1 but for the reference model's `REVISION` line and, in release 1.4, the capture run's eighth-beat trials), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, the register gates of the idle registers with a load condition but one, the sign-off of releases 1.0 to 1.4 (release 1.3 in run 33, release 1.4 in run 37). The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
 
 Open, and listed where they stand:
 
-- Release 1.4 is not signed off. The locked testbench's capture run fails at 833 ps with seed 1 on a check of its own placement: its nine `capture_full` trials are meant to admit the eighth beat in the cycle before the sampled cycle in one trial, and as the phase of `reg_clk` against `clk` drifts, one trial slips a cycle and that offset is never reached (run 35). Every `STATUS` value that it reads matches the model, and the run passes at 1.0 ns and at 833 ps with seeds 2 to 5. The run, its gate-level runs on both netlists, coverage and mutants stand in tb/pending. `make bench-phase` measures them with that run at seed 2, where every item passes (run 36); those are not sign-off figures.
+- Two more checks of the testbench's own miss at periods and seeds that sign-off does not run (Design review, finding 52): in a sweep of the capture run over 0.75 to 1.20 ns with seeds 1 to 11 (506 runs, run 37), the random `cap_ready` trials gave fewer than 4 full or 4 other `STATUS` reads in 24 runs, and the single `cap_ready` pulse around the sampled cycle was placed one cycle off in 3. No failed check of those runs was a `STATUS` check. The tests file was open for the eighth-beat change alone, so both stay.
 - The locked bench's lane-rate pattern (`pcs_tx_ready` in 3 cycles of 4) is the lane rate at 1.0 GHz and 1.17 times it at 1.2 GHz, so its lane-rate runs now run above the lane rate.
 - Of the 45 idle registers of 8 bits or more in the power census, those with a load condition are gated but the replay controller's `hold_count`: its gated branch came 10 ps after the latest register and took the clock skew to 52.2 ps, over the 50 ps limit (run 31). The rest have no load condition of their own, or the reasons that the Specification (Clock tree) gives. The 15 gates save 0.28 mW of standard-cell power, less than the 0.98 mW of the first trial's estimate, since the new tree took 479 more hold cells.
-- Branch coverage is 496 of 500 (99.20%, run 32, and the same with `make bench-phase` at 833 ps, run 36) against 506 of 510 (99.22%) in release 1.2.1, 0.02 points under the target of release 1.3, which was release 1.2.1's figure or more. The same three lines and four branches are uncovered; the gate enables of release 1.3 take the place of 9 covered load branches, and the macro gates of one more. Lines are 1,421 of 1,424 (99.79%) and the mutants 29 of 30 and 19 of 20, equal to release 1.2.1's. The bench is locked, so no test was added.
+- Branch coverage is 496 of 500 (99.20%, run 32, and the same at 833 ps in run 37) against 506 of 510 (99.22%) in release 1.2.1, 0.02 points under the target of release 1.3, which was release 1.2.1's figure or more. The same three lines and four branches are uncovered; the gate enables of release 1.3 take the place of 9 covered load branches, and the macro gates of one more. Lines are 1,421 of 1,424 (99.79%) and the mutants 29 of 30 and 19 of 20, equal to release 1.2.1's. The bench was locked but for the capture run's eighth-beat trials, so no test was added for them.
 - The placed design holds about 56,000 cells against the planned 50,000: slew repair buffers, the `scan_en` tree, hold buffers (most of them on the port inputs, which the minimum input delay of 0 needs), clock tree buffers, port buffers and 513 spare cells come on top of the synthesized logic, and FAULT_ENTRIES is already at its smallest setting. The specification states the size with its breakdown.
 - Every timing figure that touches the SRAM macros is an estimate, since their Liberty is typical only, and the macros are black boxes in the GDS, DRC and LVS, since the kit has only their abstracts. Each macro's Liberty power is 1.345 pJ at each clock edge and 0.13 mW of leakage, and the sign-off command adds the specification's declared figures on top, so of the 74.87 mW of macro power 60.0 mW are declared and do not follow the clock gates.
 - The workload holds no replay. `make replay-power` runs the power check and census on the bench's replay run instead (run 36, Specification, Power). A replay read costs a macro what a write costs, so the macro power follows the share of accessed cycles, reads and writes alike.
@@ -74,8 +74,9 @@ Every release below was built from a fresh clone with an empty build folder. The
 | ba872ee | 1.3 | 32 | SIGNOFF PASS, 28 passed; 0 of 14 steps failed<br>SIGNOFF PASS, 29 passed; 0 of 14 steps failed | 15 register gates, 56,259 placed cells, 72.94 mW of macro and 26.89 mW of standard-cell power, setup +60.2 ps, hold +4.8 ps |
 | 80aece9 | 1.3 | 33 | SIGNOFF PASS, 28 passed; 0 of 14 steps failed<br>SIGNOFF PASS, 29 passed; 0 of 14 steps failed | layout of ba872ee with the released parasitics from the sign-off extractor, own clock skew 33.5 ps |
 | c3df2b4 | 1.4, not signed off | 36 | SIGNOFF OPEN, 24 passed, open: bench, coverage, mutants, gatesim; 0 of 14 steps failed<br>SIGNOFF FAIL, 25 passed; 1 of 14 steps failed | 1.2 GHz grade, new layout of every layer: 833 ps, setup +18.2 ps, hold +4.8 ps, 74.87 mW of macro and 32.50 mW of standard-cell power, 56,360 placed cells, 297.9 and 298.0 Gb/s. Not signed off, because the locked bench's capture run fails one of its own checks at 833 ps (tb/pending) |
+| 6f2c1ea | 1.4 | 37 | SIGNOFF PASS, 28 passed; 0 of 14 steps failed<br>SIGNOFF PASS, 29 passed; 0 of 14 steps failed | layout of c3df2b4 (the same final DEF) with the capture run's eighth-beat trials aimed and tb/pending empty; lines 99.79%, branches 99.20%, mutants 29 of 30 and 19 of 20 |
 
-Releases 1.2.1 and 1.3 were built at more than one commit, and the last row of each is the release. Release 1.4 is built at one commit and is not signed off.
+Releases 1.2.1, 1.3 and 1.4 were built at more than one commit, and the last row of each is the release.
 
 Each release is rebuilt from its commit in a clone with history beside this one, for example `git worktree add ../rtx_port-1.3 80aece9` for release 1.3 at 1.0 GHz or `git worktree add ../rtx_port-1.2.1 b26a4b1` for release 1.2.1, and `make signoff` in it. Release 1.2.1's own `make start` rebuilds release 1.2 from 5fc39df in its build folder.
 
@@ -85,7 +86,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the bench, coverage and mutants through `signoff`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan target check, and the self-tests of the cell, spare, revision tie and macro clock checks, and ends with a passed/failed count. Other targets:
+It runs the bench, coverage and mutants through `signoff`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan target check, and the self-tests of the cell, spare, revision tie and macro clock checks and of the capture runs' judgement, and ends with a passed/failed count. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -103,6 +104,7 @@ It runs the bench, coverage and mutants through `signoff`, the flow through plac
 | `make release` | the same with the sign-off command's release bars (`--release`) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
+| `make capture-runs` | the bench's capture run on the RTL at 0.8 to 1.0 ns with seeds 1 to 5, with its eighth-beat aiming off, with a planted one-cycle shift of `capture_full`, and on release 1.3's RTL from git, each against its expectation (`CAPTURE_PERIODS`, `CAPTURE_SEEDS` widen it) |
 | `make replay-power` | the sign-off power check and the power census with the activity of the bench's replay run |
 | `make macro-pins`, `make clock-arrivals`, `make cell-classes` | timing at the macro pins, each register's clock arrival by clock-gate branch, and the placed cells by class, as the records give them |
 
