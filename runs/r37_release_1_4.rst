@@ -240,6 +240,8 @@ The same target with ``CAPTURE_PERIODS=$(seq -s, 0.75 0.01 1.20) CAPTURE_SEEDS=$
 
 The release 1.3 tests file, run on the release 1.4 RTL at the same 506 points by short runs outside the make targets (the same file list and simulator), failed the eighth-beat check in 178 of them, the random ``cap_ready`` check in 22 and the pulse placement check in 3. Neither of the two other checks misses at a period and seed that sign-off runs, and the tests file was open for the eighth-beat change alone, so both stay as they are (Design review, finding 52).
 
+After the records, ``.ci/run`` ran again in a fresh clone of commit 03b0019 with an empty ``HOME``, since ``make ci`` now holds the capture runs' self-test: ``ci: 6 passed, 0 failed`` (462 s), the self-test judging 11 of 11 written cases as expected. ``make capture-runs`` in the same clone gave ``capture runs: 28 of 28 runs as expected``.
+
 The reports
 -----------
 
