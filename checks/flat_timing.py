@@ -460,7 +460,7 @@ def model_constraints(text, copy, clocks, references):
 RESULT_FIELDS = {
     "session": 4, "leaf_load": 2, "clock_port_slew": 3, "unannotated_driver": 1, "partially_annotated_driver": 1,
     "annotation": 2, "unclocked_pin": 1, "unclocked": 1, "unconstrained_port": 1, "unconstrained": 1, "check_setup_line": 1, "check_setup": 1, "worst": 2,
-    "inner": 4, "port": 3, "hold_path": 5, "report_end": 1, "done": 0, "port_slack": 4, "reference": 4,
+    "inner": 4, "port": 4, "hold_path": 5, "report_end": 1, "done": 0, "port_slack": 4, "reference": 4,
 }
 
 
@@ -585,8 +585,9 @@ def session_figures(results):
             scope, side, value, count = fields[1:]
             figures["inner"][(scope, side)] = (None if value == "none" else float(value), int(count))
         elif kind == "port":
-            scope, side, value = fields[1:]
+            scope, side, value, name = fields[1:]
             figures["port"][(scope, side)] = None if value == "none" else float(value)
+            figures.setdefault("port_name", {})[(scope, side)] = name
         elif kind == "clock_port_slew":
             figures["slew"][(fields[1], fields[2])] = float(fields[3])
         elif kind == "worst":
@@ -675,13 +676,20 @@ class Run:
         self.lef_files = self.lefs()
         for corner in self.corners:
             self.spef(corner)
+        # the top and its parasitics for each parasitics file; corners that share one extraction share them
         tops = {}
+        folders = {}
+        written = {}
         for corner in self.corners:
-            folder = self.work / "top" / corner
-            folder.mkdir(parents=True, exist_ok=True)
-            tops[corner] = write_top(folder, args.netlist, args.top, self.copies, self.clock_ports, self.spef(corner))
-            for copy in self.copies:
-                copy_spef(self.spef(corner), copy, folder / f"{copy}.spef")
+            source = str(Path(self.spef(corner)).resolve())
+            if source not in written:
+                folder = self.work / "top" / corner
+                folder.mkdir(parents=True, exist_ok=True)
+                written[source] = (folder, write_top(folder, args.netlist, args.top, self.copies, self.clock_ports, source))
+                for copy in self.copies:
+                    copy_spef(source, copy, folder / f"{copy}.spef")
+            folders[corner], tops[corner] = written[source]
+        self.top_folders = folders
         self.load_pins = tops[self.corners[0]][4]
         print(f"flat: top {tops[self.corners[0]][0]} with {len(self.copies)} copies, clock port loads "
               + ", ".join(f"{c} at {p}" for c, p in self.load_pins.items()), flush=True)
@@ -720,7 +728,7 @@ class Run:
                         settings = self.common(corner, mode)
                         spefs = []
                         for copy in self.copies:
-                            spefs += ["", str(self.work / "top" / corner / f"{copy}.spef")]
+                            spefs += ["", str(self.top_folders[corner] / f"{copy}.spef")]
                         spefs += ["", str(ports_spef)]
                         settings.update({
                             "FLAT_ROLE": "flat", "FLAT_NETLISTS": [args.netlist, str(verilog)], "FLAT_TOP": flat_top,
@@ -773,7 +781,7 @@ class Run:
                             "FLAT_LEFS": self.lef_files + [str(Path(args.model_lef).resolve())],
                             "FLAT_NETLISTS": [str(verilog)], "FLAT_TOP": flat_top, "FLAT_SPEFS": [],
                             "FLAT_SDC": str(Path(args.flat_sdc["func"]).resolve()), "FLAT_COPIES": self.copies,
-                            "FLAT_MODEL_SDCS": sdcs, "FLAT_TREE_TEMPLATE": str(self.work / "top" / corner / "tree_model.spef.in"),
+                            "FLAT_MODEL_SDCS": sdcs, "FLAT_TREE_TEMPLATE": str(self.top_folders[corner] / "tree_model.spef.in"),
                             "FLAT_TREE_SPEF": str(folder / "tree.spef"),
                             "FLAT_LEAF_LOADS": " ".join(f"{c} {v}" for c, v in figures["leaf"].items()),
                             "FLAT_CLOCK_LOADS": " ".join(f"{c} {c}" for c in self.clock_ports)})
@@ -888,7 +896,7 @@ class Run:
         thresholds = args.alone_hold
         out.append("Inner and port paths, flat against the block alone (slack in ps; endpoints are those of the inner paths)")
         header = (f"{'corner':6} {'mode':6} {'slew':6} {'scope':6} {'port slew':>9} {'setup':>9} {'d setup':>8} "
-                  f"{'hold':>8} {'d hold':>7} {'ends s/h':>13} {'port set':>9} {'port hold':>9}")
+                  f"{'hold':>8} {'d hold':>7} {'ends s/h':>13} {'port set':>9} {'port hold':>9}  worst port hold at")
         out.append(header)
         worst_loss = {}
         for corner in self.corners:
@@ -901,7 +909,7 @@ class Run:
                 slews = "/".join(f"{base['slew'].get(('block', c), 0):.1f}" for c in self.clock_ports)
                 out.append(f"{corner:6} {mode:6} {'-':6} {'alone':6} {slews:>9} {fmt(b_setup)} {'':>8} {fmt(b_hold, 8)} "
                            f"{'':>7} {b_setup_n:>6}/{b_hold_n:<6} {fmt(base['port'].get(('block', 'setup')))} "
-                           f"{fmt(base['port'].get(('block', 'hold')))}")
+                           f"{fmt(base['port'].get(('block', 'hold')))}  {base.get('port_name', {}).get(('block', 'hold'), '-')}")
                 threshold = thresholds.get(f"{mode}:{corner}", thresholds.get("*"))
                 if threshold is not None and b_hold is not None and b_hold < threshold:
                     self.fault(f"alone {corner} {mode}: inner hold {b_hold:.2f} ps under {threshold:.2f} ps")
@@ -918,7 +926,8 @@ class Run:
                         d_hold = None if hold is None or b_hold is None else hold - b_hold
                         out.append(f"{corner:6} {mode:6} {slew_name:6} {copy:6} {slews:>9} {fmt(setup)} {fmt(d_setup, 8)} "
                                    f"{fmt(hold, 8)} {fmt(d_hold, 7)} {setup_n:>6}/{hold_n:<6} "
-                                   f"{fmt(figures['port'].get((copy, 'setup')))} {fmt(figures['port'].get((copy, 'hold')))}")
+                                   f"{fmt(figures['port'].get((copy, 'setup')))} {fmt(figures['port'].get((copy, 'hold')))}  "
+                                   f"{figures.get('port_name', {}).get((copy, 'hold'), '-')}")
                         if setup_n < b_setup_n or hold_n < b_hold_n:
                             self.fault(f"flat {corner} {mode} {slew_name} {copy}: {setup_n} setup and {hold_n} hold "
                                        f"inner endpoints against {b_setup_n} and {b_hold_n} alone")
@@ -1171,22 +1180,26 @@ def self_test(args):
         "asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib")]
     lefs = [platform / "lef" / name for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef")]
     work = Path(args.work)
-    failures = 0
-    for name, extra, fault, expected in SELF_TEST_CASES:
+
+    def run_case(entry):
+        name, extra, fault, expected = entry
         folder = work / re.sub(r"\W+", "_", name)
-        folder.mkdir(parents=True, exist_ok=True)
+        if folder.exists():
+            shutil.rmtree(folder)
+        folder.mkdir(parents=True)
         drop = extra[extra.index("--drop-net") + 1] if "--drop-net" in extra else None
         spef = folder / "mini.spef"
         mini_spef(netlist, spef, drop)
         env_libs = [str(lib) for lib in libs]
         if "--extra-library" in extra:
             env_libs.append(extra[extra.index("--extra-library") + 1])
-        os.environ.update({"FAST_LIBS": " ".join(env_libs), "MACRO_LIBS": "", "TECH_LEF": str(platform / "lef" /
-                           "asap7_tech_1x_201209.lef"), "CELL_LEFS": " ".join(str(lef) for lef in lefs), "MACRO_LEFS": ""})
+        env = dict(os.environ)
+        env.update({"FAST_LIBS": " ".join(env_libs), "MACRO_LIBS": "", "TECH_LEF": str(platform / "lef" /
+                    "asap7_tech_1x_201209.lef"), "CELL_LEFS": " ".join(str(lef) for lef in lefs), "MACRO_LEFS": ""})
         argv = ["--netlist", str(netlist), "--top", "flat_mini", "--corner", "FF", "--mode", "func",
                 "--spef", f"FF={'/nonexistent/mini.spef' if '--spef-missing' in extra else spef}",
                 "--sdc", f"func={sdc}", "--flat-sdc", f"func={sdc}", "--without-signoff", "--flat-hold", "-1000",
-                "--jobs", str(args.jobs), "--threads", "1", "--timer", args.timer,
+                "--jobs", "3", "--threads", "1", "--timer", args.timer,
                 "--work", str(folder / "work"), "--report", str(folder / "report.txt")]
         for option in ("--fault-pin", "--fault-port", "--flat-hold"):
             if option in extra:
@@ -1194,22 +1207,24 @@ def self_test(args):
         if fault:
             argv += ["--fault", fault]
         with open(folder / "run.log", "w") as log:
-            saved = sys.stdout
-            sys.stdout = log
-            try:
-                code = main(argv)
-            finally:
-                sys.stdout = saved
+            code = subprocess.call([sys.executable, str(Path(__file__).resolve())] + argv, stdout=log,
+                                   stderr=subprocess.STDOUT, env=env)
         report = (folder / "report.txt").read_text() if (folder / "report.txt").is_file() else ""
         fails = [line for line in report.split("\n") if line.startswith("fail: ")]
         if expected is None:
             ok = code == 0 and not fails and "flat timing: PASS" in report
-            print(f"{'pass' if ok else 'fail'}: self-test {name}: {'passes' if ok else 'does not pass: ' + '; '.join(fails[:3])}")
+            text = "passes" if ok else "does not pass: " + "; ".join(fails[:3])
         else:
             ok = code != 0 and any(expected in line for line in fails)
-            print(f"{'pass' if ok else 'fail'}: self-test {name}: "
-                  f"{'fails with: ' + next(line for line in fails if expected in line)[6:] if ok else 'did not fail on ' + repr(expected) + ': ' + '; '.join(fails[:3])}")
-        failures += 0 if ok else 1
+            text = ("fails with: " + next(line for line in fails if expected in line)[6:] if ok
+                    else f"did not fail on {expected!r}: " + "; ".join(fails[:3]))
+        return ok, f"{'pass' if ok else 'fail'}: self-test {name}: {text}"
+
+    failures = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for ok, line in pool.map(run_case, SELF_TEST_CASES):
+            print(line, flush=True)
+            failures += 0 if ok else 1
     print(f"flat timing self-test: {len(SELF_TEST_CASES) - failures} of {len(SELF_TEST_CASES)} cases as expected")
     return 1 if failures else 0
 

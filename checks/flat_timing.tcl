@@ -372,13 +372,19 @@ if {$role in {alone flat}} {
         set outputs [all_outputs]
       }
       set worst ""
+      set worst_port none
       foreach {option points} [list -from $inputs -to $outputs] {
         foreach end [find_timing_paths -path_delay $delay $option $points -group_path_count 1] {
-          if {$worst eq "" || [$end slack] < $worst} { set worst [$end slack] }
+          if {$worst eq "" || [$end slack] < $worst} {
+            set worst [$end slack]
+            set pin [expr {$option eq "-from" ? [[[$end path] start_path] pin] : [$end pin]}]
+            set worst_port [get_full_name $pin]
+            if {$role eq "flat"} { set worst_port [string range $worst_port [string length "${scope}_"] end] }
+          }
         }
       }
       if {$fault eq "no_figure" && $scope eq [lindex $scopes end]} continue
-      emit port $scope $side [expr {$worst eq "" ? "none" : [ps $worst]}]
+      emit port $scope $side [expr {$worst eq "" ? "none" : [ps $worst]}] $worst_port
     }
   }
 }

@@ -63,4 +63,4 @@ flow-settings:
 
 # the layout checks of the release, each on its own bad and good inputs
 ci-self-tests: check-cells-self-test check-spares-self-test check-revision-ties-self-test check-macro-clocks-self-test \
-  check-capture-runs-self-test
+  check-capture-runs-self-test check-flat-timing-self-test

@@ -15,6 +15,8 @@ FLAT_HOLD_PS ?= 4.75
 # Hold inside the block alone is to be at least that figure plus the largest flat loss of the release 1.4
 # baseline at each corner and mode (run 38), which was 0.00 ps at every corner and mode.
 FLAT_ALONE_HOLD ?= *=4.75
+# more options of checks/flat_timing.py, for example '--corner FF --mode func' for a short run
+FLAT_OPTIONS ?=
 # the sign-off run whose figures the block alone must reproduce within 0.5 ps
 FLAT_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 
@@ -29,7 +31,8 @@ FLAT_SOURCES = checks/flat_timing.py checks/flat_timing.tcl $(RELEASE_DIR)/final
 flat-timing: $$(FLAT_SOURCES)
 	@mkdir -p $(FLAT_DIR)
 	@test -f $(FLAT_SIGNOFF_REPORT) || { echo "flat timing: no sign-off report $(FLAT_SIGNOFF_REPORT)"; exit 1; }
-	$(call environment,SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS) \
+	@echo "flat timing: $(FLAT_COPIES) copies of $(RELEASE_DIR)/final.v against $(FLAT_SIGNOFF_REPORT), log in $(FLAT_DIR)/flat_timing.log"
+	@$(call environment,SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS) \
 	  $(STAGE_TIMER) -f 'flat timing: %e s wall, %M kB peak' -o $(FLAT_DIR)/flat_timing.time \
 	  $(PYTHON) checks/flat_timing.py --netlist $(RELEASE_DIR)/final.v --top $(DESIGN_TOP) --copies $(FLAT_COPIES) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(RELEASE_DIR)/final.spef) \
@@ -37,7 +40,7 @@ flat-timing: $$(FLAT_SOURCES)
 	  --flat-sdc func=$(call view,_func.sdc) --flat-sdc shift=$(call view,_shift.sdc) \
 	  $(FLAT_MODELS) --model-lef $(call view,.lef) --signoff-report $(FLAT_SIGNOFF_REPORT) \
 	  --flat-hold $(FLAT_HOLD_PS) --alone-hold '$(FLAT_ALONE_HOLD)' --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS) \
-	  --work $(FLAT_DIR)/work --report $(FLAT_DIR)/flat_timing.rpt > $(FLAT_DIR)/flat_timing.log 2>&1 \
+	  $(FLAT_OPTIONS) --work $(FLAT_DIR)/work --report $(FLAT_DIR)/flat_timing.rpt > $(FLAT_DIR)/flat_timing.log 2>&1 \
 	  || { grep -E '^(fail|flat timing)' $(FLAT_DIR)/flat_timing.rpt 2>/dev/null | tail -n 20 || tail -n 20 $(FLAT_DIR)/flat_timing.log; exit 1; }
 	@grep -E '^flat timing:' $(FLAT_DIR)/flat_timing.rpt
 	@cat $(FLAT_DIR)/flat_timing.time

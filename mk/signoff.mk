@@ -5,7 +5,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/rtx_port
 # the layout to GDS, the sign-off run whole, then the project's own checks; every step runs
 SIGNOFF_OWN_CHECKS = checks check-clock-tree check-clock-tree-self-test check-gds-layers check-cells check-cells-self-test \
   check-spares check-spares-self-test check-revision-ties check-revision-ties-self-test check-macro-clocks \
-  check-macro-clocks-self-test handoff
+  check-macro-clocks-self-test handoff flat-timing check-flat-timing-self-test
 
 .PHONY: signoff release signoff-run check-cells
 
