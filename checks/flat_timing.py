@@ -460,7 +460,7 @@ def model_constraints(text, copy, clocks, references):
 RESULT_FIELDS = {
     "session": 4, "leaf_load": 2, "clock_port_slew": 3, "unannotated_driver": 1, "partially_annotated_driver": 1,
     "annotation": 2, "unclocked_pin": 1, "unclocked": 1, "unconstrained_port": 1, "unconstrained": 1, "check_setup_line": 1, "check_setup": 1, "worst": 2,
-    "inner": 4, "port": 4, "hold_path": 5, "report_end": 1, "done": 0, "port_slack": 4, "reference": 4,
+    "inner": 4, "port": 4, "hold_path": 5, "report_end": 1, "done": 0, "port_slack": 4, "reference": 4, "reported_path": 3,
 }
 
 
@@ -596,6 +596,8 @@ def session_figures(results):
             figures["paths"].append((fields[1], float(fields[3]), fields[4], fields[5]))
         elif kind == "leaf_load":
             figures["leaf"][fields[1]] = float(fields[2])
+        elif kind == "reported_path":
+            figures.setdefault("reported", {})[int(fields[1])] = (fields[2], fields[3])
         elif kind == "port_slack":
             figures.setdefault("port_slack", {})[(fields[1], fields[2])] = tuple(
                 None if value == "none" else float(value) for value in fields[3:5])
@@ -801,8 +803,10 @@ class Run:
             wanted = []
             for slew_name in ("signed", "limit"):
                 if (fast, mode, slew_name) in flat:
-                    for entry in session_figures(flat[(fast, mode, slew_name)][0])["paths"]:
-                        pair = (strip_copy(entry[2], self.copies), strip_copy(entry[3], self.copies))
+                    reported = session_figures(flat[(fast, mode, slew_name)][0]).get("reported", {})
+                    for number in sorted(reported):
+                        start, end = reported[number]
+                        pair = (strip_copy(start, self.copies), strip_copy(end, self.copies))
                         if pair not in wanted:
                             wanted.append(pair)
             if not wanted:
@@ -896,7 +900,8 @@ class Run:
         thresholds = args.alone_hold
         out.append("Inner and port paths, flat against the block alone (slack in ps; endpoints are those of the inner paths)")
         header = (f"{'corner':6} {'mode':6} {'slew':6} {'scope':6} {'port slew':>9} {'setup':>9} {'d setup':>8} "
-                  f"{'hold':>8} {'d hold':>7} {'ends s/h':>13} {'port set':>9} {'port hold':>9}  worst port hold at")
+                  f"{'hold':>8} {'d hold':>7} {'ends s/h':>13} {'port set':>9} {'d port':>7} {'port hold':>9} {'d port':>7}"
+                  f"  worst port hold at")
         out.append(header)
         worst_loss = {}
         for corner in self.corners:
@@ -908,8 +913,9 @@ class Run:
                 b_hold, b_hold_n = base["inner"].get(("block", "hold"), (None, 0))
                 slews = "/".join(f"{base['slew'].get(('block', c), 0):.1f}" for c in self.clock_ports)
                 out.append(f"{corner:6} {mode:6} {'-':6} {'alone':6} {slews:>9} {fmt(b_setup)} {'':>8} {fmt(b_hold, 8)} "
-                           f"{'':>7} {b_setup_n:>6}/{b_hold_n:<6} {fmt(base['port'].get(('block', 'setup')))} "
-                           f"{fmt(base['port'].get(('block', 'hold')))}  {base.get('port_name', {}).get(('block', 'hold'), '-')}")
+                           f"{'':>7} {b_setup_n:>6}/{b_hold_n:<6} {fmt(base['port'].get(('block', 'setup')))} {'':>7} "
+                           f"{fmt(base['port'].get(('block', 'hold')))} {'':>7}  "
+                           f"{base.get('port_name', {}).get(('block', 'hold'), '-')}")
                 threshold = thresholds.get(f"{mode}:{corner}", thresholds.get("*"))
                 if threshold is not None and b_hold is not None and b_hold < threshold:
                     self.fault(f"alone {corner} {mode}: inner hold {b_hold:.2f} ps under {threshold:.2f} ps")
@@ -926,7 +932,10 @@ class Run:
                         d_hold = None if hold is None or b_hold is None else hold - b_hold
                         out.append(f"{corner:6} {mode:6} {slew_name:6} {copy:6} {slews:>9} {fmt(setup)} {fmt(d_setup, 8)} "
                                    f"{fmt(hold, 8)} {fmt(d_hold, 7)} {setup_n:>6}/{hold_n:<6} "
-                                   f"{fmt(figures['port'].get((copy, 'setup')))} {fmt(figures['port'].get((copy, 'hold')))}  "
+                                   f"{fmt(figures['port'].get((copy, 'setup')))} "
+                                   f"{fmt(difference(figures['port'].get((copy, 'setup')), base['port'].get(('block', 'setup'))), 7)} "
+                                   f"{fmt(figures['port'].get((copy, 'hold')))} "
+                                   f"{fmt(difference(figures['port'].get((copy, 'hold')), base['port'].get(('block', 'hold'))), 7)}  "
                                    f"{figures.get('port_name', {}).get((copy, 'hold'), '-')}")
                         if setup_n < b_setup_n or hold_n < b_hold_n:
                             self.fault(f"flat {corner} {mode} {slew_name} {copy}: {setup_n} setup and {hold_n} hold "
@@ -951,7 +960,6 @@ class Run:
         for label, table in (("alone", alone), ("flat", flat)):
             for key, (results, reports) in sorted(table.items()):
                 name = f"{label} {' '.join(key)}"
-                listed = [r for r in session_figures(results)["paths"]]
                 derated = sorted(k for k in reports if k.startswith("derated "))
                 if not derated:
                     self.fault(f"{name}: no worst hold path reported")
@@ -962,9 +970,12 @@ class Run:
                         self.fault(f"{name}: path {number} has no report without derates")
                         continue
                 try:
-                    order = sorted(listed, key=lambda entry: entry[1])
+                    reported = session_figures(results).get("reported", {})
                     for number in range(len(derated)):
-                        scope, slack, start, end = order[number]
+                        if number not in reported:
+                            raise Fault(f"{name}: report {number} names no path")
+                        start, end = reported[number]
+                        scope = start.split("/", 1)[0] if label == "flat" else "block"
                         loads = list(self.load_pins.values())
                         d = parse_report(reports[f"derated {number}"], name, start, end, loads)
                         u = parse_report(reports[f"underated {number}"], name, start, end, loads)
@@ -1075,6 +1086,10 @@ class Run:
                 out.append(f"  over: {row[1]} {row[2]} {row[3]} flat {row[4]:.2f} model {row[5]:.2f} ({row[0]:+.2f})")
             out.append("")
         return out
+
+
+def difference(value, base):
+    return None if value is None or base is None else value - base
 
 
 def fmt(value, width=9):

@@ -443,8 +443,16 @@ if {$role in {alone flat}} {
       lappend all [list [$end slack] [get_full_name [[[$end path] start_path] pin]] [get_full_name [$end pin]]]
     }
   }
-  set listed [lrange [lsort -real -index 0 $all] 0 [expr {[env_or FLAT_PATH_COUNT 20] - 1}]]
-  set listed [lmap entry $listed { lrange $entry 1 2 }]
+  # the worst paths over all copies, each path of the block once, in the copy where it is worst
+  set seen {}
+  set listed {}
+  foreach entry [lsort -real -index 0 $all] {
+    if {[llength $listed] >= [env_or FLAT_PATH_COUNT 20]} break
+    set key [lmap name [lrange $entry 1 2] { regsub {^[^/]+/} $name {} }]
+    if {$role eq "flat" && [dict exists $seen $key]} continue
+    dict set seen $key 1
+    lappend listed [lrange $entry 1 2]
+  }
 } elseif {$role eq "paths"} {
   set file [open $::env(FLAT_PATHS)]
   foreach line [split [read $file] \n] {
@@ -454,6 +462,7 @@ if {$role in {alone flat}} {
 }
 set index 0
 foreach entry $listed {
+  emit reported_path $index {*}$entry
   report_path "derated $index" {*}$entry
   incr index
 }

@@ -5,7 +5,8 @@ flat_saved_goal := $(.DEFAULT_GOAL)
 # Flat chip-level timing (checks/flat_timing.py): four copies of the final netlist under one top, each
 # with its own parasitics, clocked through a stand-in chip tree at two slews at the copies' clock ports,
 # against the block alone under its own constraints, and the hand-off timing models in the same top.
-FLAT_DIR ?= build/flat
+# one folder for each sign-off run, so that make release keeps the tables of make signoff
+FLAT_DIR ?= build/flat/$(notdir $(SIGNOFF_OUT))
 FLAT_COPIES ?= 4
 FLAT_JOBS ?= 6
 FLAT_THREADS ?= 2
@@ -48,6 +49,6 @@ flat-timing: $$(FLAT_SOURCES)
 # the small case with each fault planted once: every one must fail, and the clean case pass
 check-flat-timing-self-test: checks/flat_timing.py checks/flat_timing.tcl tests/cases/flat/mini.v tests/cases/flat/mini.sdc \
     $$(PLATFORM_DONE)
-	$(PYTHON) checks/flat_timing.py --self-test --platform $(PLATFORM_DIR) --jobs 4 --work $(FLAT_DIR)/self_test
+	$(PYTHON) checks/flat_timing.py --self-test --platform $(PLATFORM_DIR) --jobs 4 --work build/flat/self_test
 
 .DEFAULT_GOAL := $(flat_saved_goal)
