@@ -630,7 +630,7 @@ class Run:
         names = os.environ.get(CORNER_LIBS[corner], "").split() + os.environ.get("MACRO_LIBS", "").split()
         if not names:
             raise Fault(f"no libraries for {corner}: {CORNER_LIBS[corner]} and MACRO_LIBS are empty")
-        libs, dropped = liberty_copy(names, self.work / "liberty" / corner)
+        libs, dropped = liberty_copy([str(Path(name).resolve()) for name in names], self.work / "liberty" / corner)
         if dropped == 0:
             raise Fault(f"{corner}: no clock gate condition was found in the Liberty")
         return libs
@@ -643,7 +643,7 @@ class Run:
         for lef in lefs:
             if not Path(lef).is_file():
                 raise Fault(f"missing LEF {lef}")
-        return lefs
+        return [str(Path(lef).resolve()) for lef in lefs]
 
     def spef(self, corner):
         path = self.args.spef.get(corner)
@@ -667,7 +667,7 @@ class Run:
 
     def run(self):
         args = self.args
-        for path in [args.netlist] + [args.sdc[m] for m in self.modes] + [args.flat_sdc[m] for m in self.modes]:
+        for path in [args.netlist] + [Path(args.root) / args.sdc[m] for m in self.modes] + [args.flat_sdc[m] for m in self.modes]:
             if not Path(path).is_file():
                 raise Fault(f"missing file {path}")
         # the session script is read from a copy, so that an edit during a run reaches none of its sessions
@@ -1284,11 +1284,21 @@ def main(argv=None):
         parser.error("--netlist and --report are needed")
     if not args.signoff_report and not args.without_signoff:
         parser.error("--signoff-report is needed: the block alone is compared with the sign-off command")
-    args.spef = corner_files(args.spef)
+    # the sessions run in folders of their own, so every file reaches them by its absolute path; the
+    # block's own constraints are read from --root, as the sign-off command reads them
+    absolute = lambda path: str(Path(path).resolve())
+    args.netlist = absolute(args.netlist)
+    args.work = absolute(args.work)
+    args.report = absolute(args.report)
+    args.spef = {key: absolute(value) for key, value in corner_files(args.spef).items()}
     args.sdc = corner_files(args.sdc)
-    args.flat_sdc = corner_files(args.flat_sdc)
+    args.flat_sdc = {key: absolute(value) for key, value in corner_files(args.flat_sdc).items()}
     args.alone_hold = thresholds(args.alone_hold)
-    args.model = corner_files(args.model)
+    args.model = {key: absolute(value) for key, value in corner_files(args.model).items()}
+    if args.model_lef:
+        args.model_lef = absolute(args.model_lef)
+    if args.signoff_report:
+        args.signoff_report = absolute(args.signoff_report)
     run = Run(args)
     run.corners = args.corner or list(CORNERS)
     run.modes = args.mode or list(MODES)
