@@ -388,5 +388,25 @@ One row for each run that decided something. Timing is at the SS corner in mode 
      - 0
      - 11,044 (sign-off cell area)
      - 49,924 synthesized, 56,360 placed (513 spares)
+   * - 38
+     - 8584be3 to 72dc3c9, on run 37's database
+     - flat chip-level timing of release 1.4, the baseline: four copies at SS, TT and FF, both modes, signed-off and 80 ps clock-port slews; inner hold 4.75 ps flat and alone at FF (flat loss 0.00 ps everywhere), port hold down to -3.50 ps (``scan_in[0]``, FF, shift, 80 ps); timing models within 1.41 ps in the flat top
+     - +18.2
+     - 0
+     - +4.8 (FF; 4.75 flat)
+     -
+     -
+     -
+     - 4 x 56,360 placed in the flat top
+   * - 39
+     - 366dfbb, fresh clone (72dc3c9 first, stopped after CI)
+     - release 1.4 signed off again with the flat chip-level timing among the own checks: ci, make signoff (SIGNOFF PASS, 0 of 16 own steps failed), handoff, make release (SIGNOFF PASS at the release bars, 0 of 16 steps failed); final DEF of runs 36 and 37; flat tables equal to run 38
+     - +18.2
+     - 0
+     - +4.8 (FF; 4.75 flat)
+     - 0
+     - 0
+     - 11,044 (sign-off cell area)
+     - 49,924 synthesized, 56,360 placed (513 spares)
 
-DRC counts markers outside the rules that stock ASAP7 blocks also break (31,081 such markers in run 04, not judged). Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_hold_causes.rst``, ``r06_placer_repair.rst``, ``r07_macro_clock_leaves.rst``, ``r08_closure_signoff.rst``, ``r11_fresh_signoff.rst``, ``r12_release.rst``, ``r13_release_1_0_census.rst``, ``r14_recovery_trials.rst``, ``r15_release_1_1_signoff.rst``, ``r17_release_1_1_signoff.rst``, ``r18_release_1_1.rst``, ``r19_release_1_1_start.rst``, ``r20_extraction_correlation.rst``, ``r21_release_1_2_signoff.rst``, ``r22_release_1_2.rst``, ``r23_release_1_2_1_change.rst``, ``r24_release_1_2_1.rst``, ``r25_release_1_2_1_signoff.rst``, ``r26_release_1_3_trials.rst``, ``r28_release_1_3.rst``, ``r29_handoff_model_timing.rst``, ``r30_release_1_3.rst``, ``r31_register_gates.rst``, ``r32_release_1_3.rst``, ``r33_release_1_3.rst``, ``r34_first_trial_833.rst``, ``r35_signoff_833.rst``, ``r36_release_1_4.rst``, ``r37_release_1_4.rst``. Figures marked flow come from the flow's own timing of its extraction, the others from the sign-off command.
+DRC counts markers outside the rules that stock ASAP7 blocks also break (31,081 such markers in run 04, not judged). Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_hold_causes.rst``, ``r06_placer_repair.rst``, ``r07_macro_clock_leaves.rst``, ``r08_closure_signoff.rst``, ``r11_fresh_signoff.rst``, ``r12_release.rst``, ``r13_release_1_0_census.rst``, ``r14_recovery_trials.rst``, ``r15_release_1_1_signoff.rst``, ``r17_release_1_1_signoff.rst``, ``r18_release_1_1.rst``, ``r19_release_1_1_start.rst``, ``r20_extraction_correlation.rst``, ``r21_release_1_2_signoff.rst``, ``r22_release_1_2.rst``, ``r23_release_1_2_1_change.rst``, ``r24_release_1_2_1.rst``, ``r25_release_1_2_1_signoff.rst``, ``r26_release_1_3_trials.rst``, ``r28_release_1_3.rst``, ``r29_handoff_model_timing.rst``, ``r30_release_1_3.rst``, ``r31_register_gates.rst``, ``r32_release_1_3.rst``, ``r33_release_1_3.rst``, ``r34_first_trial_833.rst``, ``r35_signoff_833.rst``, ``r36_release_1_4.rst``, ``r37_release_1_4.rst``, ``r38_flat_timing_baseline.rst``, ``r39_release_1_4_flat_timing.rst``. Figures marked flow come from the flow's own timing of its extraction, the others from the sign-off command.
