@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, a reading of the closed design gave finding 15, a reading of the changes of release 1.1 (clock gates, ports without buffers, hold repair) gave findings 16 to 18, a reading of the plan of release 1.2 (the revision register and spare cells as an ECO) gave findings 19 to 28, a reading of the plan of release 1.2.1 (a metal-only change on spare cells) gave findings 29 to 31, the release run of release 1.2.1 gave finding 32, a reading of the plan of release 1.3 (macro clocks stopped by clock gates) gave findings 33 to 39, a reading of the plan of release 1.4 (the release 1.3 design at 833 ps) gave findings 40 to 49, its first sign-off run gave findings 50 and 51, and a sweep of the capture run over periods and seeds after the fix of finding 51 gave finding 52. Each finding is a failing case worked through the plan step by step. The fixes of findings 1 to 15 are in the Specification and the Interface documents, each with a directed test in the top-level testbench (Test plan), and the later findings name the run or check that shows their fix. The status column gives the result of the release sign-off run (run 12), and for findings 16 to 18, 19 to 28, 29 to 31 and 32 that of runs 17, 21, 23 and 25.
+The plan was reviewed against the requirements before any design work (findings 1 to 10), a second reading of the plan gave findings 11 to 14, a reading of the closed design gave finding 15, a reading of the changes of release 1.1 (clock gates, ports without buffers, hold repair) gave findings 16 to 18, a reading of the plan of release 1.2 (the revision register and spare cells as an ECO) gave findings 19 to 28, a reading of the plan of release 1.2.1 (a metal-only change on spare cells) gave findings 29 to 31, the release run of release 1.2.1 gave finding 32, a reading of the plan of release 1.3 (macro clocks stopped by clock gates) gave findings 33 to 39, a reading of the plan of release 1.4 (the release 1.3 design at 833 ps) gave findings 40 to 49, its first sign-off run gave findings 50 and 51, a sweep of the capture run over periods and seeds after the fix of finding 51 gave finding 52, and a reading of the integration notes of release 1.4 against the chip that carries four ports gave finding 53. Each finding is a failing case worked through the plan step by step. The fixes of findings 1 to 15 are in the Specification and the Interface documents, each with a directed test in the top-level testbench (Test plan), and the later findings name the run or check that shows their fix. The status column gives the result of the release sign-off run (run 12), and for findings 16 to 18, 19 to 28, 29 to 31 and 32 that of runs 17, 21, 23 and 25.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +325,9 @@ The plan was reviewed against the requirements before any design work (findings 
      - None: the tests file was open for the eighth-beat change alone. With the release 1.3 tests file the same checks missed in 22 and 3 of the same runs.
      - the sweep of ``make capture-runs`` (run 37)
      - open: the bench's
+   * - 53
+     - The integration notes told the chip level, which times four copies of the block flat, to expect its worst inner hold paths near zero or below, from the 4 to 6 ps that the sign-off command's notes on closing report for an ASAP7 block in flat chip-level timing, and said that this was not tried. A hand-off that warns of hold misses that it has not measured leaves the chip level to find the margin.
+     - medium
+     - ``make flat-timing`` (``checks/flat_timing.py``): a top of four copies of the final netlist with their own parasitics, clocked through a stand-in chip tree at the signed-off and the 80 ps clock-port slew, timed at SS, TT and FF in both modes with the sign-off timer and settings against the block alone, which reproduces the sign-off command's worst slacks. On release 1.4 (run 38) hold inside every copy equals the block's own, 4.75 ps at FF, at every corner, mode and slew: the chip tree and the copy's trunk are common to both clock paths of every inner path, and the reconvergence credit takes their derates back. The loss of about 5 ps that the notes report shows on the port paths, whose budgets count from a reference pin with no credit for the chip tree, and on a timer without the credit. Release 1.4 meets the targets, so no release 1.5 is cut; the integration notes give the measured figures and what the chip level must hold. ``make signoff`` and ``make release`` run the flat timing, and CI its self-test.
+     - ``make flat-timing`` in ``make signoff`` and ``make release``; its self-test of 14 cases in CI
+     - fixed: inner hold 4.75 ps flat and alone (runs 38 and 39); port hold in the flat top stays with the chip level (Integration notes, Clocks and resets)

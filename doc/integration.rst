@@ -3,6 +3,11 @@ Integration notes
 
 ``rtx_port`` is delivered as a hardened block for the test ASIC, which places four copies. These notes give what the chip level needs to place, connect, time and test it.
 
+Flat chip-level timing of release 1.4 (commit 366dfbb)
+------------------------------------------------------
+
+Release 1.4 is timed flat in a top of four copies, as the test ASIC times its ports (Clocks and resets). Hold inside each copy is the block's own at every corner, mode and clock-port slew up to 80 ps, so the layout, ``REVISION`` and views stay those of release 1.4 (commit 6f2c1ea), and no release 1.5 is cut. Commit 366dfbb changes no RTL, constraint, flow or bench file: it adds the flat timing to ``make signoff`` and ``make release``, and was signed off again in run 39 with the same final DEF. The notes below on the chip tree and the port paths are new.
+
 Changes in release 1.4
 ----------------------
 
@@ -170,7 +175,56 @@ Clocks and resets
 
 From release 1.3 each macro is clocked through its own clock gate, an ``ICGx8DC`` beside the macro's clock pin, and in release 1.4 the macros are clocked within 14.4 ps of the registers' mean arrival of ``clk`` at SS (run 36; 6.0 ps in release 1.3). The skew limit is 50 ps, and the registers of ``clk`` spread over 28.0 ps at SS. Both constraint files limit the slew on every clock-path pin to 80 ps and on every data pin to 160 ps, and the worst clock-path slew of run 36 is 66.3 ps at SS, the worst data slew 131.0 ps. Of the 16,884 scan flip-flops, most are clocked through the block's 390 clock gates, 11 of which clock the macros. ``reg_clk`` reaches its registers 144.0 ps after its port at SS (159.4 ps in release 1.3), and the chip level balances it to the figures above. The tree's trunk nets are routed with double spacing on M4 to M7. The DEF leaves that rule out, because a reader that loads the kit's nine-layer technology refuses a rule without M8 and M9, so the wires in the DEF and the GDS are as routed and the database alone holds the rule.
 
-Hold inside the block is met with the 5 ps margin of its hold repair: the worst hold slack is +4.8 ps at FF in the functional mode and +4.8 ps in the shift mode (run 36, as in runs 32 and 33). The timing models hold no path inside the block, so a chip level that times through them does not see these paths. The sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat chip-level timing than in the block alone. A chip level that times the block flat, with its netlist and SPEF, should therefore expect its worst inner hold paths near zero or below and judge them there; this was not tried for ``rtx_port``.
+Hold inside the block is met with the 5 ps margin of its hold repair: the worst hold slack is +4.8 ps (4.751 ps) at FF in the functional mode and in the shift mode (run 36, as in runs 32 and 33). The timing models hold no path inside the block, so a chip level that times through them does not see these paths. Timed flat, in a top of four copies of the final netlist, each with its own parasitics, the paths inside each copy keep exactly that slack (``make flat-timing``, runs 38 and 39):
+
+.. list-table:: Flat chip-level timing of four copies, release 1.4, worst slack in ps (all four copies alike; alone / flat at the signed-off clock-port slew / flat at 80 ps)
+   :header-rows: 1
+
+   * - Corner, mode
+     - Inner hold
+     - Inner setup
+     - Port hold
+     - Port setup
+   * - SS ``func``
+     - 18.02 / 18.02 / 18.02
+     - 47.47 / 47.47 / 47.47
+     - 49.31 / 39.51 / 34.92
+     - 18.24 / 7.71 / 3.66
+   * - SS ``shift``
+     - 18.02 / 18.02 / 18.02
+     - 9,214.47, unchanged
+     - 15.29 / 5.49 / 0.90
+     - 609.45, unchanged
+   * - TT ``func``
+     - 10.39 / 10.39 / 10.39
+     - 179.69, unchanged
+     - 24.37 / 17.44 / 13.32
+     - 127.24 / 120.02 / 115.90
+   * - TT ``shift``
+     - 10.39 / 10.39 / 10.39
+     - 9,346.69, unchanged
+     - 10.64 / 3.67 / -0.80
+     - 683.45, unchanged
+   * - FF ``func``
+     - 4.75 / 4.75 / 4.75
+     - 245.49, unchanged
+     - 10.99 / 5.63 / 1.63 (``pcs_tx_ready``)
+     - 184.20 / 178.84 / 174.84
+   * - FF ``shift``
+     - 4.75 / 4.75 / 4.75
+     - 9,412.49, unchanged
+     - 5.99 / 0.73 / -3.50 (``scan_in[0]``)
+     - 725.19, unchanged
+
+The chip tree of that top is a stand-in: each chip clock port drives a ``BUFx12_ASAP7_75t_L`` root over 1 fF and 10 ohm, the root four ``BUFx4_ASAP7_75t_L`` leaf buffers over a 40 fF, 100 ohm trunk, and each leaf buffer one copy's clock port over a 20 ohm leaf wire whose capacitance sets the slew at the port: the slew at which the block is signed off (21.7, 14.4 and 10.6 ps on ``clk`` and 16.5, 11.0 and 8.2 ps on ``reg_clk`` at SS, TT and FF, with the ``BUFx2_ASAP7_75t_R`` driver of the constraints), or the 80 ps clock-path limit. The tree adds about 45 ps of insertion at FF at the signed-off slew and 84 ps at 80 ps. The top is timed with the constraints' derates on the chip tree too, with reconvergence pessimism removal, and with each port's budget against the same reference pin of its own copy. The sign-off command's notes on closing report hold inside an ASAP7 block 4 to 6 ps worse flat than alone; here the inner paths lose nothing, because every inner path reaches both of its registers through the copy's clock port and the first buffer behind it, so the chip tree and the block's trunk are common to both clock paths and the reconvergence credit takes their derates back. A timer without the credit gives 5.3 ps of loss at the signed-off slew and 9.3 ps at 80 ps (FF, run 38).
+
+The port paths do lose: their budgets count from the reference pin's clock arrival, early on hold for the launch outside and late at the capture register, with no credit for the chip tree between them, so their hold falls by the derates' spread over the chip tree's insertion, 11 to 12% of it at FF (5.4 ps at FF and 9.8 ps at SS at the signed-off slew). ``scan_in[0]`` then reads -3.50 ps of hold at FF in the shift mode with 80 ps at the clock port, and TT -0.80 ps. The budgets and their hold rule are those of release 1.4; the chip level times its own paths into the block from its own registers, with the credit that their common tree earns. For the figures above to stand, the chip level must:
+
+- deliver each clock to the block's clock port on one net from its tree, and keep the slew at that port at 80 ps or less at every corner (the Specification's clock-path limit); within that range the inner hold of each copy is the block's own;
+- time the block with reconvergence pessimism removal and the constraints' derates, and each gate input on its own, as the sign-off timer does;
+- time its own paths into and out of the block from its own registers, so that their common tree earns its credit. Timed against virtual clocks at the reference pins, as the budgets are, port hold falls by 11 to 12% of the chip tree's insertion at FF, and ``scan_in[0]`` then needs 3.5 ps more hold at FF in the shift mode where the clock-port slew is 80 ps.
+
+In the same top the hand-off timing models, with each copy's reference pins replaced by virtual clocks that arrive when the flat top's reference pins do, give every compared port within 1.41 ps of the flat netlists at SS, TT and FF, at both clock-port slews (``reg_req`` the worst at each). The models therefore hold at the chip level from the signed-off slew to 80 ps.
 
 .. list-table:: Port budgets
    :header-rows: 1

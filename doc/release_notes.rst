@@ -305,3 +305,29 @@ Commit 6f2c1ea changes against c3df2b4 the capture run's eighth-beat trials in t
      - 1,397
 
 The final DEF's sha256 is 8be6c7bb..., that of c3df2b4, and the 17 recorded figures are those of run 36, so every layout figure above stands. The bench passes 11 of 11 runs on the RTL and every gate-level run on both netlists, and coverage (lines 99.79%, branches 496 of 500) and mutants (29 of 30, 19 of 20, the two survivors of release 1.3) equal release 1.3's. Nothing stands in tb/pending. The capture run over periods and seeds, with its aiming off, with a planted fault and on release 1.3's RTL, is in the run 37 record (``make capture-runs``). The record is that of run 37.
+
+Commit 366dfbb: release 1.4 with the flat chip-level timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 was to lay out the 1.2 GHz grade again with the hold margin that flat chip-level timing of four copies calls for. The flat timing (``make flat-timing``, Integration notes, Clocks and resets) measured no loss of hold inside the block on release 1.4's database (run 38): 4.75 ps at FF in every copy, equal to the block alone, at every corner, mode and clock-port slew. Release 1.4 therefore meets both hold targets of release 1.5, and its layout, ``REVISION`` and views stay. Commit 366dfbb adds the flat timing to ``make signoff`` and ``make release`` and its self-test to CI; it changes no RTL, constraint, flow or bench file. It was built in one pass (run 39) with an empty ``HOME``, after a first pass at 72dc3c9 whose ``.ci/run`` failed the flat timing's self-test on relative paths and was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time (s)
+   * - ``.ci/run``
+     - passed, 6 of 6 steps
+     - 438
+   * - ``make signoff``
+     - ``SIGNOFF PASS rtx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, ``signoff: 0 of 16 steps failed``
+     - 2,751
+   * - ``make handoff``
+     - every view up to date
+     - 2
+   * - ``make release``
+     - ``SIGNOFF PASS rtx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, ``release: 0 of 16 steps failed``
+     - 2,393
+
+The final DEF's sha256 is 8be6c7bb..., that of runs 36 and 37, and every recorded figure is run 37's. The flat timing passed in both commands with the same tables: inner hold 4.75 ps flat and alone at FF, flat loss 0.00 ps, port hold down to -3.50 ps at ``scan_in[0]`` (FF, shift, 80 ps at the clock port), and the timing models within 1.41 ps of the flat netlists in the same top.

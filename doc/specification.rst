@@ -101,6 +101,8 @@ The first synthesis with 16 entries gave 55,591 cells, so ``FAULT_ENTRIES`` is 8
    * - Taps, besides
      - 3,998
 
+The test ASIC carries four ports, so its flat top holds four times these cells; the flat chip-level timing (``make flat-timing``) times such a top of four copies of the final netlist with a stand-in chip tree of 10 buffers (Clock tree).
+
 Clocks, resets and modes
 ------------------------
 
@@ -136,6 +138,8 @@ Each clock has its own tree of ``BUFx4`` to ``BUFx12`` buffers on M4 to M7, buil
 From release 1.3 each macro is clocked through a clock gate of its own, in its SRAM wrapper (Macro clock gates). The gates' clock pins are taken off the clock net before the tree is built, so that the tree builder makes no separate macro tree. Each gate then gets a ``BUFx8`` leaf buffer beside it, fed from the tree net that brings the macro's clock pin, behind the gate, nearest the registers' mean arrival at SS, because a leaf wire that runs out to a macro clocks it up to 100 ps late. The gate is the ``ICGx8DC`` cell of its flavour and stands just outside the macro's pin edge beside the clock pin, since an ``ICGx1`` would give about 385 ps of slew into the 25 fF clock pin at SS. Up to release 1.2.1 the macros' clock pins had the ``BUFx8`` leaf buffer alone.
 
 The cell tables are characterized at input slews of 5, 10, 20, 40, 80, 160 and 320 ps. Up to 80 ps the steps are 40 ps or less, and a delay read there stays within the densely characterized part, so 80 ps is the slew limit on every pin of a clock path (buffers, clock gates and register and macro clock pins), at every corner. Data pins may reach 160 ps, the last point below the end of the tables, so that no delay rests on the widest step or on extrapolation. Both limits are set in the constraints of both modes, and the tree is built to meet the clock limit at SS.
+
+Each clock enters the block at its port and meets one buffer there (``clkbuf_0_clk``, ``clkbuf_0_reg_clk``), so every path inside the block reaches both of its registers through that buffer, and a chip tree in front of it is common to both clock paths. Timed flat in a top of four copies (``make flat-timing``), with a stand-in chip tree that adds about 45 ps of insertion at FF at the signed-off clock-port slew (10.6 ps on ``clk`` at FF, 21.7 ps at SS) and 84 ps at the 80 ps limit, hold inside every copy is the block's own at every corner and mode, 4.75 ps at FF, since the reconvergence credit takes back the derates on the common part (runs 38 and 39). The block's clock ports take the clock-path limit of 80 ps, within which that holds and the timing models stay within 1.41 ps of the flat netlists at the chip level. The port budgets, which count from a reference pin, get no such credit, so their hold in a flat top falls by 11 to 12% of the chip tree's insertion at FF (Integration notes, Clocks and resets).
 
 The 38 spare flip-flops are sinks of the ``clk`` tree too (Spare cells and revision ties). From release 1.3 they join ``clk`` before the tree is built, so the tree builder puts them on leaves that no clock gate drives and balances them with the other registers. In release 1.2 the ECO hung them on existing leaf nets after the tree was built.
 

@@ -10,14 +10,18 @@ The picture shows the routed layout of run 36 (release 1.4) without the power gr
 
 **Status: release 1.4, the 1.2 GHz grade, is signed off at commit 6f2c1ea (run 37).** It is the function of release 1.3 with `clk` at 833 ps at SS, laid out anew on every layer on the release 1.3 floorplan, and reads `REVISION` 0x01040000: setup +18.2 ps at SS, hold +4.8 ps at FF, 74.87 mW of macro power and 32.50 mW of standard-cell power on the workload at 833 ps, 56,360 placed cells. Its first build, commit c3df2b4 (run 36), has the same layout and was not signed off, because one check of the testbench's own in the capture run fails at 833 ps with seed 1. The capture run's eighth-beat trials are now aimed from the slip that the earlier trials measured (Test plan, Release 1.4, Capture port), tb/pending is empty, and `make signoff` and `make release` give SIGNOFF PASS with no own step failed. Release 1.3 is signed off at commit 80aece9 (run 33), and the Release section lists every release commit.
 
+**Flat chip-level timing: release 1.4 meets the hold targets set for release 1.5, so no release 1.5 is cut.** In a flat top of four copies of the final netlist, each with its own parasitics, clocked through a stand-in chip tree at the signed-off and at the 80 ps clock-port slew, hold inside every copy is the block's own, 4.75 ps at FF, at every corner, mode and slew: the flat loss is 0.00 ps (run 38, on release 1.4's database). Commit 366dfbb adds that flat timing (`make flat-timing`) to `make signoff` and `make release` and changes no RTL, constraint, flow or bench file; signed off again there in run 39, with release 1.4's final DEF, `REVISION` and views. Port paths do lose hold in the flat top, down to -3.50 ps at `scan_in[0]` at FF in the shift mode with 80 ps at the clock port, which stays with the chip level (Integration notes, Clocks and resets).
+
 ## Targets
 
-Figures are from run 37 (release 1.4, commit 6f2c1ea), whose layout and sign-off figures are those of run 36 (commit c3df2b4, the same final DEF), with release 1.3 (runs 32 and 33, commit 80aece9, at 1.0 GHz) in brackets where they differ.
+Figures are from run 37 (release 1.4, commit 6f2c1ea), whose layout and sign-off figures are those of run 36 (commit c3df2b4, the same final DEF), with release 1.3 (runs 32 and 33, commit 80aece9, at 1.0 GHz) in brackets where they differ. The flat timing rows come from run 38 (on run 37's database) and run 39 (commit 366dfbb, the same final DEF).
 
 | Target | Limit | Measured |
 |---|---|---|
 | Core clock at SS 0.63 V 100 C, 5% OCV, uncertainty 30 ps | 1.2 GHz, 833 ps (release 1.4 goal; 1.0 GHz in the requirements) | setup slack +18.2 ps at 833 ps, TNS 0 (+60.2 ps at 1000 ps) |
 | Hold at every corner, uncertainty 10 ps | slack >= 0 | +4.8 ps at FF (+4.8) |
+| Hold inside the block in a flat top of four copies, at SS, TT and FF, both modes, at the signed-off and the 80 ps clock-port slew (release 1.5 target) | at least the block's own figure, 4.751 ps (+4.8), flat; that plus the largest flat loss alone | 4.75 ps flat in every copy and 4.75 ps alone at FF; flat loss 0.00 ps everywhere (runs 38 and 39) |
+| Hand-off timing models in the flat top, every compared port at both clock-port slews | within 2 ps of the flat netlists | within 1.41 ps at SS, TT and FF (runs 38 and 39) |
 | Register-port clock, asynchronous | 100 MHz | met, crossings proved by the crossing check |
 | Scan shift mode | 100 MHz | setup +535.6 ps, hold +4.8 ps (+761.7, +4.8); 16 chains shift in the own simulation |
 | Full scan and clock gating | every flop but the 4 reset synchronizers and the 38 spare flip-flops | 16,884 scan flops in 16 chains; 390 clock gates, 11 of them on the macros |
@@ -40,7 +44,7 @@ Figures are from run 37 (release 1.4, commit 6f2c1ea), whose layout and sign-off
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1 but for the reference model's `REVISION` line and, in release 1.4, the capture run's eighth-beat trials), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, the register gates of the idle registers with a load condition but one, the sign-off of releases 1.0 to 1.4 (release 1.3 in run 33, release 1.4 in run 37). The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
+Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1 but for the reference model's `REVISION` line and, in release 1.4, the capture run's eighth-beat trials), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, the register gates of the idle registers with a load condition but one, the sign-off of releases 1.0 to 1.4 (release 1.3 in run 33, release 1.4 in run 37 and again with the flat timing in run 39), and hold inside the block in flat chip-level timing of four copies (0.00 ps of flat loss at every corner, mode and clock-port slew, runs 38 and 39). The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
 
 Open, and listed where they stand:
 
@@ -51,10 +55,11 @@ Open, and listed where they stand:
 - The placed design holds about 56,000 cells against the planned 50,000: slew repair buffers, the `scan_en` tree, hold buffers (most of them on the port inputs, which the minimum input delay of 0 needs), clock tree buffers, port buffers and 513 spare cells come on top of the synthesized logic, and FAULT_ENTRIES is already at its smallest setting. The specification states the size with its breakdown.
 - Every timing figure that touches the SRAM macros is an estimate, since their Liberty is typical only, and the macros are black boxes in the GDS, DRC and LVS, since the kit has only their abstracts. Each macro's Liberty power is 1.345 pJ at each clock edge and 0.13 mW of leakage, and the sign-off command adds the specification's declared figures on top, so of the 74.87 mW of macro power 60.0 mW are declared and do not follow the clock gates.
 - The workload holds no replay. `make replay-power` runs the power check and census on the bench's replay run instead (run 36, Specification, Power). A replay read costs a macro what a write costs, so the macro power follows the share of accessed cycles, reads and writes alike.
-- Hold inside the block is met with the hold repair's 5 ps margin (+4.8 ps at FF, runs 32 and 36), which the release keeps. The sign-off command's notes on closing report hold inside a block 4 to 6 ps worse in flat chip-level timing than alone, so a chip level that times the block flat may see inner hold paths near zero or below (Integration notes, Clocks and resets). Flat chip-level timing of the block was not tried.
+- Port hold in the flat chip-level top. The flat timing closed the question of hold inside the block (0.00 ps of flat loss, runs 38 and 39), but the port paths, whose budgets count from a reference pin with no reconvergence credit for the chip tree, lose 11 to 12% of the chip tree's insertion at FF: 5.4 ps at FF and 9.8 ps at SS at the signed-off clock-port slew, and `scan_in[0]` reads -3.50 ps at FF and -0.80 ps at TT in the shift mode with 80 ps at the clock port. The budgets and their hold rule are release 1.4's; the chip level times its paths into the block from its own registers (Integration notes, Clocks and resets).
+- The chip tree of the flat timing is a stand-in with stated wire loads (a `BUFx12` root, four `BUFx4` leaves), not the test ASIC's tree, and each copy's clock port is held to one slew in each run; the figures stand for a chip tree that reaches each clock port on one net, within the 80 ps limit.
 - The kit has one set of RC rules, so the slow and fast corners share it, and the two SPEF views are the same extraction.
 - The clock tree's trunk nets are routed with double spacing, but the DEF leaves the rule out, because the sign-off command reads the DEF with the kit's nine-layer technology and refuses a rule without M8 and M9 (ODB-0387). The wires are as routed, and the sign-off routing check judges them by the default rules.
-- The hand-off IR report and the sign-off command solve the grid differently at the macros, so their figures differ by up to 10%. The sign-off command's figure is the judged one.
+- The hand-off IR report and the sign-off command solve the grid differently at the macros. On release 1.4 (run 37) the hand-off report reads 10.01 mV (1.43%) on VDD and 9.64 mV (1.38%) on VSS, both at a macro, against the sign-off command's 8.72 mV (1.25%) and 8.48 mV (1.21%): 15% and 14% higher. The router's solver spreads each macro's current evenly over the M4 stripes of its supply pins and does not join them inside the macro, so the stripes above the last M6 strap draw their share through the M5 straps alone, where the sign-off solver takes each macro's pin as one node; the sign-off solver also takes each macro at its Liberty power plus the specification's figure (74.87 mW against 60.00 mW). On the standard cells at equal power the two agree within about 10%. The sign-off command's figure is the judged one (Integration notes, Power).
 - Two mutants survive that change nothing the specification defines at the ports (Test plan, Mutants). How the 8 beats of a full capture path divide between queue, skid and output register cannot be seen at the ports.
 - The DRC deck ran on the windows that the sign-off command draws, not on the whole die.
 
@@ -75,10 +80,11 @@ Every release below was built from a fresh clone with an empty build folder. The
 | 80aece9 | 1.3 | 33 | SIGNOFF PASS, 28 passed; 0 of 14 steps failed<br>SIGNOFF PASS, 29 passed; 0 of 14 steps failed | layout of ba872ee with the released parasitics from the sign-off extractor, own clock skew 33.5 ps |
 | c3df2b4 | 1.4, not signed off | 36 | SIGNOFF OPEN, 24 passed, open: bench, coverage, mutants, gatesim; 0 of 14 steps failed<br>SIGNOFF FAIL, 25 passed; 1 of 14 steps failed | 1.2 GHz grade, new layout of every layer: 833 ps, setup +18.2 ps, hold +4.8 ps, 74.87 mW of macro and 32.50 mW of standard-cell power, 56,360 placed cells, 297.9 and 298.0 Gb/s. Not signed off, because the locked bench's capture run fails one of its own checks at 833 ps (tb/pending) |
 | 6f2c1ea | 1.4 | 37 | SIGNOFF PASS, 28 passed; 0 of 14 steps failed<br>SIGNOFF PASS, 29 passed; 0 of 14 steps failed | layout of c3df2b4 (the same final DEF) with the capture run's eighth-beat trials aimed and tb/pending empty; lines 99.79%, branches 99.20%, mutants 29 of 30 and 19 of 20 |
+| 366dfbb | 1.4, flat timing | 39 | SIGNOFF PASS, 28 passed; 0 of 16 steps failed<br>SIGNOFF PASS, 29 passed; 0 of 16 steps failed | release 1.4's layout (the same final DEF), views and `REVISION`, with the flat chip-level timing in both commands: inner hold 4.75 ps flat and alone at FF, flat loss 0.00 ps; no release 1.5 |
 
-Releases 1.2.1, 1.3 and 1.4 were built at more than one commit, and the last row of each is the release.
+Releases 1.2.1, 1.3 and 1.4 were built at more than one commit, and the last row of each is the release. Release 1.4 is signed off at 6f2c1ea and again at 366dfbb, which adds only the flat timing; both build the same layout.
 
-Each release is rebuilt from its commit in a clone with history beside this one, for example `git worktree add ../rtx_port-1.3 80aece9` for release 1.3 at 1.0 GHz or `git worktree add ../rtx_port-1.2.1 b26a4b1` for release 1.2.1, and `make signoff` in it. Release 1.2.1's own `make start` rebuilds release 1.2 from 5fc39df in its build folder.
+Each release is rebuilt from its commit in a clone with history beside this one, for example `git worktree add ../rtx_port-1.4 6f2c1ea` for release 1.4 as first signed off, `git worktree add ../rtx_port-1.3 80aece9` for release 1.3 at 1.0 GHz or `git worktree add ../rtx_port-1.2.1 b26a4b1` for release 1.2.1, and `make signoff` in it. Release 1.2.1's own `make start` rebuilds release 1.2 from 5fc39df in its build folder.
 
 ## Building and testing
 
@@ -86,7 +92,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the bench, coverage and mutants through `signoff`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan target check, and the self-tests of the cell, spare, revision tie and macro clock checks and of the capture runs' judgement, and ends with a passed/failed count. Other targets:
+It runs the bench, coverage and mutants through `signoff`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan target check, and the self-tests of the cell, spare, revision tie and macro clock checks, of the capture runs' judgement and of the flat chip-level timing, and ends with a passed/failed count. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -104,11 +110,12 @@ It runs the bench, coverage and mutants through `signoff`, the flow through plac
 | `make release` | the same with the sign-off command's release bars (`--release`) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
+| `make flat-timing` | the flat chip-level timing: four copies of the final netlist with their own parasitics under a stand-in chip tree, at SS, TT and FF in both modes and at two clock-port slews, against the block alone, and the hand-off timing models in the same top, into build/flat; it reads the hand-off views and the sign-off run's `report.json`, so it runs after `make signoff` (`FLAT_OPTIONS='--corner FF'` for a short run) |
 | `make capture-runs` | the bench's capture run on the RTL at 0.8 to 1.0 ns with seeds 1 to 5, with its eighth-beat aiming off, with a planted one-cycle shift of `capture_full`, and on release 1.3's RTL from git, each against its expectation (`CAPTURE_PERIODS`, `CAPTURE_SEEDS` widen it) |
 | `make replay-power` | the sign-off power check and the power census with the activity of the bench's replay run |
 | `make macro-pins`, `make clock-arrivals`, `make cell-classes` | timing at the macro pins, each register's clock arrival by clock-gate branch, and the placed cells by class, as the records give them |
 
-The project's own checks, which `make signoff` and `make release` run after the sign-off command: the scan shift simulation through all 16 chains and its self-test, the four-state known-output simulation on the RTL and the synthesized netlist and its self-test, the spare distance and revision tie checks on the final DEF and their self-tests, the macro clock check (no macro clock edge without an access and no access without an edge, on the RTL and the final netlist, with each macro's rate) and its self-test, the clock-tree check (skew, and the slew at every clock-tree pin at SS, TT and FF in both modes) and its self-test, the GDS layer check and its self-test, the SLVT and cell check and its self-test, and the hand-off views with their checks (abstract against the DEF, each corner's timing model against the block's flat timing within 2 ps, parasitics annotation, flat constraints against their sources, the scan trace's self-test and the IR limit).
+The project's own checks, which `make signoff` and `make release` run after the sign-off command: the scan shift simulation through all 16 chains and its self-test, the four-state known-output simulation on the RTL and the synthesized netlist and its self-test, the spare distance and revision tie checks on the final DEF and their self-tests, the macro clock check (no macro clock edge without an access and no access without an edge, on the RTL and the final netlist, with each macro's rate) and its self-test, the clock-tree check (skew, and the slew at every clock-tree pin at SS, TT and FF in both modes) and its self-test, the GDS layer check and its self-test, the SLVT and cell check and its self-test, the hand-off views with their checks, and the flat chip-level timing on the hand-off views and the sign-off run's figures, with its self-test (abstract against the DEF, each corner's timing model against the block's flat timing within 2 ps, parasitics annotation, flat constraints against their sources, the scan trace's self-test and the IR limit).
 
 The checks of the hand-off views, with what each leaves out (details in Integration notes, Checks of the views):
 
@@ -127,7 +134,7 @@ build/ is a link to a folder outside the checkout on the development machine, an
 
 ## Tools
 
-The project needs `signoff` (the sign-off command, version 1.6d), the team's synthesis, layout, simulation and equivalence tools listed with their versions and steps in [tools/README.rst](tools/README.rst), OpenROAD (pictures, view checks and the released extraction) and KLayout (GDS), OpenSTA, Verilator, Python 3, git (to rebuild earlier releases from their commits) and, for the protocol models, rumur.
+The project needs `signoff` (the sign-off command, version 1.6d), the team's synthesis, layout, simulation and equivalence tools listed with their versions and steps in [tools/README.rst](tools/README.rst), OpenROAD (pictures, view checks, the flat chip-level timing and the released extraction) and KLayout (GDS), OpenSTA, Verilator, Python 3, git (to rebuild earlier releases from their commits) and, for the protocol models, rumur.
 
 ## Documents
 
