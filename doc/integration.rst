@@ -315,6 +315,8 @@ There are 16 scan chains: ``scan_in[0]`` to ``scan_out[0]`` on ``reg_clk``, and 
 
 To shift, ``scan_en`` and ``scan_mode`` are held at 1 and both clocks run at 100 MHz from the tester, rising together. Each rising edge moves every chain by one flop, and ``scan_out`` shows the output of the last flop of its chain through the ``scan_mode`` gate, so it can be strobed before the next edge. ``rst_n`` and ``reg_rst_n`` are held high, with both clocks running, from at least 80 ns before the first shift until the last unload. The stages of the reset synchronizers lie outside the chains and cannot be loaded, so they must have released the synchronized resets by then.
 
+Hold between ``clk`` and ``reg_clk`` is not checked in either mode. In capture, pulse ``clk`` and ``reg_clk`` in separate capture cycles, or mask the ``clk`` flops that take data from ``reg_clk`` (the core's copies of the access address, write data and write flag, and the request synchronizer's first stage).
+
 ``rtx_port.scan`` describes the chains as the netlist view has them. It is traced from each ``scan_out`` port back through the output buffer, the ``scan_mode`` gate and every SI pin to ``scan_in``, and the trace fails if a chain does not reach its own ``scan_in``, a flop is reached twice, a chain mixes clocks, or a scan flop lies on no chain. Lines that start with ``#`` are comments. Each chain starts with a header line and ends with ``end chain N``:
 
 .. code-block:: text

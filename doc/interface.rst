@@ -244,9 +244,9 @@ When there is nothing to send, a transfer carries an idle beat of four idle cont
 New traffic
 ~~~~~~~~~~~
 
-The script sequencer reads descriptors from script memory and starts one burst at a time. It starts a burst only when the channel is XON in the far end's calendar (``RX_CALENDAR``), no replay is pending or running, and no retransmit request toward the device is waiting. Each burst gets the next sequence number (0 after a core reset, then counting modulo 256) when it starts. Back-to-back bursts share control words, so at most one control word separates the payloads of consecutive bursts that are ready in time.
+The script sequencer reads descriptors from script memory and starts one burst at a time. It starts a burst only when the channel is XON in the far end's calendar (``RX_CALENDAR``), no replay is pending or running, and no retransmit request toward the device is waiting. Each burst gets the next sequence number (0 after a core reset, then counting modulo 256) when it starts. Back-to-back bursts share control words, so at most one control word separates the payloads of consecutive bursts that are ready in time. The repeats of one ``BURST`` descriptor and the bursts of consecutive ``BURST`` descriptors are ready in time. Whether other bursts share a control word is free.
 
-A new burst of channel c no longer starts on ``pcs_tx_data`` once XOFF for c has been seen for ``XOFF_REACTION`` cycles. That is 32 cycles from the cycle in which the control word carrying the XOFF bit is on ``pcs_rx_data``, with ``pcs_tx_ready`` held at 1, and it grows by one for each cycle without a transfer. It covers the receive pipeline, the sequencer and encoder, the eight-beat FIFO and the output pipeline. Bursts that have already started are always completed.
+A new burst of channel c starts on ``pcs_tx_data`` at most ``XOFF_REACTION`` cycles after the cycle in which the control word carrying the XOFF bit for c is on ``pcs_rx_data``, and none starts later while c stays XOFF. That is 32 cycles with ``pcs_tx_ready`` held at 1, and it grows by one for each cycle without a transfer. It covers the receive pipeline, the sequencer and encoder, the eight-beat FIFO and the output pipeline. Bursts that have already started are always completed.
 
 The time also grows by one for each transfer in which a rewind keeps the FIFO from being read (see Replay): a replayed beat, the resent beat of a suppressed start, and an idle beat sent while an accepted request waits to take effect or a replay holds. A burst that the sequencer admitted under XON before the XOFF took effect therefore waits in the FIFO behind a rewind and leaves after it, however long the rewind lasts. This includes the burst whose start step 1 suppressed and that is sent again without an XON check after an abandoned hold.
 
@@ -265,19 +265,19 @@ Each of the ``FAULT_ENTRIES`` entries holds a lane, a sequence number and a 64-b
 Replay
 ------
 
-The block keeps its last 512 beats of new traffic, written in order into a ring as they leave the beat FIFO (idle beats made at the output are never written), and a table that gives for each sequence number the beat and word of the burst's starting control word and its channel. The window is the range of sequence numbers from ``oldest`` to ``last`` (``STATUS``). ``last`` is the burst whose start was last written to the buffer. ``oldest`` moves forward when a beat is written over the first beat of the oldest burst, and when the window would otherwise hold 256 bursts. After a core reset the window is empty, and it is empty again when ``oldest`` passes ``last``.
+The block keeps its last 512 beats of new traffic, written in order into a ring as they leave the beat FIFO, and a table that gives for each sequence number the beat and word of the burst's starting control word and its channel. The window is the range of sequence numbers from ``oldest`` to ``last`` (``STATUS``). ``last`` is the burst whose start was last written to the buffer. ``oldest`` moves forward when a beat is written over the first beat of the oldest burst, and when the window would otherwise hold 256 bursts. Only beats that hold a word of a burst are written, so the window does not age while the link is idle. After a core reset the window is empty, and it stays non-empty from the first burst start written until the next core reset.
 
-A retransmit request is a received control word with ``request`` set and a correct CRC24. It is taken while ``CONTROL.replay_enable`` is 1, and rejected and counted in ``REQ_REJECTED`` otherwise. A request for ``s`` is accepted when the window is not empty and ``oldest <= s <= last`` in sequence arithmetic modulo 256 (``s - oldest <= last - oldest``), and counted in ``REQ_ACCEPTED`` when it arrives. Otherwise it is rejected and counted in ``REQ_REJECTED``. With ``pcs_tx_ready`` held at 1, the check on arrival sees the window after the writes of the beats that are on ``pcs_tx_data`` up to 8 cycles after the request word is on ``pcs_rx_data``, and before the writes of later beats. A request that is accepted on arrival and fails the second check where it takes effect, for example at a boundary beat that overwrites its burst, keeps its count in ``REQ_ACCEPTED`` and is counted in ``REQ_REJECTED`` as well. A control word with ``request`` set and a wrong CRC24 is ignored and counted in ``REQ_CRC_IGNORED``.
+A retransmit request is a received control word with ``request`` set and a correct CRC24. It is taken while ``CONTROL.replay_enable`` is 1, and rejected and counted in ``REQ_REJECTED`` otherwise. A request for ``s`` is accepted when the window is not empty and ``oldest <= s <= last`` in sequence arithmetic modulo 256 (``s - oldest <= last - oldest``), and counted in ``REQ_ACCEPTED`` when it arrives. Otherwise it is rejected and counted in ``REQ_REJECTED``. With ``pcs_tx_ready`` held at 1, the check on arrival sees the window after the writes of the beats that are on ``pcs_tx_data`` up to 8 cycles after the request word is on ``pcs_rx_data``, and before the writes of later beats. A burst whose starting control word is in the beat on ``pcs_tx_data`` 8 cycles after the request word is not yet in the window, so a request for it is rejected. Whatever ``pcs_tx_ready`` does, the access stage decides each beat, new or replayed, in a cycle in which the output advances, and the beat leaves on ``pcs_tx_data`` in the sixth transfer after that cycle. The check on arrival is made 3 cycles after the request word is on ``pcs_rx_data``. It sees the burst starts decided up to 2 cycles earlier and the overwrites decided up to 1 cycle earlier. An accepted request takes effect at the first burst boundary decided 4 or more cycles after the request word. A request that is accepted on arrival and fails the second check where it takes effect, for example at a boundary beat that overwrites its burst, keeps its count in ``REQ_ACCEPTED`` and is counted in ``REQ_REJECTED`` as well. A control word with ``request`` set and a wrong CRC24 is ignored and counted in ``REQ_CRC_IGNORED``.
 
 An accepted request is served as a rewind at a burst boundary:
 
 1. If a burst is open on the wire, its remaining beats are sent as new beats up to the beat that holds its ending control word. In that beat alone, the ending control word loses its start fields (``sop``, ``seq``, ``channel``) and keeps ``eop``, and the words after it become idle control words. The beat is written to the buffer whole. Because no new burst starts while a request waits to take effect, the beat may end the open burst without starting the next, and its ending control word then has ``eop`` alone, followed by idle control words. If that beat's write overwrites the first beat of the requested burst, or moves ``oldest`` past it, the request is rejected and counted instead, and the beat is sent unchanged.
-2. The replay then sends the buffered beats from the requested burst's first beat through the last beat written, and sends the last beat whole. In the first replayed beat, the words ahead of the requested burst's starting control word become idle control words, and that control word loses ``eop``.
+2. The replay then sends the buffered beats from the requested burst's first beat through the last beat written, and sends the last beat whole. In the first replayed beat, the words ahead of the requested burst's starting control word become idle control words, and that control word loses ``eop``. The burst whose start step 1 suppressed is checked as every replayed burst, so on XOFF the replay holds before it.
 3. New beats then follow from the FIFO, which continues the stream where step 1 left it.
 
 Where step 1 suppressed a burst start, one idle beat may separate the converted beat from the first replayed beat.
 
-Before the first beat of each replayed burst is read, the burst's channel is checked against ``RX_CALENDAR``. If it is XOFF, the replay stops at that burst boundary as in step 1: the beat holding the previous burst's end is sent with that end converted, and the replay holds. While it holds, idle beats are sent. They are not written to the buffer, and the FIFO is not read. When the channel is XON again the replay restarts from that burst as in step 2. A replay that has held for ``HOLD_LIMIT`` cycles is abandoned at the next transfer and counted in ``REPLAY_ABANDONED``. If the last beat written holds the start of a burst that step 1 suppressed, that beat is then sent again from that burst's starting control word, as in step 2 and without an XON check, because that burst was admitted when it started and its tail waits in the FIFO. The XOFF reaction time (see New traffic) allows for this. New beats follow.
+Before the first beat of each replayed burst is read, the burst's channel is checked against ``RX_CALENDAR``. With ``pcs_tx_ready`` held at 1, the check sees the XOFF of a control word that is on ``pcs_rx_data`` 10 or more cycles before the beat holding the burst's starting control word would be on ``pcs_tx_data``, and not that of a later one. Each cycle without a transfer in between adds one to the 10. If it is XOFF, the replay stops at that burst boundary: the beat holding that burst's starting control word is sent with that word's start fields cleared, its ``eop`` kept where it ends the previous burst, and the words after it idle, as in step 1, and the replay holds. While it holds, idle beats are sent. They are not written to the buffer, and the FIFO is not read. When the channel is XON again the replay restarts from that burst as in step 2, and with ``pcs_tx_ready`` held at 1 the beat holding its starting control word is on ``pcs_tx_data`` 10 cycles after the XON word is on ``pcs_rx_data``. A replay that has held for ``HOLD_LIMIT`` cycles is abandoned at the next transfer and counted in ``REPLAY_ABANDONED``. Where the hold limit falls due in the transfer in which a request takes effect or the held channel is XON again, the request or the restart wins and nothing is abandoned. If the last beat written holds the start of a burst that step 1 suppressed, that beat is then sent again from that burst's starting control word, as in step 2 and without an XON check, because that burst was admitted when it started and its tail waits in the FIFO. The XOFF reaction time (see New traffic) allows for this. New beats follow.
 
 A request accepted during a replay takes effect at the replay's next burst boundary, as in step 1, and the replay continues from the newly requested burst. A request accepted during a hold takes effect at once, because a hold sits at a burst boundary. A request accepted while another waits to take effect replaces it, and the replaced one is not counted again. Every request's window is checked when it arrives and again where it takes effect, and one that fails the second check is rejected and counted. A request with a wrong CRC24 changes nothing that is pending, running or holding.
 
@@ -295,11 +295,13 @@ The PCS cannot be stalled on receive, so ``pcs_rx_valid`` alone marks a received
 - The payload of every burst against the PRBS31 rule. A word that breaks it counts ``RX_PAYLOAD_ERRORS``, once for each burst.
 - Framing. A data word outside a burst, a control word without ``eop`` that ends a burst, and a beat whose group does not alternate each count ``RX_FRAMING_ERRORS``.
 
-A burst that ends on a correct CRC24 with no payload or framing error counts ``RX_BURSTS``. Every control word ends an open burst, also one with a wrong CRC24, which counts a CRC error, is marked in ``cap_eop`` and ``cap_status``, and starts nothing. ``RX_PAYLOAD_ERRORS`` counts at the end of the burst. A control word with ``eop`` set while no burst is open is ignored, and a lane-group error counts only as a framing error. After a core reset the first segment starts at the first received word and the first beat must be in group 0, so a far end that keeps sending across the reset shows one CRC24 error and may show one framing error.
+The checker does not check the payload length. Bursts of fewer than 4 or more than 32 payload words are outside this specification, and their counts are not defined.
+
+A burst that ends on a correct CRC24 with no payload or framing error counts ``RX_BURSTS``. Every control word ends an open burst, also one with a wrong CRC24, which counts a CRC error, is marked in ``cap_eop`` and ``cap_status``, and starts nothing. ``RX_PAYLOAD_ERRORS`` counts at the end of the burst. A control word with ``eop`` set while no burst is open has its ``eop`` ignored. A lane-group error counts only in ``RX_FRAMING_ERRORS`` and does not mark the burst that it falls in. After a core reset the first segment starts at the first received word and the first beat must be in group 0, so a far end that keeps sending across the reset shows at most one CRC24 error, a framing error for each data word received before the first burst start with a correct CRC24, and one for a first beat in group 1.
 
 The calendar bits of each control word with a correct CRC24 set the XON state of the page's 16 channels (``RX_CALENDAR``). After a core reset every channel is XON, and a control word with a wrong CRC24 only advances the page.
 
-When ``CONTROL.request_enable`` is 1, a burst that ends with a CRC24, payload or framing error raises a retransmit request toward the device for that burst's sequence number, and a sequence error raises one for the expected number. A data word outside any burst raises none. Only one request waits at a time, and a later error while one waits raises none. Where one beat raises several, the first in word order is kept. Where one beat holds several requests from the device, the last is taken.
+When ``CONTROL.request_enable`` is 1, a burst that ends with a CRC24, payload or framing error raises a retransmit request toward the device for that burst's sequence number, and a sequence error raises one for the expected number. A data word outside any burst raises none. The word that raises the request is the ending control word of the failing burst, or the starting control word of the burst with the sequence error. The request waits (``STATUS`` bit 3) from 4 cycles after that word is on ``pcs_rx_data``, and with ``pcs_tx_ready`` held at 1 it leaves at the earliest in the beat on ``pcs_tx_data`` 6 cycles after that word. Only one request waits at a time, and a later error while one waits raises none. Where one beat raises several, the first in word order is kept, and within one word the request for the burst that it ends. Where one beat holds several requests from the device, the last is taken, and the others are neither served nor counted.
 
 Capture port
 ------------
@@ -342,14 +344,14 @@ Register port
 
 An access follows the four-phase handshake. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. The block performs the access in the core and raises ``reg_ack`` with ``reg_rdata`` and ``reg_error``. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host keeps ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is 1, and starts no new access until ``reg_ack`` is 0. ``reg_rdata`` and ``reg_error`` are valid while ``reg_ack`` is 1, and ``reg_rdata`` is 0 for a write or a failed access.
 
-An access is launched at the second rising edge of ``reg_clk`` at which ``reg_req`` is 1. The core answers at the seventh rising edge of ``clk`` after the launch, or at the eleventh for a write of 1 or 2 to ``SCRIPT_CMD`` that does not fail, and ``reg_ack`` rises at the fourth rising edge of ``reg_clk`` after the answer. Seven ``clk`` cycles are shorter than one ``reg_clk`` cycle, so an access takes six rising edges of ``reg_clk`` from the rise of ``reg_req``. At 833 ps eleven ``clk`` cycles (9.2 ns) are shorter than one ``reg_clk`` cycle too, so a script command also takes six. These counts hold where the input of a synchronizer does not change within the setup and hold window of its first flip-flop. Where it does, each of the two crossings can take one edge of its receiving clock more.
+An access is launched at the second rising edge of ``reg_clk`` at which ``reg_req`` is 1. The core answers at the seventh rising edge of ``clk`` after the launch, or at the eleventh for a write of 1 or 2 to ``SCRIPT_CMD`` that does not fail, and ``reg_ack`` rises at the fourth rising edge of ``reg_clk`` after the answer. A write other than to ``SCRIPT_CMD`` takes effect at the sixth rising edge of ``clk`` after the launch, and a read returns what the register holds in the cycle that ends at that edge. Seven ``clk`` cycles are shorter than one ``reg_clk`` cycle, so an access takes six rising edges of ``reg_clk`` from the rise of ``reg_req``. At 833 ps eleven ``clk`` cycles (9.2 ns) are shorter than one ``reg_clk`` cycle too, so a script command also takes six. These counts hold where the input of a synchronizer does not change within the setup and hold window of its first flip-flop. Where it does, each of the two crossings can take one edge of its receiving clock more.
 
 An access to an address that the map does not list, a write to a read-only register, and a script memory access while the sequencer is busy fail with ``reg_error`` and have no effect. A register write and an event of the core that change one register in the same cycle are resolved as the map says.
 
 Register map
 ~~~~~~~~~~~~
 
-Addresses are in 32-bit words. Counters are 32 bits, wrap, start at 0 after a core reset, and are cleared by a write of any value. An event in the cycle of the clearing write is not counted.
+Addresses are in 32-bit words. Access RO is read-only, WO write-only and RW read and write, and RC is read without change and cleared by a write of any value. Bits outside the listed fields read 0, and writes to them are ignored. Counters are 32 bits, wrap and start at 0 after a core reset. A clearing write drops the event that the counter would count in the cycle that begins at the sixth rising edge of ``clk`` after the launch, and the counters count their events in the cycles given after the map.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +372,7 @@ Addresses are in 32-bit words. Counters are 32 bits, wrap, start at 0 after a co
    * - 0x002
      - ``STATUS``
      - RO
-     - Bit 0 sequencer busy, bit 1 replay running, bit 2 replay holding, bit 3 request toward the device waiting, bit 4 window empty, bit 5 capture path full (``capture_full``), bits 15:8 ``oldest``, bits 23:16 ``last``
+     - Bit 0 sequencer busy, bit 1 replay running, bit 2 replay holding, bit 3 request toward the device waiting, bit 4 window empty, bit 5 capture path full (``capture_full``), bits 15:8 ``oldest``, bits 23:16 ``last``. Bits 1 and 2 are never both 1
    * - 0x003
      - ``SCRIPT_START``
      - RW
@@ -426,7 +428,7 @@ Addresses are in 32-bit words. Counters are 32 bits, wrap, start at 0 after a co
    * - 0x011
      - ``TX_REPLAYS``
      - RC
-     - Replays started, each restart after a hold included, the resend of a suppressed start not included
+     - Replays that sent their first beat, each restart after a hold included, the resend of a suppressed start not included
    * - 0x012
      - ``REQ_ACCEPTED``
      - RC
@@ -492,11 +494,32 @@ Addresses are in 32-bit words. Counters are 32 bits, wrap, start at 0 after a co
      - RW
      - Bits 63:32 of the mask. Reset 0
 
+.. list-table:: Cycle in which each counter counts, with ``pcs_tx_ready`` held at 1
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Counters
+     - Count includes the event from
+   * - ``RX_BURSTS``, ``RX_CRC_ERRORS``, ``RX_SEQ_ERRORS``, ``RX_PAYLOAD_ERRORS``, ``RX_FRAMING_ERRORS``, ``REQ_CRC_IGNORED``, ``REQ_ACCEPTED``, and ``REQ_REJECTED`` for a rejection on arrival
+     - 6 cycles after the deciding word, or the beat whose group does not alternate, is on ``pcs_rx_data``
+   * - ``CAP_DROPPED``
+     - 7 cycles after the dropped beat is on ``pcs_rx_data``
+   * - ``TX_BURSTS``
+     - 3 cycles after the encoder takes the burst from the sequencer. That is 9 cycles before the burst's starting control word is on ``pcs_tx_data`` when the beat FIFO is empty, and earlier by one for each beat ahead of it in the FIFO, each cycle without a transfer and each beat of a rewind
+   * - ``TX_REPLAYS``, ``REPLAY_ABANDONED``, and ``REQ_REJECTED`` for a rejection where the request takes effect
+     - 3 cycles before the beat decided at that point is on ``pcs_tx_data`` (for ``TX_REPLAYS`` the first replayed beat)
+   * - ``PARITY_ERRORS``
+     - the cycle in which the beat read is on ``pcs_tx_data``
+   * - ``REQ_SENT``
+     - 1 cycle after the control word that carries the request is on ``pcs_tx_data``
+   * - ``FAULTS_INJECTED``
+     - 2 cycles after the transfer of the faulted beat, also with gaps in ``pcs_tx_ready``
+
 Fault entries exist for e below ``FAULT_ENTRIES``. A write to ``FAULT_CTRL[e]`` in the cycle in which entry e fires takes the written value, and the fault is still applied and counted. ``armed`` reads 0 once the entry has fired.
 
 ``REVISION`` tells one build of the block from another. The major and minor revisions change with each release of the block. The metal revision is 0 in a release and is increased by each later change made in the metal layers alone, so that it reads the number of such changes. ``REVISION`` has no reset and returns the same value in every read that does not fail.
 
-Setting ``tx_enable`` starts the sequencer at ``SCRIPT_START``. Clearing it stops the sequencer after the burst that it is starting, and the sequencer is busy until then.
+Setting ``tx_enable`` starts the sequencer at ``SCRIPT_START``. Clearing it stops the sequencer after the burst that it is starting, and the sequencer is busy until then. A burst that XOFF, a replay or a waiting request holds back is not started.
 
 Script descriptors
 ~~~~~~~~~~~~~~~~~~
@@ -516,16 +539,16 @@ Each script memory word is one descriptor:
    * - 2 ``WAIT``
      - Bits 31:0, cycles in which no burst starts
    * - 3 ``JUMP``
-     - Bits 7:0 target, bits 31:16 count. With count 0 it always jumps. Otherwise it jumps count times and then falls through, and counts again the next time it is reached. Loops do not nest
+     - Bits 7:0 target, bits 31:16 count. With count 0 it always jumps. Otherwise it jumps count times and then falls through, and counts again the next time it is reached. Counted loops must not nest. A ``JUMP`` with count 0 may enclose a counted loop
    * - others
      - As ``END``
 
-With ``pcs_tx_ready`` held at 1, both channels XON and no request or replay in the way, the burst of a ``BURST`` descriptor that follows a ``WAIT`` of n cycles starts on ``pcs_tx_data`` max(n, 1) + 1 cycles after the start of the burst before the ``WAIT``. Where the ending control word of that burst leaves later, the next burst starts in that word.
+With ``pcs_tx_ready`` held at 1 since the beat FIFO was last empty, both channels XON and no request or replay in the way, the burst of a ``BURST`` descriptor that follows a ``WAIT`` of n cycles starts on ``pcs_tx_data`` max(n, 1) + 1 cycles after the start of the burst before the ``WAIT``. Where the ending control word of that burst leaves later, the next burst starts in that word. The sequencer counts the ``WAIT`` from its own start of that burst, so beats that an earlier stall left in the FIFO (at most five) make the gap on ``pcs_tx_data`` shorter by up to their number.
 
 Resets
 ------
 
-``rst_n`` resets the core and ``reg_rst_n`` the register port. Each is asserted asynchronously and released through a synchronizer in its own domain. Each reset is carried into the other domain through two flip-flops of that domain's clock, on both edges, so it acts there synchronously.
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Each is asserted asynchronously and released through a synchronizer in its own domain. Each reset is carried into the other domain through two flip-flops of that domain's clock, on both edges, so it acts there synchronously. The core is in reset from the second rising edge of ``clk`` after ``rst_n`` falls, and out of reset from the cycle that begins at the third rising edge of ``clk`` after ``rst_n`` rises (one edge later where ``rst_n`` changes within the synchronizer's window).
 
 .. list-table::
    :header-rows: 1
