@@ -6,12 +6,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan_en is 1 while shifting, so every scan flop takes SI and every clock gate is open
-# OpenSTA passes no clock edge through an ICG whose SE is held, so a session of the flow leaves the gated registers untimed here and repairs their SI paths in func instead
-set_case_analysis 1 [get_ports scan_en]
-# scan_mode is 1 while shifting, which opens scan_out to the chain ends
-set_case_analysis 1 [get_ports scan_mode]
-
 source [file join [file dirname [info script]] common.sdc]
 source /opt/signoff/sdc.tcl
 
@@ -37,10 +31,16 @@ set_output_delay {*}$register_clock -max 4000 [get_ports {reg_ack reg_rdata* reg
 set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata* reg_error}]
 
 # scan control, which reaches both domains
+# scan_en and scan_mode are not held here, so that their changes between shift and capture are timed against these budgets
 set_input_delay {*}$core_clock -max 4000 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$register_clock -max 4000 -add_delay [get_ports {scan_en scan_mode}]
 set_input_delay {*}$register_clock -min 0 -add_delay [get_ports {scan_en scan_mode}]
+# Each budget holds at the registers of its own clock. The launch against the other clock is bounded by the shift period
+# in place of the crossing bound, and its hold is not checked, as for every path between the clocks.
+set scan_control_loads [get_pins -of_objects [get_nets {scan_en scan_mode}] -filter "direction == input"]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through $scan_control_loads -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks reg_clk] -through $scan_control_loads -to [get_clocks clk]
 
 # chain 0 on reg_clk
 set_input_delay {*}$register_clock -max 4000 [get_ports {scan_in[0]}]

@@ -77,6 +77,15 @@ proc repair_held_nets {ports} {
   read_sdc $::env(SDC_FILE)
 }
 
+# The hold rounds of the shift mode hold scan_mode at 1, as it stays through a test. Its only paths
+# run through the 16 scan_out gates to the ports, where this session takes the reference pin's latency
+# early at the launch and late at the capture, 33 ps apart at FF with no reconvergence credit, and
+# would pad them for 6 to 7 ps that the sign-off timing does not see: it gives them 42 ps of hold at
+# FF (run 41). scan_en stays free, so its paths are repaired like any other.
+proc hold_scan_mode {} {
+  set_case_analysis 1 [get_ports scan_mode]
+}
+
 # Sign-off wants each port that switches to meet one buffer or inverter. The repairs leave most
 # ports so, and a port that still meets logic or several cells gets a buffer of its own.
 proc buffer_logic_ports {buffer} {

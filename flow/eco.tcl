@@ -59,6 +59,7 @@ proc hold_round {mode} {
 hold_round func
 set_mode shift
 read_sdc $::env(SHIFT_SDC_FILE)
+hold_scan_mode
 hold_round shift
 cell_breakdown eco
 connect_supplies

@@ -53,6 +53,7 @@ cell_breakdown route_global " after the func repair"
 # replaces func in the session, so the func reports come first.
 set_mode shift
 read_sdc $::env(SHIFT_SDC_FILE)
+hold_scan_mode
 hold_census $reports/${stage}_shift_hold_census.tsv $hold_margin
 set before [cell_names]
 repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_OPTIONS)

@@ -77,7 +77,7 @@ reason = "the reset synchronizers stay out of the chains and have no test bypass
 [[crossing]]
 scheme = "static"
 from = ["scan_en", "scan_mode"]
-reason = "held by case analysis in each mode, and changed by the tester only between shift and capture"
+reason = "held at 0 in func; in shift each is timed against the clock of the registers that it reaches, and the tester changes scan_en only between shift and capture and scan_mode only between test and functional operation"
 
 [[allow]]
 what = "constant_output"
