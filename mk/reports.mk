@@ -38,5 +38,27 @@ $(RELEASE_DIR)/reports/clock_arrivals.rpt: flow/clock_arrivals.tcl $(call view,_
 	  REPORT_SPEF=$(call view,_SS.spef) REPORT_OUTPUT=$@ REPORT_LISTING=$(RELEASE_DIR)/reports/clock_arrivals.tsv)
 	@grep '^clock arrivals:' $(RELEASE_DIR)/logs/clock_arrivals.log
 
+# every timed path from scan_en and scan_mode in the shift mode at SS, TT and FF, with the delay from
+# the port to each end, on the hand-off netlist, parasitics and shift constraints
+report_libraries_TT = $(TYPICAL_LIBS) $(MACRO_LIBS)
+report_parasitics_SS = $(call view,_SS.spef)
+report_parasitics_TT = $(call view,_SS.spef)
+report_parasitics_FF = $(call view,_FF.spef)
+SCAN_ENABLE_CORNERS = SS TT FF
+
+.PHONY: scan-enable
+scan-enable: $(RELEASE_DIR)/reports/scan_enable.rpt
+$(RELEASE_DIR)/reports/scan_enable.rpt: $(SCAN_ENABLE_CORNERS:%=$(RELEASE_DIR)/reports/scan_enable_%.tsv)
+	head -n 1 $< > $@
+	for file in $^; do tail -n +2 $$file; done >> $@
+	cat $(SCAN_ENABLE_CORNERS:%=$(RELEASE_DIR)/reports/scan_enable_%_paths.rpt) > $(RELEASE_DIR)/reports/scan_enable_paths.rpt
+
+$(RELEASE_DIR)/reports/scan_enable_%.tsv: flow/scan_enable.tcl $$(report_parasitics_$$*) $(call view,.v) $(call view,_shift.sdc) \
+    $(PLATFORM_DONE)
+	$(call report_session,$<,scan_enable_$*,REPORT_CORNER=$* REPORT_MODE=shift REPORT_LIBS='$(report_libraries_$*)' \
+	  REPORT_SPEF=$(report_parasitics_$*) REPORT_SDC=$(call view,_shift.sdc) REPORT_PORTS='scan_en scan_mode' \
+	  REPORT_OUTPUT=$@ REPORT_PATHS=$(RELEASE_DIR)/reports/scan_enable_$*_paths.rpt)
+	@grep '^scan enable:' $(RELEASE_DIR)/logs/scan_enable_$*.log
+
 # keep the including makefile's default goal
 .DEFAULT_GOAL := $(reports_saved_goal)
