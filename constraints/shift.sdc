@@ -36,11 +36,10 @@ set_input_delay {*}$core_clock -max 4000 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$register_clock -max 4000 -add_delay [get_ports {scan_en scan_mode}]
 set_input_delay {*}$register_clock -min 0 -add_delay [get_ports {scan_en scan_mode}]
-# Each budget holds at the registers of its own clock. The launch against the other clock is bounded by the shift period
-# in place of the crossing bound, and its hold is not checked, as for every path between the clocks.
-set scan_control_loads [get_pins -of_objects [get_nets {scan_en scan_mode}] -filter "direction == input"]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through $scan_control_loads -to [get_clocks reg_clk]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks reg_clk] -through $scan_control_loads -to [get_clocks clk]
+# Each budget's launch reaches the registers of both clocks, where the crossing bound of the functional period would
+# hold the other clock's launch to 833 ps, so the paths from both ports are bounded by the shift period instead. Their
+# hold is checked against the clock of the register as for any other port.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {scan_en scan_mode}]
 
 # chain 0 on reg_clk
 set_input_delay {*}$register_clock -max 4000 [get_ports {scan_in[0]}]
