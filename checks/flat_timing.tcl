@@ -60,7 +60,7 @@ foreach {path spef} $::env(FLAT_SPEFS) {
 set ::clock_tree_built 1
 set clock_ports [dict keys [env_or FLAT_CLOCK_LOADS ""]]
 if {$role in {flat model}} {
-  foreach command {get_ports get_pins get_nets all_inputs all_outputs create_clock} {
+  foreach command {get_ports get_pins all_inputs all_outputs create_clock} {
     rename $command real_$command
   }
   proc copy_pattern {pattern} {
@@ -74,22 +74,10 @@ if {$role in {flat model}} {
     if {[llength $found] == 0} { error "get_ports $patterns matches no port of $::copy" }
     return $found
   }
-  # pins of objects that are already the copy's are found as they are
   proc get_pins {args} {
-    if {"-of_objects" in $args} {
-      set found [real_get_pins {*}$args]
-      if {[llength $found] == 0} { error "get_pins $args matches no pin of $::copy" }
-      return $found
-    }
     set patterns [lindex $args end]
     set found [real_get_pins {*}[lrange $args 0 end-1] [lmap pattern $patterns { string cat $::copy / $pattern }]]
     if {[llength $found] == 0} { error "get_pins $patterns matches no pin of $::copy" }
-    return $found
-  }
-  proc get_nets {args} {
-    set patterns [lindex $args end]
-    set found [real_get_nets {*}[lrange $args 0 end-1] [lmap pattern $patterns { string cat $::copy / $pattern }]]
-    if {[llength $found] == 0} { error "get_nets $patterns matches no net of $::copy" }
     return $found
   }
   proc copy_ports {direction} {
@@ -115,7 +103,7 @@ if {$role in {flat model}} {
     source [expr {$role eq "model" ? [dict get $::env(FLAT_MODEL_SDCS) $::copy] : $::env(FLAT_SDC)}]
   }
   cd $here
-  foreach command {get_ports get_pins get_nets all_inputs all_outputs create_clock} {
+  foreach command {get_ports get_pins all_inputs all_outputs create_clock} {
     rename $command {}
     rename real_$command $command
   }
