@@ -7,6 +7,7 @@ foreach library $::env(REPORT_LIBS) {
 read_verilog $::env(REPORT_NETLIST)
 link_design $::env(DESIGN_TOP)
 read_spef $::env(REPORT_SPEF)
+set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 
 set corner $::env(REPORT_CORNER)

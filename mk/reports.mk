@@ -39,7 +39,8 @@ $(RELEASE_DIR)/reports/clock_arrivals.rpt: flow/clock_arrivals.tcl $(call view,_
 	@grep '^clock arrivals:' $(RELEASE_DIR)/logs/clock_arrivals.log
 
 # every timed path from scan_en and scan_mode in the shift mode at SS, TT and FF, with the delay from
-# the port to each end, on the hand-off netlist, parasitics and shift constraints
+# the port to each end, on the hand-off netlist and parasitics under the shift constraints, which
+# pick their reference pins in each corner's session as the sign-off command's sessions do
 report_libraries_TT = $(TYPICAL_LIBS) $(MACRO_LIBS)
 report_parasitics_SS = $(call view,_SS.spef)
 report_parasitics_TT = $(call view,_SS.spef)
@@ -53,10 +54,10 @@ $(RELEASE_DIR)/reports/scan_enable.rpt: $(SCAN_ENABLE_CORNERS:%=$(RELEASE_DIR)/r
 	for file in $^; do tail -n +2 $$file; done >> $@
 	cat $(SCAN_ENABLE_CORNERS:%=$(RELEASE_DIR)/reports/scan_enable_%_paths.rpt) > $(RELEASE_DIR)/reports/scan_enable_paths.rpt
 
-$(RELEASE_DIR)/reports/scan_enable_%.tsv: flow/scan_enable.tcl $$(report_parasitics_$$*) $(call view,.v) $(call view,_shift.sdc) \
-    $(PLATFORM_DONE)
+$(RELEASE_DIR)/reports/scan_enable_%.tsv: flow/scan_enable.tcl $$(report_parasitics_$$*) $(call view,.v) $(SHIFT_SDC_FILE) \
+    $(SDC_SOURCES) $(PLATFORM_DONE)
 	$(call report_session,$<,scan_enable_$*,REPORT_CORNER=$* REPORT_MODE=shift REPORT_LIBS='$(report_libraries_$*)' \
-	  REPORT_SPEF=$(report_parasitics_$*) REPORT_SDC=$(call view,_shift.sdc) REPORT_PORTS='scan_en scan_mode' \
+	  REPORT_SPEF=$(report_parasitics_$*) REPORT_SDC=$(SHIFT_SDC_FILE) REPORT_PORTS='scan_en scan_mode' \
 	  REPORT_OUTPUT=$@ REPORT_PATHS=$(RELEASE_DIR)/reports/scan_enable_$*_paths.rpt)
 	@grep '^scan enable:' $(RELEASE_DIR)/logs/scan_enable_$*.log
 
