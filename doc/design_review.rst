@@ -331,3 +331,9 @@ The plan was reviewed against the requirements before any design work (findings 
      - ``make flat-timing`` (``checks/flat_timing.py``): a top of four copies of the final netlist with their own parasitics, clocked through a stand-in chip tree at the signed-off and the 80 ps clock-port slew, timed at SS, TT and FF in both modes with the sign-off timer and settings against the block alone, which reproduces the sign-off command's worst slacks. On release 1.4 (run 38) hold inside every copy equals the block's own, 4.75 ps at FF, at every corner, mode and slew: the chip tree and the copy's trunk are common to both clock paths of every inner path, and the reconvergence credit takes their derates back. The loss of about 5 ps that the notes report shows on the port paths, whose budgets count from a reference pin with no credit for the chip tree, and on a timer without the credit. Release 1.4 meets the targets, so no release 1.5 is cut; the integration notes give the measured figures and what the chip level must hold. ``make signoff`` and ``make release`` run the flat timing, and CI its self-test.
      - ``make flat-timing`` in ``make signoff`` and ``make release``; its self-test of 14 cases in CI
      - fixed: inner hold 4.75 ps flat and alone (runs 38 and 39); port hold in the flat top stays with the chip level (Integration notes, Clocks and resets)
+   * - 54
+     - The Integration notes gave ``scan_en`` and ``scan_mode`` in the shift mode a budget of 4 ns against each clock, but the shift constraints held both at 1 by case analysis, so the timer started no path at either port and the budget was met by the declared delay alone. The change of ``scan_en`` between the last shift edge and the capture edge, through a tree of 272 buffers to 16,884 SE pins and 390 clock-gate test enables, was timed at no corner, and no report gave its insertion.
+     - medium
+     - The shift constraints leave both ports free. Every path from them is bounded by the shift period with the 4 ns budget in its arrival, since the crossing bound of the functional period would hold the launch against the other clock to 833 ps, and hold is checked against each register's own clock. The layout's hold rounds in the shift mode hold ``scan_mode`` alone, since the flow's estimate of its ``scan_out`` paths reads 6 to 7 ps short where the sign-off timing gives 42 ps. ``make scan-enable`` reports every path from both ports with the tree's insertion, and the Integration notes give it.
+     - the sign-off command's timing of the shift mode at SS, TT and FF; ``make scan-enable``
+     - fixed: on ``scan_en`` 4,793 ps of setup at SS and 22.6 ps of hold at FF, on ``scan_mode`` 42.3 ps of hold at FF, release 1.4's layout unchanged (runs 40 and 41)

@@ -256,13 +256,45 @@ In the same top the hand-off timing models, with each copy's reference pins repl
    * - ``scan_en``, ``scan_mode``
      - both
      - held at 0
-     - held at 1, 4 ns max against each clock
+     - 4 ns max, 0 min against each clock
    * - ``rst_n``, ``reg_rst_n``
      - own domain
      - bounded to 833 ps, no hold
      - as ``func``
 
 Every budget is counted from the clock arrival at one register's clock pin, the one whose arrival lies nearest the mean of its clock at every corner. Both modes use the same pins, which the flat constraint files name as ``-reference_pin``: ``u_burst_encoder.delayed_ctrl[0]$_DFF_P_/CLK`` for ``clk`` and ``u_reg_port.reg_reset$_DFF_P_/CLK`` for ``reg_clk`` (run 36; release 1.3 used ``u_replay_controller.g_table[118].value[12]$_DFF_P_/CLK`` and ``u_reg_port.reg_rdata[20]$_DFFE_PP_/CLK``). ``cap_ready`` reaches the capture output register's clock-gate enable in the same cycle and so needs its full budget at the chip level. A minimum input delay of 0 against the mean arrival costs the inputs about 50 ps of hold at FF inside the block, which two delay cells behind each input port already pay. The block's ports have no buffers of their own. Each input meets one cell, a delay cell on 274 of the 332 inputs and a buffer on the rest, and each output is driven by one inverter or buffer, an ``INVx1`` on 429 of the 613 outputs (run 28). 108 ports that would otherwise meet logic or several cells have a buffer (run 28; 28 in release 1.1). The block is signed off with every input driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF, under the 160 ps slew limit at SS. A chip-level load above 4 fF, or a wire that an ``INVx1`` cannot drive within that limit, needs a buffer at the chip level.
+
+In the shift mode every path from ``scan_en`` and ``scan_mode`` is bounded by the shift period with the 4 ns budget in its arrival, and its hold is checked against the clock of its register. ``scan_en`` drives a tree of 16 branch and 256 leaf buffers to the SE pins of the 16,884 scan flip-flops and the test enables of the 390 clock gates. ``scan_mode`` reaches only the 16 ``scan_out`` gates. The hand-off timing models are written from the functional constraints, which hold both at 0, so they have no arcs for them, and the chip level builds the enable tree of its four ports against these figures (``make scan-enable``, run 41; the delays count from the port after its driving cell):
+
+.. list-table:: ``scan_en`` and ``scan_mode`` in the shift mode
+   :header-rows: 1
+
+   * - Corner
+     - ``scan_en`` to SE and test enable pins, late
+     - ``scan_en`` to those pins, early
+     - ``scan_en`` worst setup, hold
+     - ``scan_mode`` to ``scan_out``
+     - ``scan_mode`` worst setup, hold
+   * - SS
+     - 151 to 741 ps
+     - 126 to 592 ps
+     - 4,793 ps, 45.0 ps
+     - 96 to 124 ps
+     - 1,487 ps, 86.4 ps
+   * - TT
+     - 109 to 513 ps
+     - 91 to 430 ps
+     - 5,152 ps, 32.5 ps
+     - 68 to 89 ps
+     - 1,624 ps, 58.3 ps
+   * - FF
+     - 86 to 396 ps
+     - 72 to 331 ps
+     - 5,346 ps, 22.6 ps
+     - 52 to 70 ps
+     - 1,701 ps, 42.3 ps
+
+The spread of the ``scan_en`` insertion comes from the chain of six buffers that the slew repair put on the port net along the die, which the 16 branches tap from none to six buffers down. It costs little against the budget of 4 ns at 100 MHz. The worst hold of ``scan_en`` falls on the registers behind the first branch, which no chain buffer precedes.
 
 .. list-table:: Crossings
    :header-rows: 1

@@ -122,7 +122,7 @@ Clocks, resets and modes
      - 10 ns, asynchronous to ``clk``
      - 10 ns
 
-Both clocks take 30 ps of setup and 10 ps of hold uncertainty and 5% OCV derates on cells and nets. The macros have only a typical Liberty view, so their cell delays take a 10% derate, and figures that rest on them are estimates. The functional mode is ``func``. The shift mode is ``shift``, with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 100 MHz from the tester. Capture uses the functional clocks and is not a timed mode of this block.
+Both clocks take 30 ps of setup and 10 ps of hold uncertainty and 5% OCV derates on cells and nets. The macros have only a typical Liberty view, so their cell delays take a 10% derate, and figures that rest on them are estimates. The functional mode is ``func``. The shift mode is ``shift``, with both clocks at 100 MHz from the tester. While shifting ``scan_en`` and ``scan_mode`` are 1, but the mode leaves them free and times them against their budgets, so that the change of ``scan_en`` between shift and capture is timed at every scan flip-flop and clock gate. Capture uses the functional clocks and is not a timed mode of this block.
 
 Each domain has its own reset, asserted asynchronously and released by ``reset_sync``. All other flip-flops reset synchronously, because ASAP7's scan flip-flops have no asynchronous reset. The synchronized core reset is registered once for each region (control, source, replay, output, receive, capture, handshake), so that its fan-out meets the core clock. Each reset is carried into the other domain by ``sync_bit``, two flip-flops of the receiving clock that pass both edges, so that no flip-flop of a running domain sees an asynchronous edge. These four synchronizers are the only flip-flops without scan.
 
@@ -214,7 +214,7 @@ A macro takes its inputs at the rising edge of its clock only while ``ce_in`` is
 
 The buffer makes one access in each advancing cycle, so one bank is clocked and the other stopped, and neither is clocked in a stalled cycle. The data and flag macros of one bank have one enable and are clocked together. A read that stalls keeps its data at the macro output, which the stopped clock holds, and the first stalled cycle copies it aside as before (Pipeline). A write followed by a read of the same row in the next cycle gives two clocked edges, and back-to-back reads of one bank give one edge each, as with a free clock. During a reset ``bank_enable`` and ``ram_enable`` are 0, so the macros are stopped, and the first access after the reset ends is clocked at the first advancing edge after the enable is loaded.
 
-The gates' test enable is ``scan_en``, as for every other gate of the block. In shift mode every macro is clocked on every shift edge with the enables that the chains shift through, so the macros' contents are lost after a shift, as before release 1.3. The timer passes no clock through a gate whose test enable is held at 1 by case analysis, so in ``shift`` the macro clock pins are untimed, like the registers behind the other gates. Capture runs with ``scan_en`` at 0 and gates the macros as in the functional mode.
+The gates' test enable is ``scan_en``, as for every other gate of the block. In shift mode every macro is clocked on every shift edge with the enables that the chains shift through, so the macros' contents are lost after a shift, as before release 1.3. ``shift`` leaves ``scan_en`` free, so the timer clocks the macros and the registers behind every gate in that mode too. Capture runs with ``scan_en`` at 0 and gates the macros as in the functional mode.
 
 The enable is checked for setup at the gate's clock pin. The tree clocks that pin about one gate delay before the macro pin, which stands at the registers' mean, so the enable's budget is one period less that delay, the 30 ps of uncertainty and the gate's setup time: about 840 ps at SS at 1.0 ns and about 673 ps at 833 ps, from the two flip-flops through the AND gate. The enable's hold is checked at the same early pin and is easier than the hold of ``ce_in`` at the macro.
 

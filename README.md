@@ -12,9 +12,11 @@ The picture shows the routed layout of run 36 (release 1.4) without the power gr
 
 **Flat chip-level timing: release 1.4 meets the hold targets set for release 1.5, so no release 1.5 is cut.** In a flat top of four copies of the final netlist, each with its own parasitics, clocked through a stand-in chip tree at the signed-off and at the 80 ps clock-port slew, hold inside every copy is the block's own, 4.75 ps at FF, at every corner, mode and slew: the flat loss is 0.00 ps (run 38, on release 1.4's database). Commit 366dfbb adds that flat timing (`make flat-timing`) to `make signoff` and `make release` and changes no RTL, constraint, flow or bench file; signed off again there in run 39, with release 1.4's final DEF, `REVISION` and views. Port paths do lose hold in the flat top, down to -3.50 ps at `scan_in[0]` at FF in the shift mode with 80 ps at the clock port, which stays with the chip level (Integration notes, Clocks and resets).
 
+**Scan control timed in the shift mode: release 1.4 is signed off again at commit 0042857 (run 42).** The shift constraints no longer hold `scan_en` and `scan_mode` by case analysis, so their 4 ns budgets are timed at every SE pin, clock-gate test enable and `scan_out` port, with every path from them bounded by the shift period and hold checked against each register's own clock. On release 1.4's layout `scan_en` meets setup by 4,793 ps at SS and hold by 22.6 ps at FF, and its tree takes 151 to 741 ps at SS from the port to those pins (run 41, `make scan-enable`). The layout's hold rounds hold `scan_mode` at 1, since their estimate of its `scan_out` paths takes no reconvergence credit, so the flow rebuilds release 1.4's final DEF, `REVISION` and views exactly.
+
 ## Targets
 
-Figures are from run 37 (release 1.4, commit 6f2c1ea), whose layout and sign-off figures are those of run 36 (commit c3df2b4, the same final DEF), with release 1.3 (runs 32 and 33, commit 80aece9, at 1.0 GHz) in brackets where they differ. The flat timing rows come from run 38 (on run 37's database) and run 39 (commit 366dfbb, the same final DEF).
+Figures are from run 37 (release 1.4, commit 6f2c1ea), whose layout and sign-off figures are those of run 36 (commit c3df2b4, the same final DEF), with release 1.3 (runs 32 and 33, commit 80aece9, at 1.0 GHz) in brackets where they differ. The flat timing rows come from run 38 (on run 37's database) and run 39 (commit 366dfbb, the same final DEF), and the scan control row from runs 40 to 42 (commit 0042857, the same final DEF), whose other sign-off figures equal run 37's.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -24,6 +26,7 @@ Figures are from run 37 (release 1.4, commit 6f2c1ea), whose layout and sign-off
 | Hand-off timing models in the flat top, every compared port at both clock-port slews | within 2 ps of the flat netlists | within 1.41 ps at SS, TT and FF (runs 38 and 39) |
 | Register-port clock, asynchronous | 100 MHz | met, crossings proved by the crossing check |
 | Scan shift mode | 100 MHz | setup +535.6 ps, hold +4.8 ps (+761.7, +4.8); 16 chains shift in the own simulation |
+| `scan_en` and `scan_mode` in the shift mode (Integration notes, Clocks and resets) | 4 ns max, 0 min against each clock, timed | `scan_en`: setup +4,793 ps at SS, hold +22.6 ps at FF at 17,274 pins; `scan_mode`: hold +42.3 ps at FF (run 41; no path before, run 40) |
 | Full scan and clock gating | every flop but the 4 reset synchronizers and the 38 spare flip-flops | 16,884 scan flops in 16 chains; 390 clock gates, 11 of them on the macros |
 | PCS, capture and register port budgets | 350 ps, 450 ps, 5 ns | met; port registers within 11.9 ps of the mean arrival at SS in `func`, against 41.65 ps (15.0 ps) |
 | Clock skew and slew (specification, Clock tree) | 50 ps; 80 ps on clock paths, 160 ps on data | skew 28.0 ps at SS (33.5); clock-path slew 66.3 ps at SS (72.4); data slew 131.0 ps at SS (142.3) |
@@ -44,7 +47,7 @@ Figures are from run 37 (release 1.4, commit 6f2c1ea), whose layout and sign-off
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1 but for the reference model's `REVISION` line and, in release 1.4, the capture run's eighth-beat trials), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, the register gates of the idle registers with a load condition but one, the sign-off of releases 1.0 to 1.4 (release 1.3 in run 33, release 1.4 in run 37 and again with the flat timing in run 39), and hold inside the block in flat chip-level timing of four copies (0.00 ps of flat loss at every corner, mode and clock-port slew, runs 38 and 39). The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
+Closed: the specification and interface, the protocol models (both pass, four broken variants fail), the RTL, the testbench (eleven runs in Verilator and in the four-state simulator, locked since release 1.2.1 but for the reference model's `REVISION` line and, in release 1.4, the capture run's eighth-beat trials), the constraints of both modes, the technology set-up, the flow to GDS with its spare cells, revision ties and hold ECO, the macro clock gates with their own check, the hand-off views with their checks, the register gates of the idle registers with a load condition but one, the sign-off of releases 1.0 to 1.4 (release 1.3 in run 33, release 1.4 in run 37 and again with the flat timing in run 39), hold inside the block in flat chip-level timing of four copies (0.00 ps of flat loss at every corner, mode and clock-port slew, runs 38 and 39), and the timing of `scan_en` and `scan_mode` against their shift budgets (runs 40 to 42). The frozen designs' RTL and scripts stay at their release commits, from which make rebuilds them.
 
 Open, and listed where they stand:
 
@@ -62,6 +65,8 @@ Open, and listed where they stand:
 - The hand-off IR report and the sign-off command solve the grid differently at the macros. On release 1.4 (run 37) the hand-off report reads 10.01 mV (1.43%) on VDD and 9.64 mV (1.38%) on VSS, both at a macro, against the sign-off command's 8.72 mV (1.25%) and 8.48 mV (1.21%): 15% and 14% higher. The router's solver spreads each macro's current evenly over the M4 stripes of its supply pins and does not join them inside the macro, so the stripes above the last M6 strap draw their share through the M5 straps alone, where the sign-off solver takes each macro's pin as one node; the sign-off solver also takes each macro at its Liberty power plus the specification's figure (74.87 mW against 60.00 mW). On the standard cells at equal power the two agree within about 10%. The sign-off command's figure is the judged one (Integration notes, Power).
 - Two mutants survive that change nothing the specification defines at the ports (Test plan, Mutants). How the 8 beats of a full capture path divide between queue, skid and output register cannot be seen at the ports.
 - The DRC deck ran on the windows that the sign-off command draws, not on the whole die.
+- The layout's own timing takes no reconvergence credit between the launch and the capture at one reference pin, so on a path from an input port to an output port it reads the pin's latency early and late, 33 ps apart at FF. Its hold rounds in the shift mode therefore hold `scan_mode` at 1, since they would pad its 16 `scan_out` paths for a miss of 6 to 7 ps where the sign-off timing gives +42.3 ps (run 40). If a later layout breaks hold on those paths, only the sign-off command shows it.
+- Every path from `scan_en` and `scan_mode` carries the shift period as a bound, which the sign-off command checks with the budget's reference latency in the arrival and no capture latency, so the setup figure of `scan_en` (+4,793 ps at SS) is that bound's and not the clocked check's. Hold stays the clocked check.
 
 ## Release
 
@@ -113,6 +118,7 @@ It runs the bench, coverage and mutants through `signoff`, the flow through plac
 | `make flat-timing` | the flat chip-level timing: four copies of the final netlist with their own parasitics under a stand-in chip tree, at SS, TT and FF in both modes and at two clock-port slews, against the block alone, and the hand-off timing models in the same top, into build/flat; it reads the hand-off views and the sign-off run's `report.json`, so it runs after `make signoff` (`FLAT_OPTIONS='--corner FF'` for a short run) |
 | `make capture-runs` | the bench's capture run on the RTL at 0.8 to 1.0 ns with seeds 1 to 5, with its eighth-beat aiming off, with a planted one-cycle shift of `capture_full`, and on release 1.3's RTL from git, each against its expectation (`CAPTURE_PERIODS`, `CAPTURE_SEEDS` widen it) |
 | `make replay-power` | the sign-off power check and the power census with the activity of the bench's replay run |
+| `make scan-enable` | every timed path from `scan_en` and `scan_mode` in the shift mode at SS, TT and FF, by the budget's and the register's clock, with the worst slack and the delay from the port to each end |
 | `make macro-pins`, `make clock-arrivals`, `make cell-classes` | timing at the macro pins, each register's clock arrival by clock-gate branch, and the placed cells by class, as the records give them |
 
 The project's own checks, which `make signoff` and `make release` run after the sign-off command: the scan shift simulation through all 16 chains and its self-test, the four-state known-output simulation on the RTL and the synthesized netlist and its self-test, the spare distance and revision tie checks on the final DEF and their self-tests, the macro clock check (no macro clock edge without an access and no access without an edge, on the RTL and the final netlist, with each macro's rate) and its self-test, the clock-tree check (skew, and the slew at every clock-tree pin at SS, TT and FF in both modes) and its self-test, the GDS layer check and its self-test, the SLVT and cell check and its self-test, the hand-off views with their checks, and the flat chip-level timing on the hand-off views and the sign-off run's figures, with its self-test (abstract against the DEF, each corner's timing model against the block's flat timing within 2 ps, parasitics annotation, flat constraints against their sources, the scan trace's self-test and the IR limit).
