@@ -331,3 +331,29 @@ Release 1.5 was to lay out the 1.2 GHz grade again with the hold margin that fla
      - 2,393
 
 The final DEF's sha256 is 8be6c7bb..., that of runs 36 and 37, and every recorded figure is run 37's. The flat timing passed in both commands with the same tables: inner hold 4.75 ps flat and alone at FF, flat loss 0.00 ps, port hold down to -3.50 ps at ``scan_in[0]`` (FF, shift, 80 ps at the clock port), and the timing models within 1.41 ps of the flat netlists in the same top.
+
+Commit 0042857: release 1.4 with the scan control timed in the shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift constraints held ``scan_en`` and ``scan_mode`` at 1 by case analysis, so their budgets of 4 ns against each clock timed no path (run 40). Commit 0042857 leaves both free in the shift mode, bounds every path from them by the shift period with the budget in its arrival, and keeps their hold checked against each register's clock; the layout's hold rounds in the shift mode hold ``scan_mode`` at 1, so the flow rebuilds release 1.4's final DEF, and ``REVISION`` and the views other than ``rtx_port_shift.sdc`` stay. It was built in one pass from a fresh clone with an empty ``HOME`` for every step (run 42). The clone has no locked limits beside it, so the sign-off command's ``lock`` check was not applicable there; it passed in run 41 in the working checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time (s)
+   * - ``.ci/run``
+     - passed, 6 of 6 steps
+     - 778
+   * - ``make signoff``
+     - ``SIGNOFF PASS rtx_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``, ``signoff: 0 of 16 steps failed``
+     - 5,645
+   * - ``make handoff``
+     - every view up to date
+     - 3
+   * - ``make release``
+     - ``SIGNOFF PASS rtx_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``; record 19 of 19, goals 9 of 9; ``flat timing: PASS, 0 faults``; ``release: 0 of 16 steps failed``
+     - 4,101
+
+The final DEF's sha256 is 8be6c7bb..., that of runs 36, 37 and 39, and the recorded figures are run 37's but for those of the exceptions: 88,262 timed endpoints (70,988), 52,246 under exceptions (376), 11 exceptions (12) and a longest bound of 10.833 ns (0.833). In the shift mode ``scan_en`` meets setup by 4,793 ps at SS and hold by 22.6 ps at FF, and ``scan_mode`` hold by 42.3 ps at FF (run 41). Its ``make signoff`` ran beside the one of run 41 for most of its length, which lengthened its time.

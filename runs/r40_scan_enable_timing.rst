@@ -67,6 +67,6 @@ There are 16,797 SE pins on ``clk`` registers, 87 on ``reg_clk`` registers and 3
 The layout under the new constraints
 ------------------------------------
 
-The flow reads the shift constraints in the hold rounds of global routing and of the ECO. With trial 1 it added one hold buffer (``hold40989``) on ``scan_mode`` ahead of the 15 ``scan_out`` gates of ``clk``, for a miss of 6 to 7 ps at FF in its estimate, and the ECO then took 30 hold cells in place of 36, so the final DEF changed (sha256 3191af04...). The estimate takes the reference pin's latency early at the launch (235.3 ps) and late at the capture (268.0 ps) of those paths with no reconvergence credit, where the sign-off timing gives them 42 ps of hold. With the shift hold rounds holding ``scan_mode`` at 1 (commit bfb23bd) the flow rebuilt release 1.4's final DEF exactly (sha256 8be6c7bb...), and ``scan_en``, which stays free there, needed no repair.
+The flow reads the shift constraints in the hold rounds of global routing and of the ECO. With trial 1 it added one hold buffer (``hold40989``) on ``scan_mode`` ahead of the 15 ``scan_out`` gates of ``clk``, for a miss of 6 to 7 ps at FF in its estimate, and the ECO then took 30 hold cells in place of 36, so the final DEF changed (sha256 3191af04...). The estimate takes the reference pin's latency early at the launch (235.3 ps) and late at the capture (268.0 ps) of those paths with no reconvergence credit, where the sign-off timing gives them 42.3 ps of hold (run 41). With the shift hold rounds holding ``scan_mode`` at 1 (commit bfb23bd) the flow rebuilt release 1.4's final DEF exactly (sha256 8be6c7bb...), and ``scan_en``, which stays free there, needed no repair.
 
 Unchecked here: the flat chip-level timing, the hand-off views and the rest of the sign-off command, which run 41 runs.

@@ -65,7 +65,7 @@ Open, and listed where they stand:
 - The hand-off IR report and the sign-off command solve the grid differently at the macros. On release 1.4 (run 37) the hand-off report reads 10.01 mV (1.43%) on VDD and 9.64 mV (1.38%) on VSS, both at a macro, against the sign-off command's 8.72 mV (1.25%) and 8.48 mV (1.21%): 15% and 14% higher. The router's solver spreads each macro's current evenly over the M4 stripes of its supply pins and does not join them inside the macro, so the stripes above the last M6 strap draw their share through the M5 straps alone, where the sign-off solver takes each macro's pin as one node; the sign-off solver also takes each macro at its Liberty power plus the specification's figure (74.87 mW against 60.00 mW). On the standard cells at equal power the two agree within about 10%. The sign-off command's figure is the judged one (Integration notes, Power).
 - Two mutants survive that change nothing the specification defines at the ports (Test plan, Mutants). How the 8 beats of a full capture path divide between queue, skid and output register cannot be seen at the ports.
 - The DRC deck ran on the windows that the sign-off command draws, not on the whole die.
-- The layout's own timing takes no reconvergence credit between the launch and the capture at one reference pin, so on a path from an input port to an output port it reads the pin's latency early and late, 33 ps apart at FF. Its hold rounds in the shift mode therefore hold `scan_mode` at 1, since they would pad its 16 `scan_out` paths for a miss of 6 to 7 ps where the sign-off timing gives +42.3 ps (run 40). If a later layout breaks hold on those paths, only the sign-off command shows it.
+- The layout's own timing takes no reconvergence credit between the launch and the capture at one reference pin, so on a path from an input port to an output port it reads the pin's latency early and late, 33 ps apart at FF. Its hold rounds in the shift mode therefore hold `scan_mode` at 1, since they would pad its 16 `scan_out` paths for a miss of 6 to 7 ps where the sign-off timing gives +42.3 ps (run 41). If a later layout breaks hold on those paths, only the sign-off command shows it.
 - Every path from `scan_en` and `scan_mode` carries the shift period as a bound, which the sign-off command checks with the budget's reference latency in the arrival and no capture latency, so the setup figure of `scan_en` (+4,793 ps at SS) is that bound's and not the clocked check's. Hold stays the clocked check.
 
 ## Release
@@ -86,8 +86,9 @@ Every release below was built from a fresh clone with an empty build folder. The
 | c3df2b4 | 1.4, not signed off | 36 | SIGNOFF OPEN, 24 passed, open: bench, coverage, mutants, gatesim; 0 of 14 steps failed<br>SIGNOFF FAIL, 25 passed; 1 of 14 steps failed | 1.2 GHz grade, new layout of every layer: 833 ps, setup +18.2 ps, hold +4.8 ps, 74.87 mW of macro and 32.50 mW of standard-cell power, 56,360 placed cells, 297.9 and 298.0 Gb/s. Not signed off, because the locked bench's capture run fails one of its own checks at 833 ps (tb/pending) |
 | 6f2c1ea | 1.4 | 37 | SIGNOFF PASS, 28 passed; 0 of 14 steps failed<br>SIGNOFF PASS, 29 passed; 0 of 14 steps failed | layout of c3df2b4 (the same final DEF) with the capture run's eighth-beat trials aimed and tb/pending empty; lines 99.79%, branches 99.20%, mutants 29 of 30 and 19 of 20 |
 | 366dfbb | 1.4, flat timing | 39 | SIGNOFF PASS, 28 passed; 0 of 16 steps failed<br>SIGNOFF PASS, 29 passed; 0 of 16 steps failed | release 1.4's layout (the same final DEF), views and `REVISION`, with the flat chip-level timing in both commands: inner hold 4.75 ps flat and alone at FF, flat loss 0.00 ps; no release 1.5 |
+| 0042857 | 1.4, scan control timed | 42 | SIGNOFF PASS, 27 passed; 0 of 16 steps failed<br>SIGNOFF PASS, 28 passed; 0 of 16 steps failed | release 1.4's layout (the same final DEF), views other than the shift constraints, and `REVISION`, with `scan_en` and `scan_mode` timed in the shift mode: `scan_en` setup +4,793 ps at SS, hold +22.6 ps at FF; the sign-off command's `lock` check not applicable in the clone (passed in run 41) |
 
-Releases 1.2.1, 1.3 and 1.4 were built at more than one commit, and the last row of each is the release. Release 1.4 is signed off at 6f2c1ea and again at 366dfbb, which adds only the flat timing; both build the same layout.
+Releases 1.2.1, 1.3 and 1.4 were built at more than one commit, and the last row of each is the release. Release 1.4 is signed off at 6f2c1ea, again at 366dfbb, which adds the flat timing, and again at 0042857, which times the scan control in the shift mode; all three build the same layout.
 
 Each release is rebuilt from its commit in a clone with history beside this one, for example `git worktree add ../rtx_port-1.4 6f2c1ea` for release 1.4 as first signed off, `git worktree add ../rtx_port-1.3 80aece9` for release 1.3 at 1.0 GHz or `git worktree add ../rtx_port-1.2.1 b26a4b1` for release 1.2.1, and `make signoff` in it. Release 1.2.1's own `make start` rebuilds release 1.2 from 5fc39df in its build folder.
 
