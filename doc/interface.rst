@@ -277,7 +277,7 @@ An accepted request is served as a rewind at a burst boundary:
 
 Where step 1 suppressed a burst start, one idle beat may separate the converted beat from the first replayed beat.
 
-Before the first beat of each replayed burst is read, the burst's channel is checked against ``RX_CALENDAR``. With ``pcs_tx_ready`` held at 1, the check sees the XOFF of a control word that is on ``pcs_rx_data`` 10 or more cycles before the beat holding the burst's starting control word would be on ``pcs_tx_data``, and not that of a later one. Each cycle without a transfer in between adds one to the 10. If it is XOFF, the replay stops at that burst boundary: the beat holding that burst's starting control word is sent with that word's start fields cleared, its ``eop`` kept where it ends the previous burst, and the words after it idle, as in step 1, and the replay holds. While it holds, idle beats are sent. They are not written to the buffer, and the FIFO is not read. When the channel is XON again the replay restarts from that burst as in step 2, and with ``pcs_tx_ready`` held at 1 the beat holding its starting control word is on ``pcs_tx_data`` 10 cycles after the XON word is on ``pcs_rx_data``. A replay that has held for ``HOLD_LIMIT`` cycles is abandoned at the next transfer and counted in ``REPLAY_ABANDONED``. Where the hold limit falls due in the transfer in which a request takes effect or the held channel is XON again, the request or the restart wins and nothing is abandoned. If the last beat written holds the start of a burst that step 1 suppressed, that beat is then sent again from that burst's starting control word, as in step 2 and without an XON check, because that burst was admitted when it started and its tail waits in the FIFO. The XOFF reaction time (see New traffic) allows for this. New beats follow.
+Before the first beat of each replayed burst is read, the burst's channel is checked against ``RX_CALENDAR``. The check is made in the cycle in which the access stage decides the beat holding the burst's starting control word, and sees the XOFF of a control word that is on ``pcs_rx_data`` 4 or more cycles before that cycle, and not that of a later one. With ``pcs_tx_ready`` held at 1 that is 10 cycles before the beat is on ``pcs_tx_data``. If it is XOFF, the replay stops at that burst boundary: the beat holding that burst's starting control word is sent with that word's start fields cleared, its ``eop`` kept where it ends the previous burst, and the words after it idle, as in step 1, and the replay holds. While it holds, idle beats are sent. They are not written to the buffer, and the FIFO is not read. When the channel is XON again the replay restarts from that burst as in step 2, and with ``pcs_tx_ready`` held at 1 the beat holding its starting control word is on ``pcs_tx_data`` 10 cycles after the XON word is on ``pcs_rx_data``. A replay that has held for ``HOLD_LIMIT`` cycles is abandoned at the next transfer and counted in ``REPLAY_ABANDONED``. Where the hold limit falls due in the transfer in which a request takes effect or the held channel is XON again, the request or the restart wins and nothing is abandoned. If the last beat written holds the start of a burst that step 1 suppressed, that beat is then sent again from that burst's starting control word, as in step 2 and without an XON check, because that burst was admitted when it started and its tail waits in the FIFO. The XOFF reaction time (see New traffic) allows for this. New beats follow.
 
 A request accepted during a replay takes effect at the replay's next burst boundary, as in step 1, and the replay continues from the newly requested burst. A request accepted during a hold takes effect at once, because a hold sits at a burst boundary. A request accepted while another waits to take effect replaces it, and the replaced one is not counted again. Every request's window is checked when it arrives and again where it takes effect, and one that fails the second check is rejected and counted. A request with a wrong CRC24 changes nothing that is pending, running or holding.
 
@@ -368,7 +368,7 @@ Addresses are in 32-bit words. Access RO is read-only, WO write-only and RW read
    * - 0x001
      - ``CONTROL``
      - RW
-     - Bit 0 ``tx_enable``, bit 1 ``replay_enable``, bit 2 ``request_enable``, bit 3 ``capture_enable``. Reset 0
+     - Bit 0 ``tx_enable``, bit 1 ``replay_enable``, bit 2 ``request_enable``, bit 3 ``capture_enable``. Reset 0. ``replay_enable`` is read at the check on arrival, ``request_enable`` in the cycle before the request would wait, and ``capture_enable`` where the capture beat is admitted or dropped
    * - 0x002
      - ``STATUS``
      - RO
